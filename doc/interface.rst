@@ -1,0 +1,437 @@
+Nacalar-CIC interface
+=====================
+
+Nacalar-CIC sits on a two-sensor strip module hybrid beside eight binary
+front-end chips. It takes one cluster per chip and bunch crossing, pairs
+clusters of the bottom and top sensors into stubs, keeps the twelve stubs of
+smallest bend in each block of eight crossings, and sends them on a 16-bit
+link with a forwarded clock. A serial register ring configures it and reads
+its loss counters, and an IEEE 1149.1 TAP controls test. This document gives
+everything that can be seen at the pins, in enough detail to verify the chip
+from them.
+
+Chips 1 to 4 read the bottom sensor and chips 5 to 8 the top sensor. Chip k
+and chip k+4 cover the same 128 strips, which we call segment k.
+
+Ports
+-----
+
+All ports are 1.2 V CMOS through the kit's I/O cells. Every output drives
+10 pF.
+
+=============== ========= ====== ==================================================
+Port            Direction Width  Function
+=============== ========= ====== ==================================================
+fe_clk          in        1      forwarded 80 MHz clock of the front-end chips
+fe1_data ..     in        6 each cluster beats of front-end chip 1 to 8
+fe8_data
+core_clk        in        1      133.3 MHz core clock; 25 MHz shift and 50 MHz
+                                 capture clock in test mode
+rst_n           in        1      chip reset, active low, asynchronous assertion
+out_data        out       16     link words
+out_clk         out       1      forwarded link clock, core_clk divided by two
+ring_clk        in        1      10 MHz register ring clock, and TCK of the TAP
+ring_din        in        1      register ring serial input
+ring_dout       out       1      register ring serial output
+tms             in        1      TAP mode select
+tdi             in        1      TAP data input
+tdo             out       1      TAP data output
+=============== ========= ====== ==================================================
+
+The clocks core_clk, fe_clk and ring_clk are mutually asynchronous. Every input
+is sampled on the rising edge of its clock and every output changes after a
+rising edge.
+
+=============== ============ ============================================
+Interface       Reference    Budget at the pins
+=============== ============ ============================================
+fe*_data        fe_clk       valid from 1.0 ns to 5.6 ns after the rising edge
+out_data        out_clk      changes at most 6.8 ns before and at least 0 ns
+                             after the capturing rising edge of out_clk
+ring_din        ring_clk     45 ns either side
+ring_dout       ring_clk     45 ns
+tms, tdi, tdo   ring_clk     45 ns
+=============== ============ ============================================
+
+Front-end input
+---------------
+
+Each port carries one crossing (25 ns) in two beats of 6 bits on consecutive
+rising edges of fe_clk. The two beats form a 12-bit word.
+
+========= ================================ ==================
+Beat      Bits of the word                 Content
+========= ================================ ==================
+beat 0    word[11:6]                       valid, address[7:3]
+beat 1    word[5:0]                        address[2:0], width[2:0]
+========= ================================ ==================
+
+The address is the cluster centre in half-strips within the chip (strip s has
+its centre at half-strip 2s) and the width is the number of strips minus one.
+For a consistent cluster from first strip f to last strip l, address = f + l
+and width = l - f. An empty crossing is all zeros. A word with valid low and
+any other bit high is a framing error and is counted for its port. The core
+treats every word with valid low as empty.
+
+Beat phase
+~~~~~~~~~~
+
+A beat toggle and a 12-bit crossing counter start at the release of rst_n and
+then run as long as fe_clk runs. No soft reset stops them. The toggle is 0 at
+the first fe_clk edge of the input domain after rst_n and flips on every
+edge. A beat sampled while the toggle equals the beat phase bit of the control
+register is beat 0. Because the front-end chips do not frame on our reset,
+the right setting of the bit is known only after a calibration.
+
+Calibration must not use empty crossings. Both beats of an empty crossing are
+zero, so a word built from beat 1 of one crossing and beat 0 of the next is
+zero too, and no framing error shows in either phase. The host instead has
+every front-end chip send a valid cluster with address[2] = 0 in every
+crossing. In the wrong phase each word then has valid = address[2] = 0 and
+bit 5 (the next crossing's valid) set, so every word of every enabled port
+is a framing error. In the right phase no word is. The host clears the
+counters, waits at least 10 us, reads the framing error counters, and flips
+the beat phase bit if they have counted.
+
+Crossing tags and blocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing counter tags each crossing. It counts the crossings whose beat 0
+is sampled after the input domain leaves reset, starting at 0, and wraps at
+4,096. A block is the eight crossings whose tags share tag[11:3]. Its block
+number is tag[9:3], so block numbers wrap at 128.
+
+Input FIFOs and busy violations
+-------------------------------
+
+Every crossing of every port is written into that port's FIFO, whether or not
+it holds a cluster, so the eight FIFOs hold the same crossings. A disabled
+port (its bit clear in the port enable mask) is written as empty crossings and
+counts no framing error. Each FIFO holds 256 crossings.
+
+The write decision is made once for all eight FIFOs, at the first crossing of
+each block. The block is written if every FIFO has room for all eight of its
+crossings. Otherwise the whole block is dropped on every port, and the busy
+violation counter of every enabled port grows by eight. A block is therefore
+either written whole on all ports or not at all, and the core only ever sees
+whole blocks whose crossings are aligned across the ports.
+
+The core reads one crossing from all eight FIFOs together every third core_clk
+cycle, whenever the FIFOs hold one. The FIFOs fill only while the core or the
+link is held, because a crossing arrives every 25 ns and is read every
+22.5 ns.
+
+Boundary merge and width limit
+------------------------------
+
+Per sensor, a cluster of chip k that touches the chip's upper edge
+(address + width >= 254) and a cluster of chip k+1 of the same sensor that
+touches its lower edge (address <= width) are merged into one cluster. In
+half-strips across the sensor (chip k begins at 256 (k - 1)), the merged
+cluster runs from L = 256 (k - 1) + address_k - width_k to
+H = 256 k + address_k+1 + width_k+1. Its centre is (L + H) / 2, rounded
+down, and its width is (H - L) / 2 + 1 strips. Every other cluster keeps its
+own centre, 256 (k - 1) + address, and its width + 1 strips.
+
+A cluster belongs to the segment that contains its centre, with the boundary
+half-strip 255 in the lower segment. After a merge the merged cluster takes
+the slot of its own segment and the other slot becomes empty. For example,
+strip 127 of chip 1 (address 254, width 0) and strips 0 to 2 of chip 2
+(address 2, width 2) merge into strips 127 to 130, with the centre at
+half-strip 257 and a width of 4 strips. The cluster belongs to segment 2 and
+segment 1 is empty. A cluster can take part in one merge only, because no
+cluster is wide enough to touch both edges of its chip.
+
+A cluster wider than the width limit, merged or not, is then dropped and
+counted in the wide drop counter. A cluster exactly at the limit is kept.
+
+Correlation and stubs
+---------------------
+
+The correlator of segment s compares the bottom cluster of segment s with the
+top clusters of segments s - 1, s and s + 1, where these exist. With centres
+in half-strips across the sensor, the bend of a pair is
+
+  bend = top centre - bottom centre - offset[s]
+
+and a pair is accepted if abs(bend) <= window[s]. Of the accepted pairs the
+one of smallest abs(bend) forms the stub. On a tie the pair with the lower top
+segment wins, and of two pairs in one segment the negative bend, so the
+choice is always defined. Each correlator forms at most one stub per crossing.
+
+===================== ======== ==============================================
+Stub field            Bits     Content
+===================== ======== ==============================================
+crossing in block     15:13    tag[2:0] of the crossing
+strip                 12:4     bottom cluster centre in half-strips divided
+                               by two, across the sensor (0 to 511)
+bend                  3:0      two's complement, -7 to +7
+===================== ======== ==============================================
+
+Candidates and selection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stubs of a block take its candidate slots in order of crossing, then of
+segment. The chip has CANDIDATES slots (32, so every stub of a block finds
+one). A stub that finds no free slot is lost. At the end of the block the
+twelve candidates of smallest abs(bend) are sent, ordered by abs(bend), ties
+going to the lower slot. The block is truncated if it had more than twelve
+candidates or lost a stub for lack of a slot.
+
+Output link
+-----------
+
+The link sends one 16-bit word per out_clk cycle (15 ns). out_data changes
+after the rising edge of out_clk and the receiver samples it on the next
+rising edge.
+
+============ ============================================== ==========
+Word         Bits 15 to 4                                   Bits 3 to 0
+============ ============================================== ==========
+stub         crossing in block [2:0], strip [8:0]            bend
+header       block number [6:0], truncated, count [3:0]     1000
+idle         all ones                                       1000
+============ ============================================== ==========
+
+A bend of 1000 never occurs in a stub, so it marks headers and idles. Every
+block sends a header, followed by count stubs (0 to 12) in the order given
+above. A block that had no stub sends a header with count 0.
+
+A block leaves only once all its words are in the 256-word output buffer.
+Blocks that are ready go out back to back with no idle between them, and idle
+words fill the link otherwise. A full block is 13 words, or 195 ns against a
+block period of 200 ns. A block that arrives at the output buffer while it
+lacks room for all its words is dropped whole and counted in the output abort
+counter.
+
+out_clk runs whenever core_clk runs, through every reset except while core_clk
+stops. Words change only at its rising edges, so the receiver never sees a
+short clock phase or a torn word.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency of a block is counted from the core_clk edge at which the FIFOs
+take the read of its last crossing to the edge at which the output buffer
+takes its header's write. It is at most 14 core cycles. While crossings wait
+in the FIFOs the core reads one crossing from all ports every 3 core cycles.
+
+Register ring
+-------------
+
+The register ring is a serial path from ring_din to ring_dout on ring_clk.
+The line idles at 0. A frame is 26 bits, sent first bit first.
+
+======= ========== ==============================================
+Bits    Field      Content
+======= ========== ==============================================
+1       start      1
+1       write      1 for a write, 0 for a read
+8       address    register address, most significant bit first
+16      data       write data, or read data on the way out, most
+                   significant bit first
+======= ========== ==============================================
+
+ring_dout repeats ring_din 27 ring_clk cycles later: the bit sampled from
+ring_din at rising edge n is driven on ring_dout after rising edge n + 26, so
+the next device samples it at edge n + 27. A frame to an address of this chip
+is changed on its way through as follows. A read leaves with its data field
+replaced by the register's contents, taken when the frame's last bit is
+sampled. A write leaves unchanged, and the register takes the data when the
+last bit is sampled. A frame to any other address, and a write to a read-only
+register, passes unchanged and changes nothing.
+
+The ring looks for a start bit only between frames. After a start bit it takes
+the next 25 bits as the rest of the frame, so frames may follow each other
+with no idle bit between them. ring_din must stay 0 while rst_n is low and
+for two ring_clk cycles after it rises.
+
+Register map
+~~~~~~~~~~~~
+
+======= ==================== ==== =========== ====================================
+Address Register             Type Reset value Content
+======= ==================== ==== =========== ====================================
+0x00    control              RW   0x00FF      [7:0] port enable mask (bit k-1 for
+                                              port k), [8] beat phase, [9] input
+                                              soft reset, [10] core soft reset,
+                                              [11] counter clear
+0x01    width limit          RW   0x0010      [4:0] widest cluster kept, in strips
+0x02    region 1             RW   0x0007      [15:8] offset[1], two's complement,
+                                              half-strips; [2:0] window[1]
+0x03    region 2             RW   0x0007      as region 1, for segment 2
+0x04    region 3             RW   0x0007      as region 1, for segment 3
+0x05    region 4             RW   0x0007      as region 1, for segment 4
+0x10    busy violation 1     RO   0x0000      crossings lost at port 1 because the
+                                              FIFOs were full
+0x11 .. busy violation 2..8  RO   0x0000      as above, ports 2 to 8
+0x17
+0x18    framing error 1      RO   0x0000      words at port 1 with valid low and
+                                              another bit high
+0x19 .. framing error 2..8   RO   0x0000      as above, ports 2 to 8
+0x1F
+0x20    wide drop            RO   0x0000      clusters dropped by the width limit
+0x21    candidate loss       RO   0x0000      stubs that found no free slot or
+                                              were beyond the twelfth
+0x22    truncated blocks     RO   0x0000      blocks written to the output buffer
+                                              with the truncation flag
+0x23    output abort         RO   0x0000      blocks lost because the output
+                                              buffer was full
+======= ==================== ==== =========== ====================================
+
+Bits that a register does not define read as 0 and ignore writes. Counters
+are 16 bits, count up by the stated amount and saturate at 0xFFFF.
+
+Configuration and counters cross to and from their clock domains under a
+request and acknowledge handshake that repeats continuously. A write takes
+effect in its domain within 2 us of the frame's last bit, at a crossing
+boundary, so a crossing is never processed with a mix of old and new settings.
+A counter read returns a snapshot taken at most 2 us before the frame's last
+bit. While the counter clear bit is 1 every counter is held at zero, and
+counting resumes once it is written 0.
+
+The soft reset bits do not use the handshake. Each goes straight to its
+domain's reset synchronizer, so writing 1 holds the domain in reset from the
+frame's last bit, and writing 0 releases it a few cycles of that domain's
+clock later.
+
+Resets
+------
+
+=================== ==================================================================
+Reset               What it does
+=================== ==================================================================
+rst_n               Resets every domain: registers to their reset values, counters to
+                    zero, FIFOs and output buffer empty, link sending idles, beat
+                    toggle and crossing counter to zero. Also resets the TAP while
+                    test mode is off, which clears test and BIST mode.
+input soft reset    Holds the input domain. Inputs are ignored, FIFO writes stop and
+                    both FIFO pointers return to zero. The framing error and busy
+                    violation counters return to zero. The block that the core has
+                    begun to read is discarded: its candidates are cleared and it
+                    sends nothing. Blocks already closed are sent. Configuration,
+                    beat toggle and crossing counter are kept.
+core soft reset     Holds the core and output domains. FIFOs are flushed, the link
+                    sends idles with out_clk running, blocks in the pipeline and the
+                    output buffer are lost, and the core counters (wide drop,
+                    candidate loss, truncated blocks, output abort) return to zero.
+                    Configuration is kept.
+TAP reset           Test-Logic-Reset (five TCK cycles with tms high, or rst_n while
+                    test mode is off) sets the instruction to IDCODE and clears test
+                    and BIST mode. It touches no other logic.
+=================== ==================================================================
+
+Assertion of each reset is asynchronous. Each domain leaves reset through its
+own two-stage synchronizer, two edges of its clock after the cause ends. After
+any reset of the input or core side, FIFO writes start again at the first
+crossing whose tag is a multiple of eight after both sides of the FIFOs run,
+so the core only ever sees whole blocks.
+
+While a domain is in reset its port accepts nothing. Front-end words are
+ignored, the link sends idle words with out_clk running, and a counter read
+returns the last snapshot taken before the reset. A configuration write while
+the target domain is in reset still takes effect, because the configuration
+copies are reset by rst_n and BIST mode alone, and the domain uses it from
+its release.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 on ring_clk as TCK, with tms and tdi sampled on
+the rising edge. It has no boundary-scan register, so it is not a compliant
+boundary-scan device. One departure is deliberate: tdo changes after the
+rising edge of TCK, half a cycle before the falling edge on which the
+standard changes it, and carries the same bit sequence. A host that samples
+tdo on the rising edge of TCK sees exactly what a standard TAP would give.
+Outside Shift-IR and Shift-DR tdo is 0.
+
+The instruction register has 4 bits and captures 0001. Registers shift least
+significant bit first.
+
+=========== ====== ============ ===========================================
+Instruction Code   Data reg.    Content
+=========== ====== ============ ===========================================
+IDCODE      0001   32 bits      0x1C1C0001 (version 1, part 0xC1C0,
+                                manufacturer field 0, bit 0 set);
+                                selected in Test-Logic-Reset
+TEST_MODE   0010   2 bits       [0] test_mode, [1] bist_mode; captures the
+                                current modes, takes effect at Update-DR
+BIST_CTRL   0011   1 bit        [0] start; captures 1 while a run is busy;
+                                a 1 at Update-DR starts a run
+BIST_STATUS 0100   16 bits      [0] done, [1] fail, [5:2] memory, [6] port,
+                                [14:7] first failing address, [15] 0;
+                                captured at Capture-DR
+BYPASS      1111   1 bit        captures 0
+=========== ====== ============ ===========================================
+
+Every other code selects BYPASS.
+
+Test and BIST mode
+~~~~~~~~~~~~~~~~~~
+
+A change of mode takes effect within 8 TCK cycles of Update-DR. The chip
+first holds the input, core, output and ring domains and the configuration
+copies in reset, then switches their clocks, and only then releases them, so
+no live register sees a clock switch. Setting both bits is test mode, and
+bist_mode then has no effect.
+
+bist_mode holds those domains in reset for as long as it is set and runs
+the FIFO write side, the output buffer read side and the ring from core_clk.
+Leaving BIST mode therefore returns the whole configuration to its reset
+values and leaves the FIFOs empty. The host reprograms the chip after BIST.
+
+test_mode selects core_clk for every clock tree, lets rst_n reach every
+register directly past the reset synchronizers, ignores the soft reset bits
+and enables every clock gate. rst_n then no longer resets the TAP, so a reset
+pulse in a scan pattern keeps the chip in test mode. In test mode the scan
+chains use the port pads.
+
+=============== ===================================
+Signal          Pad
+=============== ===================================
+scan_en         fe1_data[1]
+chain k input   fek_data[0], k = 1 to 8
+chain k output  out_data[k-1], k = 1 to 8
+=============== ===================================
+
+BIST
+~~~~
+
+With bist_mode in effect, a start through BIST_CTRL runs March C- over port A
+and then over port B of all nine SRAMs together at core_clk. A start while a
+run is busy or while bist_mode is off is ignored. A run takes about 5,200
+core cycles (39 us). The status is cleared at a start, and done is set at the
+end of the run. fail and the memory, port and address fields give the first
+failing read. Memory 0 to 7 are the FIFOs of ports 1 to 8 and memory 8 is
+the output buffer. Port 0 is port A (the FIFO write side and the output
+buffer write side) and port 1 is port B. Where several memories fail on the
+same read, the lowest memory number is recorded. Leaving bist_mode during a
+run stops it with done clear.
+
+Where requests meet
+-------------------
+
+================================================ ==================================
+Requests                                         Outcome
+================================================ ==================================
+ring write to a counter while it counts          The write is ignored; counters are
+                                                 read only.
+counter clear while a counter event occurs       Clear wins; the counter stays 0.
+configuration write while its domain is in       The copy takes the value and the
+reset                                            domain uses it from its release.
+configuration write during a handshake           The domain gets the new value from
+                                                 the next handshake, never a mix.
+port mask, width limit or region write during    Applies from a crossing boundary;
+a block                                          each crossing sees one setting.
+counter read while its domain is in reset        Returns the last snapshot.
+both soft reset bits written together            Both domains reset; the order of
+                                                 their releases is free.
+block arrives while the FIFOs lack room for it   The whole block is dropped on all
+                                                 ports and counted.
+block arrives while the output buffer lacks      The whole block is dropped and
+room                                             counted as an output abort.
+BIST start while busy or outside bist_mode       Ignored.
+bist_mode cleared during a run                   The run stops with done clear.
+rst_n while test mode is on                      Resets every domain; the TAP and
+                                                 its modes are kept.
+================================================ ==================================
