@@ -1,0 +1,92 @@
+Nacalar-CIC design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through
+it, and again later on the second set of cases below (S1 to S5). Each row
+gives the failing case as found, the fix now in the design, and the test or
+run that covers it. Bench runs are named by their plusargs (test=NAME) and
+run under ``signoff run signoff/nacalar_cic.toml --only bench``.
+
+First review
+------------
+
+==== ======== ======================================== ======================================== ==============================
+Id   Severity Failing case                             Fix                                      Covered by
+==== ======== ======================================== ======================================== ==============================
+R1   serious  Beat 0 was the first fe_clk edge after   Beat toggle and crossing counter run     test=beat_phase
+              reset, so half of all resets framed      from rst_n alone; a beat phase bit
+              every port one beat late (0x9C width 2   selects beat 0; framing errors are
+              read as 0x10, a crossing late).          counted per port.
+R2   serious  Soft resets travelled on the             Soft resets are levels from the control  test=input_reset,
+              configuration handshake and either       register straight into each domain's     test=core_reset
+              cleared their own cause or could not     reset synchronizer.
+              be released.
+R3   serious  A soft reset returned the domains'       Handshake receivers and configuration    test=input_reset,
+              offsets, windows, width limit and port   copies are reset by rst_n and BIST mode  test=core_reset
+              mask to reset values while the ring      alone; a counter read in reset returns
+              still read the programmed ones.          the last snapshot.
+R4   serious  The half_clk divider sat in the core     The divider has no reset; the output     test=core_reset,
+              domain, so a reset stopped out_clk or    register resets to the idle word.        test=rst_n
+              cut a high phase to 1 ns.
+R5   serious  BIST ran on live FIFOs; the core read    bist_mode holds the input, core, output  test=bist
+              March data as crossings and the link     and ring domains in reset; enables
+              sent 0xFFFF as a stub.                   change with memory enables low; FIFOs
+                                                       are flushed on exit.
+R6   serious  No BIST read at 7.5 ns was timed, since  The tree muxes bring core_clk to the     timing, mode bist
+              DOUT arcs start only at A_CLK and        functional clock pins in bist mode and
+              B_CLK.                                   the BIST clock pins share those nets.
+R7   serious  The TAP hung on the muxed ring tree and  The TAP has its own tree; rst_n resets   final-netlist scan simulation
+              any reset pulse in a scan pattern        it only while test_mode is 0;
+              cleared test mode.                       Test-Logic-Reset clears test mode.
+R8   serious  A 2,400 um die cannot hold 25 pads on a  Die about 2,700 um, growth in the        floorplan check
+              side (2,640 um needed before fillers).   south-east margin.
+R9   serious  With the core flush against the north    Core 40 to 60 um from the north and      floorplan check
+              ring the 17th east signal pad sat on     west rings; east supply pads at the
+              the keep-out's edge.                     south end.
+R10  serious  A falling-edge tdo had about -2.6 ns of  tdo changes after the rising edge with   test=tap, timing, mode tap
+              slack into 10 pF.                        the standard's bit order.
+R11  serious  In shift, scan-in registers on the fe    The three test muxes sit together near   timing, modes shift and
+              tree and scan-out registers on the half  the core_clk pad with balanced trees.    capture
+              tree were 2.3 ns apart against 0.8 ns.
+R12  minor    One idle slot per block fills the        Ready blocks go out back to back.        test=workload
+              output buffer in about 80 us.
+R13  minor    The test clock muxes switched while      A mux select changes only while the      test=bist
+              their clocks ran.                        domains behind it are held in reset.
+R14  minor    Two top clusters at bends -4 and +4 left Ties go to the lower segment, then to    test=directed
+              the stub undefined.                      the negative bend.
+R15  minor    A registered writer took the header at   Latency is counted to the buffer's       test=workload, RTL assertion
+              edge 14 with no reserve.                 write edge with the writer's register
+                                                       in the 13-edge table.
+R16  minor    A core sized from the synthesized area   The core is sized at RTL freeze from     utilization check on the
+              lands near 60% once scan, trees and      the routed area.                         routed design
+              repair buffers are in.
+R17  serious  Scan data in the control register could  In test mode every asynchronous reset    final-netlist scan simulation
+              assert a soft reset in mid-pattern.      comes from rst_n alone.
+==== ======== ======================================== ======================================== ==============================
+
+Second review
+-------------
+
+==== ======== ======================================== ======================================== ==============================
+Id   Severity Failing case                             Fix                                      Covered by
+==== ======== ======================================== ======================================== ==============================
+S1   serious  Calibrating the beat phase on empty      Calibration uses a valid cluster with    test=beat_phase
+              crossings cannot work: both phases give  address[2] = 0 in every crossing; the
+              all-zero words and no framing error.     wrong phase then errs on every word.
+S2   serious  An input soft reset in mid-block left    The core discards the open block when    test=input_reset
+              the cut block's stubs in the collector,  it sees the input side in reset; closed
+              where they joined a later block.         blocks are still sent.
+S3   serious  FIFO overflow dropped crossings port by  One write decision for all eight FIFOs   test=overflow
+              port, so ports could slip against each   at each block's first crossing; a block
+              other and blocks could mix.              is written whole or dropped whole and
+                                                       counted as eight per enabled port.
+S4   serious  BIST entry and exit switched the clocks  bist_mode also holds the ring, the       test=bist
+              of the live ring and configuration       configuration copies and the
+              copies, which a runt pulse could         handshakes in reset, from before the
+              corrupt.                                 switch until after the switch back;
+                                                       BIST returns the configuration to its
+                                                       reset values.
+S5   serious  The segment of a merged cluster was      A cluster belongs to the segment of its  test=directed
+              undefined, and the choice decided        centre, half-strip 255 in the lower
+              whether a stub was sent.                 one; the other slot becomes empty.
+==== ======== ======================================== ======================================== ==============================
