@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Unit benches of the core pipeline: each must pass, and fail with +wrong
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/core
+build=${BUILD_DIR:-$root/build/core/unit}
+threads=${THREADS:-4}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$build"
+
+# The real sorter replaces the stand-in once it is in rtl/
+if [ -f "$root/rtl/nacalar_sorter.sv" ]; then
+  sorter=$root/rtl/nacalar_sorter.sv
+else
+  sorter=$here/sorter_standin.sv
+fi
+echo "sorter: ${sorter#$root/}"
+
+passed=0
+failed=0
+
+bench_passed() {
+  grep -q '^PASS$' "$1" && ! grep -qE '^MISMATCH|%Error|%Fatal|Assertion failed' "$1"
+}
+
+build_bench() {
+  local name=$1
+  local top=$2
+  shift 2
+  verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$top" -Mdir "$build/$name" -o "$name" "$@" \
+    > "$build/$name.build.log" 2>&1
+}
+
+run_bench() {
+  local name=$1
+  local top=$2
+  shift 2
+  if ! build_bench "$name" "$top" "$@"; then
+    echo "FAIL $name (build, see $build/$name.build.log)"
+    failed=$((failed + 1))
+    return
+  fi
+  if "$build/$name/$name" > "$build/$name.log" 2>&1 && bench_passed "$build/$name.log"; then
+    echo "pass $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (see $build/$name.log)"
+    failed=$((failed + 1))
+  fi
+  # A bench that still passes with a wrong expectation checks nothing
+  if "$build/$name/$name" +wrong > "$build/$name.wrong.log" 2>&1 \
+     && bench_passed "$build/$name.wrong.log"; then
+    echo "FAIL $name +wrong passed"
+    failed=$((failed + 1))
+  else
+    echo "pass $name +wrong fails as it should"
+    passed=$((passed + 1))
+  fi
+}
+
+pkg=$here/core_ref_pkg.sv
+
+run_bench boundary boundary_tb $pkg "$root/rtl/nacalar_boundary.sv" "$here/boundary_tb.sv"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
