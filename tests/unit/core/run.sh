@@ -63,6 +63,7 @@ run_bench() {
 pkg=$here/core_ref_pkg.sv
 
 run_bench boundary boundary_tb $pkg "$root/rtl/nacalar_boundary.sv" "$here/boundary_tb.sv"
+run_bench correlator correlator_tb $pkg "$root/rtl/nacalar_correlator.sv" "$here/correlator_tb.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
