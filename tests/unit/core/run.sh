@@ -64,6 +64,8 @@ pkg=$here/core_ref_pkg.sv
 
 run_bench boundary boundary_tb $pkg "$root/rtl/nacalar_boundary.sv" "$here/boundary_tb.sv"
 run_bench correlator correlator_tb $pkg "$root/rtl/nacalar_correlator.sv" "$here/correlator_tb.sv"
+run_bench collector_32 collector_tb $pkg "$root/rtl/nacalar_collector.sv" "$here/collector_tb.sv"
+run_bench collector_24 collector_tb -GCANDIDATES=24 $pkg "$root/rtl/nacalar_collector.sv" "$here/collector_tb.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
