@@ -60,12 +60,34 @@ run_bench() {
   fi
 }
 
+# A further run of a bench already built
+rerun_bench() {
+  local name=$1
+  local plusarg=$2
+  if "$build/$name/$name" "$plusarg" > "$build/$name.${plusarg#+}.log" 2>&1 \
+     && bench_passed "$build/$name.${plusarg#+}.log"; then
+    echo "pass $name $plusarg"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name $plusarg (see $build/$name.${plusarg#+}.log)"
+    failed=$((failed + 1))
+  fi
+}
+
 pkg=$here/core_ref_pkg.sv
 
 run_bench boundary boundary_tb $pkg "$root/rtl/nacalar_boundary.sv" "$here/boundary_tb.sv"
 run_bench correlator correlator_tb $pkg "$root/rtl/nacalar_correlator.sv" "$here/correlator_tb.sv"
 run_bench collector_32 collector_tb $pkg "$root/rtl/nacalar_collector.sv" "$here/collector_tb.sv"
 run_bench collector_24 collector_tb -GCANDIDATES=24 $pkg "$root/rtl/nacalar_collector.sv" "$here/collector_tb.sv"
+
+# The output buffer runs on the kit's functional SRAM model
+output_files=("$pkg" "$root/rtl/nacalar_output_writer.sv" "$root/rtl/nacalar_output_link.sv"
+  "$root/rtl/nacalar_buffer_ram.sv" "$root/rtl/nacalar_bist_compare.sv"
+  +define+FUNCTIONAL "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$here/output_tb.sv")
+run_bench output output_tb "${output_files[@]}"
+rerun_bench output +divider
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
