@@ -9,14 +9,6 @@ threads=${THREADS:-4}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
-# The real sorter replaces the stand-in once it is in rtl/
-if [ -f "$root/rtl/nacalar_sorter.sv" ]; then
-  sorter=$root/rtl/nacalar_sorter.sv
-else
-  sorter=$here/sorter_standin.sv
-fi
-echo "sorter: ${sorter#$root/}"
-
 passed=0
 failed=0
 
@@ -60,16 +52,22 @@ run_bench() {
   fi
 }
 
-# A further run of a bench already built
+# A further run of a bench already built; with a third argument it must fail
+# on a message that matches it
 rerun_bench() {
   local name=$1
   local plusarg=$2
-  if "$build/$name/$name" "$plusarg" > "$build/$name.${plusarg#+}.log" 2>&1 \
-     && bench_passed "$build/$name.${plusarg#+}.log"; then
+  local failure=${3:-}
+  local log=$build/$name.${plusarg#+}.log
+  "$build/$name/$name" "$plusarg" > "$log" 2>&1
+  if [ -z "$failure" ] && bench_passed "$log"; then
     echo "pass $name $plusarg"
     passed=$((passed + 1))
+  elif [ -n "$failure" ] && ! bench_passed "$log" && grep -q "$failure" "$log"; then
+    echo "pass $name $plusarg fails as it should"
+    passed=$((passed + 1))
   else
-    echo "FAIL $name $plusarg (see $build/$name.${plusarg#+}.log)"
+    echo "FAIL $name $plusarg (see $log)"
     failed=$((failed + 1))
   fi
 }
@@ -88,6 +86,23 @@ output_files=("$pkg" "$root/rtl/nacalar_output_writer.sv" "$root/rtl/nacalar_out
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$here/output_tb.sv")
 run_bench output output_tb "${output_files[@]}"
 rerun_bench output +divider
+
+# The pipeline from the FIFO read registers to the link, with the stand-in
+# sorter and, once it is in rtl/, the real one. +late must trip the writer's
+# latency assertion.
+chain_files=("$pkg" "$root/rtl/nacalar_boundary.sv" "$root/rtl/nacalar_correlator.sv"
+  "$root/rtl/nacalar_collector.sv" "$root/rtl/nacalar_output_writer.sv"
+  "$root/rtl/nacalar_output_link.sv" "$root/rtl/nacalar_buffer_ram.sv"
+  "$root/rtl/nacalar_bist_compare.sv" +define+FUNCTIONAL
+  "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$here/chain_tb.sv")
+run_bench chain_32 chain_tb "${chain_files[@]}" "$here/sorter_standin.sv"
+run_bench chain_24 chain_tb -GCANDIDATES=24 "${chain_files[@]}" "$here/sorter_standin.sv"
+rerun_bench chain_32 +late a_header_latency
+if [ -f "$root/rtl/nacalar_sorter.sv" ]; then
+  run_bench chain_sorter_32 chain_tb "${chain_files[@]}" "$root/rtl/nacalar_sorter.sv"
+  run_bench chain_sorter_24 chain_tb -GCANDIDATES=24 "${chain_files[@]}" "$root/rtl/nacalar_sorter.sv"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
