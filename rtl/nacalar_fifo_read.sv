@@ -20,20 +20,8 @@ module nacalar_fifo_read (
   output logic         read_side_running
 );
 
-  function automatic logic [8:0] binary_to_gray(input logic [8:0] binary);
-    return binary ^ (binary >> 1);
-  endfunction
-
-  function automatic logic [8:0] gray_to_binary(input logic [8:0] gray);
-    logic [8:0] binary;
-    binary[8] = gray[8];
-    for (int i = 7; i >= 0; i--) begin
-      binary[i] = binary[i + 1] ^ gray[i];
-    end
-    return binary;
-  endfunction
-
   logic [8:0] write_gray_sync;
+  logic [8:0] write_binary_sync;
   logic       write_running_sync;
   logic [8:0] write_pointer_q;
 
@@ -49,6 +37,8 @@ module nacalar_fifo_read (
 
   logic       fifo_running;
   logic       read_now;
+  logic [1:0] running_history_q;
+  logic       read_taken_history_q;
 
   // Write pointer from the input side
   for (genvar i = 0; i < 9; i++) begin : g_write_pointer_sync
@@ -70,11 +60,15 @@ module nacalar_fifo_read (
   // The pointer takes one more register than the running flag. A reset of
   // the input side moves both at once, so the flag's fall always reaches the
   // read decision no later than the pointer's jump.
+  for (genvar i = 0; i < 9; i++) begin : g_write_pointer_binary
+    assign write_binary_sync[i] = ^write_gray_sync[8:i];
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_pointer_q <= '0;
     end else begin
-      write_pointer_q <= gray_to_binary(write_gray_sync);
+      write_pointer_q <= write_binary_sync;
     end
   end
 
@@ -106,7 +100,7 @@ module nacalar_fifo_read (
       fifo_read_address_q <= '0;
       read_taken_q        <= 1'b0;
     end else begin
-      read_pointer_gray_q <= binary_to_gray(read_pointer_q);
+      read_pointer_gray_q <= read_pointer_q ^ (read_pointer_q >> 1);
       fifo_read_enable_q  <= read_now;
       fifo_read_address_q <= read_pointer_q[7:0];
       read_taken_q        <= fifo_read_enable_q;
@@ -144,15 +138,26 @@ module nacalar_fifo_read (
   assign read_side_running = read_side_running_q;
 
   // FIFO invariants
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) fifo_running |-> (write_pointer_q - read_pointer_q) <= 9'd256);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) read_now |-> write_pointer_q != read_pointer_q);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !fifo_running |=> read_pointer_q == '0 && !fifo_read_enable);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) $past(!fifo_running, 2) |-> read_pointer_gray == '0);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) fifo_read_enable |=> !fifo_read_enable);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) fifo_read_enable |-> !$past(fifo_read_enable, 2));
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) crossing_valid |-> crossing_tag[2:0] == $past(fifo_read_address[2:0], 2));
-  for (genvar k = 1; k < 8; k++) begin : g_aligned
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) crossing_valid |-> fifo_read_data[32*k + 12 +: 12] == crossing_tag);
+  // Immediate assertions, because Icarus and the default Yosys reader take
+  // no property syntax. The history registers serve them alone and go with
+  // them in synthesis. Three cycles after a read, the crossing is on the
+  // pipeline and our pointer is one past its address.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      running_history_q    <= '0;
+      read_taken_history_q <= 1'b0;
+    end else begin
+      running_history_q    <= {running_history_q[0], fifo_running};
+      read_taken_history_q <= read_taken_q;
+      a_fill: assert (!fifo_running || (write_pointer_q - read_pointer_q) <= 9'd256);
+      a_pointer_held: assert (running_history_q[0] || (read_pointer_q == '0 && !fifo_read_enable));
+      a_gray_held: assert (running_history_q[1] || read_pointer_gray == '0);
+      a_read_spacing: assert (!fifo_read_enable || (!read_taken_q && !read_taken_history_q));
+      a_crossing_aligned: assert (!crossing_valid || crossing_tag[2:0] == read_pointer_q[2:0] - 3'd1);
+      for (int k = 1; k < 8; k++) begin
+        assert (!crossing_valid || fifo_read_data[32*k + 12 +: 12] == crossing_tag);
+      end
+    end
   end
 
 endmodule

@@ -22,19 +22,6 @@ module nacalar_input (
   output logic [7:0]   busy_drop
 );
 
-  function automatic logic [8:0] binary_to_gray(input logic [8:0] binary);
-    return binary ^ (binary >> 1);
-  endfunction
-
-  function automatic logic [8:0] gray_to_binary(input logic [8:0] gray);
-    logic [8:0] binary;
-    binary[8] = gray[8];
-    for (int i = 7; i >= 0; i--) begin
-      binary[i] = binary[i + 1] ^ gray[i];
-    end
-    return binary;
-  endfunction
-
   logic        beat_toggle_q;
   logic        beat_phase_q;
   logic        beat_zero_q;
@@ -47,6 +34,7 @@ module nacalar_input (
   logic [95:0] words;
 
   logic [8:0]  read_gray_sync;
+  logic [8:0]  read_binary_sync;
   logic        read_running_sync;
   logic [8:0]  read_pointer_q;
 
@@ -66,6 +54,7 @@ module nacalar_input (
   logic        block_room;
   logic        write_now;
   logic        drop_now;
+  logic [1:0]  running_history_q;
 
   // Beats, tags and configuration copies
   // These run from the release of rst_n alone, so a soft reset keeps the
@@ -134,11 +123,15 @@ module nacalar_input (
     .data_out (read_running_sync)
   );
 
+  for (genvar i = 0; i < 9; i++) begin : g_read_pointer_binary
+    assign read_binary_sync[i] = ^read_gray_sync[8:i];
+  end
+
   always_ff @(posedge fe_clk or negedge fe_rst_n) begin
     if (!fe_rst_n) begin
       read_pointer_q <= '0;
     end else begin
-      read_pointer_q <= gray_to_binary(read_gray_sync);
+      read_pointer_q <= read_binary_sync;
     end
   end
 
@@ -178,7 +171,7 @@ module nacalar_input (
       fifo_write_enable_q  <= 1'b0;
       fifo_write_address_q <= '0;
     end else begin
-      write_pointer_gray_q <= binary_to_gray(write_pointer_q);
+      write_pointer_gray_q <= write_pointer_q ^ (write_pointer_q >> 1);
       fifo_write_enable_q  <= write_now;
       fifo_write_address_q <= write_pointer_q[7:0];
       if (!fifo_running) begin
@@ -216,10 +209,20 @@ module nacalar_input (
   assign busy_drop          = busy_drop_q;
 
   // FIFO invariants
-  assert property (@(posedge fe_clk) disable iff (!fe_rst_n) write_now |-> fill < 9'd256);
-  assert property (@(posedge fe_clk) disable iff (!fe_rst_n) fifo_running |-> fill <= 9'd256);
-  assert property (@(posedge fe_clk) disable iff (!fe_rst_n) !fifo_running |=> write_pointer_q == '0 && !fifo_write_enable);
-  assert property (@(posedge fe_clk) disable iff (!fe_rst_n) $past(!fifo_running, 2) |-> write_pointer_gray == '0);
-  assert property (@(posedge fe_clk) disable iff (!fe_rst_n) fifo_write_enable |-> fifo_write_address[2:0] == crossing_count_q[2:0]);
+  // Immediate assertions, because Icarus and the default Yosys reader take
+  // no property syntax. running_history_q serves them alone and goes with
+  // them in synthesis.
+  always_ff @(posedge fe_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      running_history_q <= '0;
+    end else begin
+      running_history_q <= {running_history_q[0], fifo_running};
+      a_write_room: assert (!write_now || fill < 9'd256);
+      a_fill: assert (!fifo_running || fill <= 9'd256);
+      a_pointer_held: assert (running_history_q[0] || (write_pointer_q == '0 && !fifo_write_enable));
+      a_gray_held: assert (running_history_q[1] || write_pointer_gray == '0);
+      a_block_aligned: assert (!fifo_write_enable || fifo_write_address[2:0] == crossing_count_q[2:0]);
+    end
+  end
 
 endmodule

@@ -62,7 +62,7 @@ text = open(path).read()
 assert text.count(old) == 1, "mutant text not found once"
 open(path, "w").write(text.replace(old, new))
 PY
-  line=$(grep -n "assert property" "$dir/$2" | grep -F -- "$6" | cut -d: -f1)
+  line=$(grep -n "assert (" "$dir/$2" | grep -F -- "$6" | cut -d: -f1)
   build "$dir/obj" "$dir"
   "$dir/obj/input_tb" "+test=$5" +verilator+error+limit+1000 > "$dir/run.log" 2>&1
   if [ -n "$line" ] && grep -q "$2:$line: Assertion failed" "$dir/run.log"; then
@@ -75,18 +75,18 @@ PY
 }
 
 mutant write_when_full nacalar_input.sv "(fill <= 9'd248)" "(fill <= 9'd255)" full \
-  "write_now |-> fill < 9'd256"
+  "!write_now || fill < 9'd256"
 mutant write_pointer_not_held nacalar_input.sv "        write_pointer_q <= '0;
         block_open_q    <= 1'b0;" "        block_open_q    <= 1'b0;" core_reset \
-  "!fifo_running |=> write_pointer_q == '0"
+  "running_history_q[0] || (write_pointer_q == '0"
 mutant read_when_empty nacalar_fifo_read.sv "(write_pointer_q != read_pointer_q) &&" "" traffic \
-  "fifo_running |-> (write_pointer_q - read_pointer_q) <= 9'd256"
+  "!fifo_running || (write_pointer_q - read_pointer_q) <= 9'd256"
 mutant read_pointer_not_held nacalar_fifo_read.sv "      if (!fifo_running) begin
         read_pointer_q <= '0;
       end else if (read_now) begin" "      if (read_now) begin" input_reset \
-  "!fifo_running |=> read_pointer_q == '0"
+  "running_history_q[0] || (read_pointer_q == '0"
 mutant read_spacing nacalar_fifo_read.sv "!fifo_read_enable_q && !read_taken_q" "!fifo_read_enable_q" traffic \
-  "!\$past(fifo_read_enable, 2)"
+  "!fifo_read_enable || (!read_taken_q && !read_taken_history_q)"
 
 grep -h "FIGURE" "$out"/traffic.normal.log
 echo "$passed passed, $failed failed"
