@@ -3,8 +3,8 @@
 // A start from the TAP runs March C- on port A of all nine memories together and then on port B, one
 // operation per cycle through the wrappers' BIST pins. The wrappers capture each read and register its
 // mismatch, so a read's result comes back three edges after the read, and the first failing memory, port
-// and address are recorded. Each port's BIST enable changes only with the memory enable low for two
-// cycles either side, and leaving bist mode stops a run through the same switch-off with done clear.
+// and address are recorded. Each port's BIST enable changes only with that port idle for at least one
+// edge either side, and leaving bist mode stops a run through the same switch-off with done clear.
 module nacalar_bist (
   input  logic       core_clk,
   input  logic       bist_rst_n,
@@ -44,7 +44,6 @@ module nacalar_bist (
   logic [2:0] state_q;
   logic [1:0] wait_q;
   logic       busy_q;
-  logic       abort_q;
   logic       port_q;
   logic [2:0] element_q;
   logic [7:0] count_q;
@@ -106,7 +105,6 @@ module nacalar_bist (
       state_q <= IDLE;
       wait_q <= '0;
       busy_q <= 1'b0;
-      abort_q <= 1'b0;
       port_q <= 1'b0;
       element_q <= '0;
       count_q <= '0;
@@ -124,35 +122,25 @@ module nacalar_bist (
         IDLE: begin
           if (start_request && mode_seen) begin
             state_q <= SWITCH_ON;
-            wait_q <= 2'd2;
             busy_q <= 1'b1;
-            abort_q <= 1'b0;
             port_q <= 1'b0;
             bist_enable_a <= 1'b1;
             done <= 1'b0;
           end
         end
 
+        // The enable rose on the last edge, and the first operation reaches the memory two edges later.
         SWITCH_ON: begin
-          if (!mode_seen) begin
-            state_q <= DRAIN;
-            wait_q <= 2'd2;
-            abort_q <= 1'b1;
-          end else if (wait_q == 2'd0) begin
-            state_q <= MARCH;
-            element_q <= '0;
-            count_q <= '0;
-            second_q <= 1'b0;
-          end else begin
-            wait_q <= wait_q - 2'd1;
-          end
+          state_q <= MARCH;
+          element_q <= '0;
+          count_q <= '0;
+          second_q <= 1'b0;
         end
 
         MARCH: begin
           if (!mode_seen) begin
             state_q <= DRAIN;
             wait_q <= 2'd2;
-            abort_q <= 1'b1;
             bist_memory_enable <= 1'b0;
             bist_write <= 1'b0;
             bist_read <= 1'b0;
@@ -186,7 +174,6 @@ module nacalar_bist (
           bist_read <= 1'b0;
           if (wait_q == 2'd0) begin
             state_q <= SWITCH_OFF;
-            wait_q <= 2'd2;
             bist_enable_a <= 1'b0;
             bist_enable_b <= 1'b0;
           end else begin
@@ -194,26 +181,18 @@ module nacalar_bist (
           end
         end
 
-        SWITCH_OFF: begin
-          if (!mode_seen) begin
-            abort_q <= 1'b1;
-          end
-          if (wait_q != 2'd0) begin
-            wait_q <= wait_q - 2'd1;
-          end else if (!port_q && !abort_q && mode_seen) begin
+        // SWITCH_OFF, and the unused codes. The other port's enable may rise now, as each port keeps its
+        // own rule. A run that lost bist_mode goes on to stop in the next MARCH cycle, and done stays low.
+        default: begin
+          if (!port_q) begin
             state_q <= SWITCH_ON;
-            wait_q <= 2'd2;
             port_q <= 1'b1;
             bist_enable_b <= 1'b1;
           end else begin
             state_q <= IDLE;
             busy_q <= 1'b0;
-            done <= !abort_q && mode_seen;
+            done <= mode_seen;
           end
-        end
-
-        default: begin
-          state_q <= IDLE;
         end
       endcase
     end

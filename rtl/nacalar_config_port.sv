@@ -2,9 +2,10 @@
 //
 // A request toggle on the ring side and an acknowledge toggle on the domain side run a two-phase handshake
 // that repeats without pause. At each round the ring side holds the configuration and takes the domain's
-// last counter snapshot, and the domain side, seeing the request, copies the held configuration into a
-// pending register and snapshots its counters before it acknowledges. Both held copies are stable
-// whenever the other side reads them. The domain applies the pending copy at its next load strobe.
+// last counter snapshot, and the domain side, seeing the request, takes the held configuration into its
+// copy and snapshots its counters before it acknowledges. Both held copies are stable
+// whenever the other side reads them. The units behind the port take their settings at their own
+// crossing boundaries, so the copy changes in one edge and needs no load strobe.
 module nacalar_config_port #(
   parameter int                     CONFIG_BITS  = 8,
   parameter int                     STATUS_BITS  = 16,
@@ -17,7 +18,6 @@ module nacalar_config_port #(
   input  logic                   domain_clk,
   input  logic                   domain_base_rst_n,
   input  logic                   domain_rst_n,
-  input  logic                   domain_load,
   output logic [CONFIG_BITS-1:0] domain_config,
   input  logic [STATUS_BITS-1:0] domain_status
 );
@@ -29,7 +29,6 @@ module nacalar_config_port #(
   logic                   request_seen;
   logic                   acknowledge_q;
   logic                   running_q;
-  logic [CONFIG_BITS-1:0] config_pending_q;
   logic [CONFIG_BITS-1:0] domain_config_q;
   logic [STATUS_BITS-1:0] status_hold_q;
 
@@ -75,22 +74,14 @@ module nacalar_config_port #(
   always_ff @(posedge domain_clk or negedge domain_base_rst_n) begin
     if (!domain_base_rst_n) begin
       acknowledge_q <= 1'b0;
-      config_pending_q <= CONFIG_RESET;
+      domain_config_q <= CONFIG_RESET;
       status_hold_q <= '0;
     end else if (request_seen != acknowledge_q) begin
       acknowledge_q <= request_seen;
-      config_pending_q <= config_hold_q;
+      domain_config_q <= config_hold_q;
       if (running_q) begin
         status_hold_q <= domain_status;
       end
-    end
-  end
-
-  always_ff @(posedge domain_clk or negedge domain_base_rst_n) begin
-    if (!domain_base_rst_n) begin
-      domain_config_q <= CONFIG_RESET;
-    end else if (domain_load) begin
-      domain_config_q <= config_pending_q;
     end
   end
 
