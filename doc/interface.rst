@@ -70,8 +70,9 @@ The address is the cluster centre in half-strips within the chip (strip s has
 its centre at half-strip 2s) and the width is the number of strips minus one.
 For a consistent cluster from first strip f to last strip l, address = f + l
 and width = l - f. An empty crossing is all zeros. A word with valid low and
-any other bit high is a framing error and is counted for its port. The core
-treats every word with valid low as empty.
+any other bit high is a framing error and is counted for its port, from a
+few fe_clk cycles after the input domain leaves reset. The core treats every
+word with valid low as empty.
 
 Beat phase
 ~~~~~~~~~~
@@ -81,7 +82,9 @@ then run as long as fe_clk runs. No soft reset stops them. The toggle is 0 at
 the first fe_clk edge of the input domain after rst_n and flips on every
 edge. A beat sampled while the toggle equals the beat phase bit of the control
 register is beat 0. Because the front-end chips do not frame on our reset,
-the right setting of the bit is known only after a calibration.
+the right setting of the bit is known only after a calibration. A change of
+the bit takes effect after the next beat 1, and the beat that follows it
+belongs to no crossing.
 
 Calibration must not use empty crossings. Both beats of an empty crossing are
 zero, so a word built from beat 1 of one crossing and beat 0 of the next is
@@ -117,9 +120,10 @@ either written whole on all ports or not at all, and the core only ever sees
 whole blocks whose crossings are aligned across the ports.
 
 The core reads one crossing from all eight FIFOs together every third core_clk
-cycle, whenever the FIFOs hold one. The FIFOs fill only while the core or the
-link is held, because a crossing arrives every 25 ns and is read every
-22.5 ns.
+cycle, whenever the FIFOs hold one. Nothing inside the chip holds the reads,
+because the output side drops a block rather than stall. A crossing arrives
+every 25 ns and is read every 22.5 ns, so the FIFOs fill only while core_clk
+is stopped or runs slower than 120 MHz.
 
 Boundary merge and width limit
 ------------------------------
@@ -202,7 +206,10 @@ Blocks that are ready go out back to back with no idle between them, and idle
 words fill the link otherwise. A full block is 13 words, or 195 ns against a
 block period of 200 ns. A block that arrives at the output buffer while it
 lacks room for all its words is dropped whole and counted in the output abort
-counter.
+counter. At 133.3 MHz the link keeps up with full load, but it needs 26 core
+cycles for a full block against 24 for eight crossings, so with core_clk
+between about 120 and 130 MHz a full load fills the buffer and blocks are
+aborted.
 
 out_clk runs whenever core_clk runs, through every reset except while core_clk
 stops. Words change only at its rising edges, so the receiver never sees a

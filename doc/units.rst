@@ -123,7 +123,10 @@ fifo_write_address       8        shared address
 fifo_write_data          8 x 32   port k at [32k-1 -: 32]: {8'b0, tag[11:0],
                                   word[11:0]}
 write_pointer_gray       9        Gray-coded write pointer, a register
-write_side_running       1        a register, 1 while the write side runs
+write_side_running       1        a register, 1 while the write side runs;
+                                  it rises 8 fe_clk cycles after the side's
+                                  reset ends, so a reset of any length is
+                                  seen by the other side
 framing_error            8        one-cycle pulse per port and word
 busy_drop                8        one-cycle pulse per enabled port, add 8
 ======================== ======== ================================================
@@ -142,8 +145,14 @@ crossing_words           8 x 12   port k at [12k-1 -: 12]
 crossing_flush           1        high while the write side is seen in reset; the
                                   pipeline discards its open block
 read_pointer_gray        9        register, to the write side
-read_side_running        1        register, to the write side
+read_side_running        1        register, to the write side; rises 16
+                                  core_clk cycles after the side's reset ends
 ======================== ======== ================================================
+
+crossing_flush resets to 1. nacalar_fifo_bank passes the wrapper's ports
+with the data buses widened to all eight ports (write_data and read_data,
+port k at [32k-1 -: 32]), and nacalar_fifo_read takes read_data as
+fifo_read_data.
 
 Core pipeline
 ~~~~~~~~~~~~~
