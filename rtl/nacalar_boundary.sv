@@ -2,8 +2,8 @@
 // A cluster that touches the upper edge of chip k and one that touches the
 // lower edge of chip k+1 of the same sensor become one cluster, which goes to
 // the segment holding its centre while the other slot empties. The first stage
-// forms every slot's centre across the sensor and its width in strips, the
-// second drops slots wider than width_limit and counts them.
+// forms every slot's centre across the sensor and marks slots wider than
+// width_limit, the second drops and counts them.
 module nacalar_boundary (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,13 +37,14 @@ module nacalar_boundary (
   logic [9:0] slot_next_centre[8];
   logic [4:0] slot_next_width [8];
 
+  logic       slot_wide [8];
+
   logic       stage_valid_q;
   logic [9:0] stage_tag_q;
   logic       slot_valid_q [8];
+  logic       slot_wide_q  [8];
   logic [9:0] slot_centre_q[8];
-  logic [4:0] slot_width_q [8];
 
-  logic [7:0] drop;
   logic [3:0] drop_count;
 
   // Edge clusters
@@ -98,6 +99,14 @@ module nacalar_boundary (
     end
   end
 
+  // Width limit
+  // width_limit is read at this one edge only, so each crossing sees one setting.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      slot_wide[p] = slot_next_width[p] > width_limit;
+    end
+  end
+
   // Stage 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,27 +114,25 @@ module nacalar_boundary (
       stage_tag_q   <= '0;
       for (int p = 0; p < 8; p++) begin
         slot_valid_q[p]  <= 1'b0;
+        slot_wide_q[p]   <= 1'b0;
         slot_centre_q[p] <= '0;
-        slot_width_q[p]  <= '0;
       end
     end else begin
       stage_valid_q <= crossing_valid && !crossing_flush;
       stage_tag_q   <= crossing_tag[9:0];
       for (int p = 0; p < 8; p++) begin
         slot_valid_q[p]  <= crossing_valid && !crossing_flush && slot_next_valid[p];
+        slot_wide_q[p]   <= slot_wide[p];
         slot_centre_q[p] <= slot_next_centre[p];
-        slot_width_q[p]  <= slot_next_width[p];
       end
     end
   end
 
-  // Width limit
-  // width_limit is read at this one stage only, so each crossing sees one setting.
+  // Drop count
   always_comb begin
     drop_count = '0;
     for (int p = 0; p < 8; p++) begin
-      drop[p]    = slot_valid_q[p] && (slot_width_q[p] > width_limit);
-      drop_count = drop_count + {3'b0, drop[p]};
+      drop_count = drop_count + {3'b0, slot_valid_q[p] && slot_wide_q[p]};
     end
   end
 
@@ -144,9 +151,9 @@ module nacalar_boundary (
       cluster_tag     <= stage_tag_q;
       wide_drop_count <= crossing_flush ? 4'd0 : drop_count;
       for (int s = 0; s < 4; s++) begin
-        bottom_valid[s]           <= slot_valid_q[s] && !drop[s] && !crossing_flush;
+        bottom_valid[s]           <= slot_valid_q[s] && !slot_wide_q[s] && !crossing_flush;
         bottom_centre[10*s +: 10] <= slot_centre_q[s];
-        top_valid[s]              <= slot_valid_q[s + 4] && !drop[s + 4] && !crossing_flush;
+        top_valid[s]              <= slot_valid_q[s + 4] && !slot_wide_q[s + 4] && !crossing_flush;
         top_centre[10*s +: 10]    <= slot_centre_q[s + 4];
       end
     end

@@ -25,7 +25,6 @@ module nacalar_collector #(
   logic [5:0]            base_fill;
   logic [5:0]            base_lost;
   logic [CANDIDATES-1:0] base_valid;
-  logic [CANDIDATES-1:0] fill_select;
 
   logic [2:0]  stub_count;
   logic [15:0] packed_stub  [4];
@@ -35,7 +34,8 @@ module nacalar_collector #(
   logic [2:0]  lost_count;
 
   logic [CANDIDATES-1:0] slot_write;
-  logic [15:0]           slot_data [CANDIDATES];
+  logic [15:0]           lane_stub [4];
+  logic [6:0]            fill_end;
 
   assign take = stub_crossing_valid && !crossing_flush;
 
@@ -71,20 +71,17 @@ module nacalar_collector #(
     end
   end
 
-  // Slot d places after the fill point takes packed stub d
+  // Slot writes
+  // Packed stub d lands in slot base_fill + d, so slot j always takes lane
+  // j % 4 of the packed stubs rotated by base_fill, and needs no mux of its own.
+  assign fill_end = {1'b0, base_fill} + {4'b0, placed_count};
+
   always_comb begin
-    for (int j = 0; j < CANDIDATES; j++) begin
-      fill_select[j] = (base_fill == 6'(j));
+    for (int m = 0; m < 4; m++) begin
+      lane_stub[m] = packed_stub[2'(m - int'(base_fill[1:0]))];
     end
     for (int j = 0; j < CANDIDATES; j++) begin
-      slot_write[j] = 1'b0;
-      slot_data[j]  = '0;
-      for (int d = 0; d < 4; d++) begin
-        if (j >= d && fill_select[j - d] && placed[d]) begin
-          slot_write[j] = 1'b1;
-          slot_data[j]  = slot_data[j] | packed_stub[d];
-        end
-      end
+      slot_write[j] = (7'(j) >= {1'b0, base_fill}) && (7'(j) < fill_end);
     end
   end
 
@@ -99,7 +96,7 @@ module nacalar_collector #(
       for (int j = 0; j < CANDIDATES; j++) begin
         slot_valid[j] <= base_valid[j] || slot_write[j];
         if (slot_write[j]) begin
-          slot_stubs[16*j +: 16] <= slot_data[j];
+          slot_stubs[16*j +: 16] <= lane_stub[j % 4];
         end
       end
     end

@@ -327,7 +327,7 @@ module chain_tb #(
     foreach (crossings[c]) begin
       cluster_t slots[8];
       int drops;
-      boundary(crossings[c].words, width_at[crossings[c].edge_seen + 1], slots, drops);
+      boundary(crossings[c].words, width_at[crossings[c].edge_seen], slots, drops);
       drops_expected += drops;
       for (int s = 0; s < 4; s++) begin
         stub_t stub;
