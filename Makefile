@@ -1,0 +1,114 @@
+# Nacalar-CIC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+BUILD := build/flow
+NUM_CORES ?= 8
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SDC ?= sdc/func.sdc
+CORE_SIDE ?=
+export BUILD NUM_CORES SDC CORE_SIDE
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL))"
+ORFS_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/nacalar_cic/base
+ORFS_REPORTS := $(BUILD)/orfs/reports/ihp-sg13g2/nacalar_cic/base
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+
+.PHONY: all synth floorplan scan pdn global_place detail_place flow
+all flow: detail_place
+synth floorplan scan pdn global_place detail_place: %: $(BUILD)/%.odb
+
+# Stage signatures
+# Each stage has a hash of its scripts, settings and the signature of the
+# stage before it. The file is rewritten only when the hash changes, so a stage
+# reruns when the content of its inputs changes, never for a file date alone.
+define signature
+	@mkdir -p $(BUILD)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.sig: FORCE
+	$(call signature,$(RTL) flow/config.mk flow/synth.sdc,$(RTL))
+$(BUILD)/floorplan.sig: $(BUILD)/synth.sig FORCE
+	$(call signature,$< flow/setup.tcl flow/floorplan.tcl,$(CORE_SIDE))
+$(BUILD)/scan.sig: $(BUILD)/floorplan.sig FORCE
+	$(call signature,$< flow/setup.tcl flow/scan.tcl)
+$(BUILD)/pdn.sig: $(BUILD)/scan.sig FORCE
+	$(call signature,$< flow/setup.tcl flow/pdn.tcl)
+$(BUILD)/global_place.sig: $(BUILD)/pdn.sig FORCE
+	$(call signature,$< flow/setup.tcl flow/global_place.tcl $(SDC))
+$(BUILD)/detail_place.sig: $(BUILD)/global_place.sig FORCE
+	$(call signature,$< flow/setup.tcl flow/detail_place.tcl)
+
+# Synthesis in ORFS
+$(BUILD)/synth.odb: $(BUILD)/synth.sig
+	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) synth 2>&1 | tee $(BUILD)/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# Our own stages in OpenROAD
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sig | $(BUILD)/synth.odb
+$(BUILD)/scan.odb: $(BUILD)/scan.sig | $(BUILD)/floorplan.odb
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sig | $(BUILD)/scan.odb
+$(BUILD)/global_place.odb: $(BUILD)/global_place.sig | $(BUILD)/pdn.odb
+$(BUILD)/detail_place.odb: $(BUILD)/detail_place.sig | $(BUILD)/global_place.odb
+$(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global_place.odb $(BUILD)/detail_place.odb:
+	$(OPENROAD) flow/$(basename $(notdir $@)).tcl 2>&1 | tee $(BUILD)/$(basename $(notdir $@)).log
+
+# Pictures of a stage, as build/flow/STAGE.png
+.PHONY: image-%
+image-%: $(BUILD)/%.odb
+	echo 'read_db $<; write_def $(BUILD)/$*.def' | $(OPENROAD) > /dev/null
+	klayout -zz -r flow/image.py -rd def=$(BUILD)/$*.def -rd png=$(BUILD)/$*.png \
+	  -rd lefs="$(LEFS)" > /dev/null 2>&1
+
+# Floorplan and layer rules on the placed design, and once on a damaged copy
+# that the check must reject
+.PHONY: check-floorplan check-floorplan-rejects
+check-floorplan: $(BUILD)/detail_place.odb
+	ODB=$< BASIS=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan-rejects: $(BUILD)/detail_place.odb
+	$(OPENROAD) tests/cases/floorplan_damage.tcl > $(BUILD)/damaged.log
+	! ODB=$(BUILD)/damaged.odb BASIS=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/damaged_check.log
+	@for rule in square utilization keep-out pads macros layers; do \
+	  grep -q "FAIL $$rule" $(BUILD)/damaged_check.log || { echo "damaged copy passed $$rule"; exit 1; }; \
+	done
+
+# Sign-off
+.PHONY: signoff-bench early
+signoff-bench:
+	signoff run signoff/nacalar_cic.toml --only lock,design,bench
+early: $(BUILD)/detail_place.odb
+	signoff run signoff/nacalar_cic.toml --early $<
+
+# Continuous integration
+CI_STEPS := signoff-bench flow early check-floorplan check-floorplan-rejects
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)
