@@ -248,7 +248,9 @@ module chain_tb #(
         block_end_edge[int'(crossing_tag[9:3])] = edge_count;
       end
     end
-    if (buffer_write_enable) begin
+    if (!rst_n) begin
+      block_left = 0;
+    end else if (buffer_write_enable) begin
       if (block_left == 0) begin
         int latency;
         latency = edge_count - (block_end_edge[int'(buffer_write_data[15:9])] - 2);
@@ -466,6 +468,22 @@ module chain_tb #(
     send_block(4, 1);
     repeat (4) @(negedge clk);
     flush_for(3);
+    send_block(4);
+
+    // Reset in mid-block, once the block before is in the buffer: what the
+    // pipeline and the buffer hold is lost, and a crossing comes in the first
+    // cycle after release
+    send_block(4);
+    for (int c = 0; c < 5; c++) begin
+      send(full, 3);
+    end
+    rst_n = 1'b0;
+    @(negedge clk);
+    link_words = {};
+    @(negedge clk);
+    rst_n = 1'b1;
+    tag = (tag + 7) / 8 * 8;
+    send_block(4);
     send_block(4);
 
     // Random blocks with settings that change at any cycle

@@ -121,6 +121,7 @@ module output_tb;
   int        aborts_expected = 0;
   int        aborts_seen = 0;
   int        words_sent = 0;
+  int        words_sent_before_reset = 0;
   int        idle_words = 0;
   bit        in_block = 0;
   int        block_left = 0;
@@ -161,7 +162,10 @@ module output_tb;
   bit [8:0] write_pointer_last = '0;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      write_pointer_last = '0;
+      words_written = 0;
+    end else begin
       if (write_pointer != write_pointer_last) begin
         check(block_ends.size() != 0 && int'(write_pointer) == block_ends[0] % 512
               && words_written == block_ends[0],
@@ -297,6 +301,28 @@ module output_tb;
       send($urandom_range(0, 12), $urandom_range(0, 1), $urandom_range(0, 2), 27);
     end
     drain();
+
+    // Reset in mid-traffic: the buffer's blocks are lost and the link goes
+    // idle at once. The link leaves reset a few cycles after the writer, and a
+    // block comes in the first cycle after the writer's release.
+    send(12, 0, 0, 24);
+    send(12, 0, 0, 10);
+    rst_n = 1'b0;
+    half_rst_n = 1'b0;
+    @(negedge clk);
+    words_sent_before_reset = words_sent;
+    link_words = {};
+    block_ends = {};
+    in_block = 0;
+    words_accepted = 0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    send(5, 0, 0, 3);
+    half_rst_n = 1'b1;
+    repeat (21) @(negedge clk);
+    send(12, 0, 1, 24);
+    drain();
+    check(words_sent - words_sent_before_reset == 19, "blocks after the reset");
 
     check(link_words.size() == 0, "link words left");
     check(idle_while_checked == 0, $sformatf("%0d idle words while blocks were ready", idle_while_checked));

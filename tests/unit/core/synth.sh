@@ -11,7 +11,10 @@ mkdir -p "$build"
 # name, module, parameters
 units=(
   "boundary nacalar_boundary"
+  "correlator_0 nacalar_correlator -G SEGMENT=0"
   "correlator_1 nacalar_correlator -G SEGMENT=1"
+  "correlator_2 nacalar_correlator -G SEGMENT=2"
+  "correlator_3 nacalar_correlator -G SEGMENT=3"
   "collector_32 nacalar_collector -G CANDIDATES=32"
   "collector_24 nacalar_collector -G CANDIDATES=24"
   "output_writer nacalar_output_writer"
