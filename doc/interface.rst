@@ -362,7 +362,7 @@ IDCODE      0001   32 bits      0x1C1C0001 (version 1, part 0xC1C0,
                                 manufacturer field 0, bit 0 set);
                                 selected in Test-Logic-Reset
 TEST_MODE   0010   2 bits       [0] test_mode, [1] bist_mode; captures the
-                                current modes, takes effect at Update-DR
+                                bits last written, takes effect at Update-DR
 BIST_CTRL   0011   1 bit        [0] start; captures 1 while a run is busy;
                                 a 1 at Update-DR starts a run
 BIST_STATUS 0100   16 bits      [0] done, [1] fail, [5:2] memory, [6] port,
@@ -376,7 +376,8 @@ Every other code selects BYPASS.
 Test and BIST mode
 ~~~~~~~~~~~~~~~~~~
 
-A change of mode takes effect within 8 TCK cycles of Update-DR. The chip
+A change of mode takes effect within 8 TCK cycles of Update-DR (5 in this
+design). The chip
 first holds the input, core, output and ring domains and the configuration
 copies in reset, then switches their clocks, and only then releases them, so
 no live register sees a clock switch. Setting both bits is test mode, and

@@ -85,7 +85,7 @@ fe_rst_n            fe_clk    rst_n, mode_hold, input soft reset
 core_base_rst_n     core_clk  rst_n, mode_hold
 core_rst_n          core_clk  rst_n, mode_hold, core soft reset
 half_rst_n          half_clk  rst_n, mode_hold, core soft reset
-ring_line_rst_n     ring_clk  rst_n
+ring_line_rst_n     ring_clk  rst_n, mode_hold
 ring_rst_n          ring_clk  rst_n, mode_hold
 bist_rst_n          core_clk  rst_n
 tap_rst_n           tck       rst_n while test_mode is 0 (asynchronous, not synchronized)
@@ -96,12 +96,18 @@ its own clock. In test mode every one of them is rst_n itself, and the soft
 resets and mode_hold are ignored.
 
 The mode sequencer in nacalar_tap turns the TEST_MODE register into four
-signals: test_mode, bist_mode, clock_select and mode_hold. On any change of
-the requested mode it raises mode_hold, waits two TCK cycles, changes
-clock_select (which is test_mode or bist_mode), waits two more TCK cycles,
-and then changes test_mode and bist_mode. mode_hold stays high while
-bist_mode is 1 and falls two TCK cycles after everything has settled back to
-functional mode.
+signals: test_mode, bist_mode, clock_select and mode_hold. On entry to a test
+or BIST mode it raises mode_hold, changes clock_select two TCK cycles later
+and sets the mode two cycles after that. On exit it goes in the reverse
+order: the mode falls, then clock_select, then mode_hold. A change between
+test and BIST mode drops the old mode first. The mode settles 5 TCK cycles
+after Update-DR. mode_hold stays high while bist_mode is 1.
+
+The TAP's test_mode register has no reset, because tap_rst_n is rst_n gated
+by that register itself. Test-Logic-Reset clears it. A four-state
+simulation must give it a starting value, as for the divider, and a chip
+that powers up with it set leaves test mode after about 12 TCK cycles with
+tms high, which the board provides in normal operation.
 
 Data path signals
 -----------------
