@@ -105,14 +105,6 @@ module nacalar_clocks (
     .rst_n      (half_rst_n)
   );
 
-  nacalar_reset_sync u_ring_line_reset (
-    .clk        (ring_clk),
-    .reset_in_n (rst_n),
-    .test_mode  (test_mode),
-    .test_rst_n (rst_n),
-    .rst_n      (ring_line_rst_n)
-  );
-
   nacalar_reset_sync u_ring_reset (
     .clk        (ring_clk),
     .reset_in_n (base_release_n),
@@ -120,6 +112,10 @@ module nacalar_clocks (
     .test_rst_n (rst_n),
     .rst_n      (ring_rst_n)
   );
+
+  // The delay line is held with the decoder, so a clock switch at BIST entry
+  // or exit reaches no live ring register.
+  assign ring_line_rst_n = ring_rst_n;
 
   nacalar_reset_sync u_bist_reset (
     .clk        (core_clk),
