@@ -114,7 +114,7 @@ module nacalar_collector #(
       block_lost  <= '0;
       block_valid <= 1'b0;
     end else begin
-      fill_q      <= base_fill + {3'b0, placed_count};
+      fill_q      <= fill_end[5:0];
       block_lost  <= base_lost + {3'b0, lost_count};
       block_valid <= take && (stub_tag[2:0] == 3'd7);
       if (take) begin

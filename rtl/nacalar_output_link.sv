@@ -20,9 +20,9 @@ module nacalar_output_link (
   logic word_ready_q;
 
   // Buffer read
-  // write_pointer is a core_clk register. half_clk is core_clk divided by two
-  // on the same tree, so the compare is a synchronous path of one core cycle
-  // and needs no synchronizer.
+  // write_pointer is a core_clk register. half_clk is core_clk divided by two,
+  // so the compare is timed as a synchronous path of one core cycle and needs
+  // no synchronizer.
   assign buffer_read_enable  = (read_pointer != write_pointer);
   assign buffer_read_address = read_pointer[7:0];
 

@@ -38,8 +38,8 @@ module nacalar_output_writer (
   logic [15:0]  header;
 
   // Room check
-  // read_pointer is a half_clk register. half_clk is core_clk divided by two
-  // on the same tree, so this is a synchronous path and needs no synchronizer.
+  // read_pointer is a half_clk register. half_clk is core_clk divided by two,
+  // so the path is timed as a synchronous one and needs no synchronizer.
   // used_q lags the link by one cycle, which only ever understates the room.
   assign room            = ({1'b0, used_q} + {6'b0, sorted_count}) < 10'd256;
   assign block_truncated = (sorted_beyond != 6'd0) || (sorted_lost != 6'd0);
