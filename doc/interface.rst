@@ -133,8 +133,8 @@ Per sensor, a cluster of chip k that touches the chip's upper edge
 touches its lower edge (address <= width) are merged into one cluster. In
 half-strips across the sensor (chip k begins at 256 (k - 1)), the merged
 cluster runs from L = 256 (k - 1) + address_k - width_k to
-H = 256 k + address_k+1 + width_k+1. Its centre is (L + H) / 2, rounded
-down, and its width is (H - L) / 2 + 1 strips. Every other cluster keeps its
+H = 256 k + address_k+1 + width_k+1. Its centre is (L + H) / 2 and its
+width is (H - L) / 2 + 1 strips, both rounded down. Every other cluster keeps its
 own centre, 256 (k - 1) + address, and its width + 1 strips.
 
 A cluster belongs to the segment that contains its centre, with the boundary
@@ -316,7 +316,9 @@ input soft reset    Holds the input domain. Inputs are ignored, FIFO writes stop
                     both FIFO pointers return to zero. The framing error and busy
                     violation counters return to zero. The block that the core has
                     begun to read is discarded: its candidates are cleared and it
-                    sends nothing. Blocks already closed are sent. Configuration,
+                    sends nothing. Blocks already closed are sent; a block is
+                    closed once its last crossing has passed the collector, 6
+                    core cycles after that crossing's FIFO read. Configuration,
                     beat toggle and crossing counter are kept.
 core soft reset     Holds the core and output domains. FIFOs are flushed, the link
                     sends idles with out_clk running, blocks in the pipeline and the

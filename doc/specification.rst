@@ -28,15 +28,18 @@ Unit                    Work                                             Edges
 FIFO read               one word of each SRAM, captured at the DOUT pins 1
 boundary                merges across chip edges, segment of each        2
                         cluster, width limit
-correlator (four)       bend against three top segments, window, ties    3
+correlator (four)       bend against three top segments, window, ties    2
 collector               candidate slots of the open block                1
 sorter                  twelve smallest abs(bend) of CANDIDATES slots    5
 output writer           registered address and data onto the buffer      1
 ======================= ================================================ ======
 
-The edges add up to 13 against the limit of 14 core cycles from the FIFO read
-of a block's last crossing to the buffer's write of its header, so one cycle
-is kept in reserve for timing work. An assertion in the output writer holds
+The writer's register loads at edge 12 and the buffer takes the header at
+edge 13, against the limit of 14 core cycles from the FIFO read of a block's
+last crossing to the buffer's write of its header, so one cycle is kept in
+reserve for timing work. The plan gave the correlator three edges, but its
+window and selection fit one stage, and that stage pays for the writer's
+register. An assertion in the output writer holds
 the limit in simulation, and the testbench measures it at the SRAM pins.
 
 Rates and margins

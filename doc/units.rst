@@ -163,22 +163,32 @@ fifo_read_data.
 Core pipeline
 ~~~~~~~~~~~~~
 
-==================== ============================================================ ======
-Unit                 Output                                                       Edges
-==================== ============================================================ ======
-nacalar_fifo_read    crossing_valid, crossing_tag, crossing_words                 1
-nacalar_boundary     cluster_valid, tag, bottom and top slots: valid, centre[9:0] 2
-                     (across the sensor), per segment; wide_drop_count[3:0]
-nacalar_correlator   stub_valid, stub[15:0] per segment, tag                      3
-nacalar_collector    in_valid, in_block, in_lost, in_slot_valid, in_stubs to the  1
-                     sorter
-nacalar_sorter       out_valid, out_block, out_lost, out_count, out_beyond,       5
-                     out_stubs
-nacalar_output_writer header and stubs onto the buffer's write port               1
-==================== ============================================================ ======
+===================== ============================================================ ======
+Unit                  Output                                                       Edges
+===================== ============================================================ ======
+nacalar_fifo_read     crossing_valid, crossing_tag, crossing_words                 1
+nacalar_boundary      cluster_valid, cluster_tag[9:0], bottom_valid[3:0],          2
+                      bottom_centre[39:0], top_valid[3:0], top_centre[39:0]
+                      (segment S at [10S +: 10], centres across the sensor),
+                      wide_drop_count[3:0]
+nacalar_correlator    stub_crossing_valid, stub_tag[9:0], stub_valid, stub[15:0]   2
+nacalar_collector     block_valid, block_number, block_lost, slot_valid,           1
+                      slot_stubs to the sorter
+nacalar_sorter        out_valid, out_block, out_lost, out_count, out_beyond,       5
+                      out_stubs
+nacalar_output_writer buffer_write_enable, buffer_write_address,                   1
+                      buffer_write_data (registered)
+===================== ============================================================ ======
 
-The edges add up to 13 from the FIFO read to the registered write port of the
-output buffer, one fewer than the 14 allowed. crossing_flush clears every
+The FIFO read is edge 0. The captured crossing is at edge 1, the boundary
+unit's output at edge 3, the stubs at edge 5, the closed block at edge 6, the
+sorted block at edge 11, the writer's register at edge 12, and the buffer
+takes the header at edge 13, one fewer than the 14 allowed. The correlator
+was planned at three edges, but its window and selection fit one stage
+together, which leaves the reserve cycle. width_limit is read at the
+boundary's first edge and offset and window together at the correlator's
+first edge, so each crossing sees one setting of each register. The four
+correlators each carry the tag, and the collector takes segment 1's copy. crossing_flush clears every
 valid bit from the FIFO read to the collector and empties the open block's
 slots. nacalar_output_writer holds an assertion that the header's write comes
 at most 14 cycles after the read of the block's last crossing.
@@ -196,8 +206,11 @@ idle word 0xFFF8. half_clk is core_clk divided by two, so these pointers cross
 synchronously and need no synchronizer.
 
 Events to the counters, each a one-cycle pulse or count in its domain:
-wide_drop_count (0 to 8 per crossing), candidate_loss_count (in_lost +
-out_beyond per block), truncated, output_abort.
+wide_drop_count (0 to 8 per crossing), candidate_loss_count with
+candidate_loss_valid (out_lost + out_beyond, one edge after out_valid, for
+every block written or aborted), and truncated and output_abort on that same
+edge. The writer also takes crossing_valid, crossing_tag and crossing_flush,
+for its latency assertion only.
 
 Ring and configuration
 ----------------------

@@ -1,8 +1,8 @@
 // Stub search of one segment
 // The bottom cluster of segment SEGMENT is paired with the top clusters of the
-// segments below, at and above it. The first stage forms the three bends, the
-// second applies the window, and the third keeps the pair of smallest
-// magnitude, the lower top segment winning a tie.
+// segments below, at and above it. The first stage forms the three bends, and
+// the second applies the window and keeps the pair of smallest magnitude, the
+// lower top segment winning a tie.
 module nacalar_correlator #(
   parameter int SEGMENT = 0
 ) (
@@ -39,12 +39,6 @@ module nacalar_correlator #(
   logic [2:0]  magnitude [3];
   logic        accept    [3];
 
-  logic        window_valid_q;
-  logic [9:0]  window_tag_q;
-  logic [8:0]  window_strip_q;
-  logic        accept_q    [3];
-  logic [2:0]  magnitude_q [3];
-  logic [3:0]  window_bend_q [3];
 
   logic        best_found;
   logic [2:0]  best_magnitude;
@@ -94,38 +88,7 @@ module nacalar_correlator #(
     end
   end
 
-  // Window
-  always_comb begin
-    for (int n = 0; n < 3; n++) begin
-      magnitude[n] = bend_q[n][3] ? 3'(-bend_q[n][2:0]) : bend_q[n][2:0];
-      accept[n]    = bend_small_q[n] && (magnitude[n] <= bend_window_q);
-    end
-  end
-
-  // Stage 2
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_valid_q <= 1'b0;
-      window_tag_q   <= '0;
-      window_strip_q <= '0;
-      for (int n = 0; n < 3; n++) begin
-        accept_q[n]      <= 1'b0;
-        magnitude_q[n]   <= '0;
-        window_bend_q[n] <= '0;
-      end
-    end else begin
-      window_valid_q <= bend_valid_q && !crossing_flush;
-      window_tag_q   <= bend_tag_q;
-      window_strip_q <= bend_strip_q;
-      for (int n = 0; n < 3; n++) begin
-        accept_q[n]      <= accept[n] && !crossing_flush;
-        magnitude_q[n]   <= magnitude[n];
-        window_bend_q[n] <= bend_q[n];
-      end
-    end
-  end
-
-  // Smallest magnitude, lower segment first
+  // Window and smallest magnitude, lower segment first
   // Each segment holds one top cluster, so two pairs of one segment never
   // tie and the rule for the negative bend has nothing to decide here.
   always_comb begin
@@ -133,15 +96,17 @@ module nacalar_correlator #(
     best_magnitude = '0;
     best_bend      = '0;
     for (int n = 0; n < 3; n++) begin
-      if (accept_q[n] && (!best_found || magnitude_q[n] < best_magnitude)) begin
+      magnitude[n] = bend_q[n][3] ? 3'(-bend_q[n][2:0]) : bend_q[n][2:0];
+      accept[n]    = bend_small_q[n] && (magnitude[n] <= bend_window_q);
+      if (accept[n] && (!best_found || magnitude[n] < best_magnitude)) begin
         best_found     = 1'b1;
-        best_magnitude = magnitude_q[n];
-        best_bend      = window_bend_q[n];
+        best_magnitude = magnitude[n];
+        best_bend      = bend_q[n];
       end
     end
   end
 
-  // Stage 3
+  // Stage 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stub_crossing_valid <= 1'b0;
@@ -149,10 +114,10 @@ module nacalar_correlator #(
       stub_valid          <= 1'b0;
       stub                <= '0;
     end else begin
-      stub_crossing_valid <= window_valid_q && !crossing_flush;
-      stub_tag            <= window_tag_q;
+      stub_crossing_valid <= bend_valid_q && !crossing_flush;
+      stub_tag            <= bend_tag_q;
       stub_valid          <= best_found && !crossing_flush;
-      stub                <= {window_tag_q[2:0], window_strip_q, best_bend};
+      stub                <= {bend_tag_q[2:0], bend_strip_q, best_bend};
     end
   end
 

@@ -120,9 +120,15 @@ module chain_tb #(
     .out_stubs     (out_stubs)
   );
 
-  // +late puts one register between sorter and writer, which the writer's
-  // latency assertion must catch
+  // +late puts two registers between sorter and writer, one past the reserve
+  // cycle, which the writer's latency assertion must catch
   bit late = 0;
+  logic         early_valid_q = 1'b0;
+  logic [6:0]   early_block_q;
+  logic [5:0]   early_lost_q;
+  logic [3:0]   early_count_q;
+  logic [5:0]   early_beyond_q;
+  logic [191:0] early_stubs_q;
   logic         late_valid_q = 1'b0;
   logic [6:0]   late_block_q;
   logic [5:0]   late_lost_q;
@@ -131,12 +137,18 @@ module chain_tb #(
   logic [191:0] late_stubs_q;
 
   always @(posedge clk) begin
-    late_valid_q <= out_valid;
-    late_block_q <= out_block;
-    late_lost_q <= out_lost;
-    late_count_q <= out_count;
-    late_beyond_q <= out_beyond;
-    late_stubs_q <= out_stubs;
+    early_valid_q <= out_valid;
+    early_block_q <= out_block;
+    early_lost_q <= out_lost;
+    early_count_q <= out_count;
+    early_beyond_q <= out_beyond;
+    early_stubs_q <= out_stubs;
+    late_valid_q <= early_valid_q;
+    late_block_q <= early_block_q;
+    late_lost_q <= early_lost_q;
+    late_count_q <= early_count_q;
+    late_beyond_q <= early_beyond_q;
+    late_stubs_q <= early_stubs_q;
   end
 
   assign sorted_valid  = late ? late_valid_q : out_valid;
@@ -307,7 +319,7 @@ module chain_tb #(
   end
 
   // Model of one block from the crossings sent for it. A flush seen from its
-  // first crossing to five edges after its last discards it.
+  // first crossing to four edges after its last discards it.
   task automatic model_block(input crossing_t crossings[$]);
     bit [15:0] block_stubs[$];
     bit [15:0] words[$];
@@ -315,7 +327,7 @@ module chain_tb #(
     int beyond;
     bit flushed;
     flushed = 0;
-    for (int e = crossings[0].edge_seen; e <= crossings[7].edge_seen + 5; e++) begin
+    for (int e = crossings[0].edge_seen; e <= crossings[7].edge_seen + 4; e++) begin
       while (!flush_at.exists(e)) begin
         @(posedge clk);
       end
@@ -455,7 +467,7 @@ module chain_tb #(
       send('0, 3);
     end
 
-    // Flush in mid-block, then within five edges of the last read, then just after
+    // Flush in mid-block, then within four edges of the last read, then just after
     send_block(4);
     for (int c = 0; c < 4; c++) begin
       send(full, 3);
@@ -463,10 +475,9 @@ module chain_tb #(
     flush_for(6);
     send_block(4, 1);
     @(negedge clk);
-    @(negedge clk);
     flush_for(3);
     send_block(4, 1);
-    repeat (4) @(negedge clk);
+    repeat (3) @(negedge clk);
     flush_for(3);
     send_block(4);
 
