@@ -316,9 +316,12 @@ input soft reset    Holds the input domain. Inputs are ignored, FIFO writes stop
                     both FIFO pointers return to zero. The framing error and busy
                     violation counters return to zero. The block that the core has
                     begun to read is discarded: its candidates are cleared and it
-                    sends nothing. Blocks already closed are sent; a block is
-                    closed once its last crossing has passed the collector, 6
-                    core cycles after that crossing's FIFO read. Configuration,
+                    sends nothing. Blocks already closed are sent. A block is
+                    closed 7 core cycles after the FIFO read of its last
+                    crossing, when that crossing has passed the collector.
+                    Because the reset reaches the core through synchronizers,
+                    a block whose last crossing was read within about 4 core
+                    cycles of that point may go either way. Configuration,
                     beat toggle and crossing counter are kept.
 core soft reset     Holds the core and output domains. FIFOs are flushed, the link
                     sends idles with out_clk running, blocks in the pipeline and the
