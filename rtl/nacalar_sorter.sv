@@ -49,6 +49,19 @@ module nacalar_sorter #(
     end
   end
 
+  // |bend| below a threshold, straight from the two's complement bend to keep the counts shallow
+  function automatic logic below_bend(input logic [3:0] bend, input int threshold);
+    if (threshold <= 0) begin
+      below_bend = 1'b0;
+    end else if (threshold >= 8) begin
+      below_bend = 1'b1;
+    end else if (bend[3]) begin
+      below_bend = bend > 4'(16 - threshold);
+    end else begin
+      below_bend = bend < 4'(threshold);
+    end
+  endfunction
+
   // Stage 1 valid slots below each |bend| in each block of eight, at [4*(9*block + |bend|) +: 4]
   logic [BLOCKS*9*4-1:0] below_count;
 
@@ -58,7 +71,7 @@ module nacalar_sorter #(
         logic [3:0] sum;
         sum = 4'd0;
         for (int i = 0; i < CANDIDATES; i++) begin
-          if (i / 8 == b && in_slot_valid[i] && 4'(magnitude[3*i +: 3]) < 4'(t)) begin
+          if (i / 8 == b && in_slot_valid[i] && below_bend(in_stubs[16*i +: 4], t)) begin
             sum = sum + 4'd1;
           end
         end

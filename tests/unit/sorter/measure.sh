@@ -3,14 +3,21 @@
 set -euo pipefail
 
 candidates=${1:-32}
+mode=${2:-plain}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/sorter/measure_$candidates
+out=$root/build/sorter/measure_${candidates}_$mode
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 mkdir -p "$out"
 
-# ABC runs as in the chip's synthesis: area script with buffering and sizing, clock period as delay target.
-printf "set_driving_cell sg13g2_buf_4\nset_load 6.0\n" > "$out/abc.constr"
+# ABC maps plainly against the clock period, or (area) with the flow's own script, driver and load, which
+# adds buffers and sizing.
+if [ "$mode" = area ]; then
+  printf "set_driving_cell sg13g2_buf_4\nset_load 6.0\n" > "$out/abc.constr"
+  abc="abc -script $FLOW_HOME/scripts/abc_area.script -liberty $liberty -constr $out/abc.constr -D 7500"
+else
+  abc="abc -liberty $liberty -D 7500"
+fi
 
 # Assertions are simulation checks, so they are dropped before mapping.
 yosys -q -l "$out/yosys.log" -p "
@@ -22,7 +29,7 @@ yosys -q -l "$out/yosys.log" -p "
   synth -top nacalar_sorter -flatten
   dfflibmap -liberty $liberty -dont_use sg13g2_dfrbp_2
   autoname
-  abc -script $FLOW_HOME/scripts/abc_area.script -liberty $liberty -constr $out/abc.constr -D 7500
+  $abc
   opt_clean
   tee -o $out/stat.txt stat -liberty $liberty
   write_verilog -noattr $out/netlist.v
