@@ -257,8 +257,9 @@ module nacalar_sorter #(
 
   // Stage 5 count, loss and bend rebuild
   //
-  // Ranks from smaller[m] up hold |bend| m or more, so |bend| of rank r is the number of those boundaries
-  // at or below r.
+  // Ranks from smaller[m] up hold |bend| m or more, so the boundaries at or below rank r form a thermometer
+  // whose length is the |bend| of rank r. Ranks at or past the count gathered no slot and are zero already,
+  // except for the bend field.
   logic [3:0]         count;
   logic [5:0]         beyond;
   logic [KEPT*16-1:0] words;
@@ -272,23 +273,25 @@ module nacalar_sorter #(
       beyond = 6'd0;
     end
     for (int r = 0; r < KEPT; r++) begin
-      logic [3:0] key;
+      logic [7:1] reached;
+      logic [2:0] key;
       logic [3:0] bend;
-      key = 4'd0;
       for (int m = 1; m < 8; m++) begin
-        if (smaller_4[4*(m-1) +: 4] <= 4'(r)) begin
-          key = key + 4'd1;
-        end
+        reached[m] = smaller_4[4*(m-1) +: 4] <= 4'(r);
       end
+      key[2] = reached[4];
+      key[1] = (reached[2] && !reached[4]) || reached[6];
+      key[0] = (reached[1] && !reached[2]) || (reached[3] && !reached[4]) || (reached[5] && !reached[6]) || reached[7];
       if (gathered_4[13*r]) begin
-        bend = 4'd0 - key;
+        bend = 4'd0 - 4'(key);
       end else begin
-        bend = key;
+        bend = 4'(key);
       end
+      words[16*r + 4 +: 12] = gathered_4[13*r + 1 +: 12];
       if (4'(r) < count) begin
-        words[16*r +: 16] = {gathered_4[13*r + 1 +: 12], bend};
+        words[16*r +: 4] = bend;
       end else begin
-        words[16*r +: 16] = 16'd0;
+        words[16*r +: 4] = 4'd0;
       end
     end
   end
