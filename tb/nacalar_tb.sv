@@ -574,6 +574,7 @@ module nacalar_tb;
   realtime cut_time = -1.0e9;
   expected_block closed [$];
   int blocks_closed = 0;
+  int blocks_with_alternatives = 0;
 
   function automatic void possible_wide_drops(int count);
     for (int c = 0; c < count; c++) begin
@@ -652,6 +653,8 @@ module nacalar_tb;
     end
     closed.push_back(block);
     blocks_closed++;
+    if (block.alternative.size() > 1)
+      blocks_with_alternatives++;
     open_tag = -1;
     open_count = 0;
   endfunction
@@ -1724,6 +1727,8 @@ module nacalar_tb;
     ring_queue(0, ADDRESS_TRUNCATED, 16'h0);
     ring_queue(0, ADDRESS_WIDE_DROP, 16'h0);
     ring_queue(0, ADDRESS_FRAMING + 5, 16'h0);
+    // a configuration write while the core domain is held, used from its release
+    ring_queue(1, ADDRESS_REGION + 1, region_value(-1, 6));
     ring_queue(1, ADDRESS_CONTROL, 16'h00FF);
     ring_queue(0, ADDRESS_CONTROL, 16'h0);
     ring_wait();
@@ -1732,6 +1737,15 @@ module nacalar_tb;
     read_configuration();
     read_counters(ADDRESS_WIDE_DROP, 4);
     read_counters(ADDRESS_FRAMING + 5, 1);
+
+    // both soft resets together, released together
+    traffic = TRAFFIC_FULL;
+    #(3000.0);
+    ring_write(ADDRESS_CONTROL, 16'h06FF);
+    ring_write(ADDRESS_CONTROL, 16'h00FF);
+    #(8000.0);
+    settle();
+    read_counters(ADDRESS_WIDE_DROP, 4);
   endtask
 
   task automatic run_beat_phase();
@@ -1829,7 +1843,15 @@ module nacalar_tb;
     int busy_reads;
     program_regions();
     traffic = TRAFFIC_FULL;
-    #(8000.0);
+    #(4000.0);
+
+    // a start outside BIST mode is ignored
+    tap_instruction(INSTRUCTION_BIST_CTRL, instruction);
+    tap_data(1, 64'h1, captured);
+    tap_idle(40);
+    for (int m = 0; m <= BUFFER_MEMORY; m++)
+      if (bist_accesses[m][0] + bist_accesses[m][1] != 0)
+        fail("BIST ran after a start outside BIST mode");
     note("BIST mode through the TAP");
     tap_instruction(INSTRUCTION_TEST_MODE, instruction);
     tap_data(2, 32'h2, captured);
@@ -1860,8 +1882,33 @@ module nacalar_tb;
       for (int b = 0; b < 2; b++)
         if (bist_accesses[m][b] < 1000)
           fail($sformatf("BIST made only %0d accesses to port %s of memory %0d", bist_accesses[m][b], b ? "B" : "A", m));
+
+    // a stuck bit in the FIFO of port 4
+    fault_memory = 3;
+    fault_address = 8'h45;
+    fault_bit = 7;
+    fault_value = 1;
+    tap_instruction(INSTRUCTION_BIST_CTRL, instruction);
+    tap_data(1, 64'h1, captured);
+    #(42000.0);
+    tap_instruction(INSTRUCTION_BIST_STATUS, instruction);
+    tap_data(16, 0, captured);
+    note($sformatf("BIST_STATUS %04h with a stuck bit at address 45 of memory 3", captured[15:0]));
+    if (captured[15:0] != {1'b0, 8'h45, 1'b0, 4'd3, 1'b1, 1'b1})
+      fail($sformatf("BIST_STATUS %04h, expected done, fail, memory 3, port A, address 45", captured[15:0]));
+    fault_memory = -1;
+
+    // leaving BIST mode during a run stops it with done clear
+    tap_instruction(INSTRUCTION_BIST_CTRL, instruction);
+    tap_data(1, 64'h1, captured);
+    #(5000.0);
     tap_instruction(INSTRUCTION_TEST_MODE, instruction);
     tap_data(2, 32'h0, captured);
+    tap_idle(12);
+    tap_instruction(INSTRUCTION_BIST_STATUS, instruction);
+    tap_data(16, 0, captured);
+    if (captured[0])
+      fail($sformatf("BIST_STATUS %04h reports done after BIST mode was left during a run", captured[15:0]));
     tap_idle_tms = 1;
     #(1500.0);
     reopen_ring();
@@ -2049,8 +2096,9 @@ module nacalar_tb;
       fail($sformatf("only %0d blocks were sent on the link", link_blocks));
     if (sendable.size() > 0 && sendable[0].complete < $realtime - 2000.0)
       fail($sformatf("block %0d stayed in the output buffer", sendable[0].block_number));
-    note($sformatf("%0d crossings written, %0d blocks checked, %0d stubs, %0d blocks sent, %0d dropped at the FIFOs, %0d aborted, worst latency %0d",
-                   written_crossings, blocks_written, stubs_checked, link_blocks, dropped_blocks, aborted_blocks, worst_latency));
+    note($sformatf("%0d crossings written, %0d blocks checked (%0d across a configuration change), %0d stubs, %0d blocks sent, %0d dropped at the FIFOs, %0d aborted, worst latency %0d",
+                   written_crossings, blocks_written, blocks_with_alternatives, stubs_checked, link_blocks, dropped_blocks,
+                   aborted_blocks, worst_latency));
     finishing = 1;
     if (errors == 0 && first_error == "")
       $display("BENCH PASS");
