@@ -34,7 +34,7 @@ module nacalar_sorter #(
   // Counts saturate at KEPT, which already ranks a slot out.
   localparam logic [5:0] SATURATED = 6'd12;
 
-  // Stage 1 split of each stub
+  // Stage 1 split of each stub into |bend| and {crossing, strip, sign}
   logic [CANDIDATES*3-1:0]  magnitude;
   logic [CANDIDATES*13-1:0] payload;
 
@@ -84,7 +84,8 @@ module nacalar_sorter #(
   //
   // For a slot of block b, the slots of lower blocks with equal |bend| are ahead of it, those of its own and
   // higher blocks only when their |bend| is smaller. We sum the blocks in two halves, each at the two
-  // threshold mixes its own blocks need, so every count is two additions deep.
+  // threshold mixes its own blocks need, so every count is two additions deep. Entry 2h + p of half_count
+  // is half h as block 2h + p sees it, so a block adds its own entry to entry 0 of the other half.
   logic [2*2*9*5-1:0]    half_count;
   logic [BLOCKS*8*4-1:0] ahead;
   logic [5:0]            total;
@@ -126,7 +127,7 @@ module nacalar_sorter #(
     total = 6'(half_count[5*8 +: 5]) + 6'(half_count[5*(9*2 + 8) +: 5]);
   end
 
-  // Stage 1 lower slots of equal |bend| in the own block
+  // Stage 1 lower valid slots of equal |bend| in the same block
   logic [CANDIDATES*3-1:0] equal_lower;
 
   always_comb begin

@@ -1,0 +1,127 @@
+Sorter unit: structure, size and stage timing
+=============================================
+
+The sorter ranks every candidate slot and gathers the twelve slots of rank 0 to 11 through one AND-OR
+crossbar. A slot's rank is the number of valid slots of smaller abs(bend) plus the number of valid lower
+slots of equal abs(bend). Stage 1 counts in blocks of eight slots. For each block and threshold it counts
+the valid slots below the threshold, sums those counts over the blocks into a table of 8 abs(bend) values
+per block (the slots ahead of that abs(bend) in other blocks and in its own), and counts per slot the
+valid lower slots of equal abs(bend) inside its block. Stage 2 adds the slot's table entry and its own
+count, compares the sum with each output rank and gathers 13 bits per output (crossing, strip and the bend
+sign). Stages 3 and 4 only carry the result, and stage 5 rebuilds each abs(bend) from the rank boundaries
+of the table, zeroes the bend past the count and forms the count and the loss beyond the twelfth.
+
+The latency is five edges. Edge E0 loads the collector's registers, our first registers load at E1, and
+out_valid is high in the cycle after E5. Every stage takes a new block each cycle.
+
+How it was measured
+-------------------
+
+``tests/unit/sorter/measure.sh CANDIDATES [plain|area] [place]`` reads the RTL with Yosys's default
+Verilog reader, as the flow does, removes the assertions, maps flops and runs ABC either plainly against
+7.5 ns (``abc -D 7500``) or with the flow's area script, driver and load. OpenSTA then times the netlist
+at the slow corner (1.08 V, 125 C) with 0.225 ns of setup uncertainty, a 5% late derate and 0.5 ns of
+clock-to-output on the inputs, with every flop swapped for the scan flop ``sg13g2_sdfrbpq_1``. Each flop
+is given the stage of the start of its worst path plus one, and the worst path into each stage is
+reported. With ``place`` the scan netlist is also placed alone at 53% utilization with the flow's wire RC,
+then repaired with ``repair_design`` and ``repair_timing``. The unit bench is
+``tests/unit/sorter/run.sh``.
+
+Results
+-------
+
+Cell counts and areas are of the synthesized netlist with plain flops. Scan flops add 14.5 um2 each.
+Slack is at 7.5 ns with scan flops and no wire load.
+
+============================== ============== ==============
+Figure                         32 slots       24 slots
+============================== ============== ==============
+cells, plain ABC               10,792         8,292
+area, plain ABC                177,807 um2    142,932 um2
+flops                          1,584          1,394
+scan flops add                 22,992 um2     20,234 um2
+stage 1 arrival, slack         5.74, +1.18 ns 5.38, +1.54 ns
+stage 2 arrival, slack         4.13, +2.81 ns 4.20, +2.75 ns
+stages 3 and 4                 0.30, +6.62 ns 0.30, +6.62 ns
+stage 5 arrival, slack         2.06, +4.85 ns 2.11, +4.80 ns
+cells, flow area script        17,199         12,835
+area, flow area script         215,958 um2    169,847 um2
+stage 1 and 2 slack, area      +2.28, +3.26   +2.37, +3.39
+placed alone, stage 1, 2 slack -0.09, 0.00 ns -0.12, +0.55 ns
+============================== ============== ==============
+
+The flow's area script maps the crossbar into two-input gates and adds buffers, which is where its extra
+6,400 cells come from. Placed alone, the area-script netlist at 32 slots gave +0.03 ns in stage 1 and
+-0.18 ns in stage 2. The worst placed path of stage 1 spends 1.1 ns on the input wire from a ``dfrbp_1``
+at the pin to the first gate, and the worst of stage 2 spends 1.2 ns on the last gate of the crossbar
+driving the wire to its register. The stage 1 logic itself is about 20 gates.
+
+At 32 slots the parts, synthesized apart with plain ABC, are as follows (they add up to a little more than
+the whole).
+
+=================================== ======= ===========
+Part                                Cells   Area um2
+=================================== ======= ===========
+stage 1 counting                    3,650   37,200
+stage 2 rank, compare and crossbar  5,612   68,900
+of which the crossbar alone         3,432   37,300
+stage 5 bend rebuild                312     2,940
+flops                               1,584   77,600
+=================================== ======= ===========
+
+Flops are 44% of the area. Stage 1 holds 788 bits (416 of them the payload), and stages 2 to 4 hold 204
+bits each, 408 of which only keep the five-cycle latency.
+
+Alternatives
+------------
+
+All rows are at 32 slots with plain ABC, timed with plain flops. The scan flops add about 0.04 ns to the
+chosen structure's stage 1.
+
+=================================================== ====== =========== ========
+Structure                                           Cells  Area um2    Stage 1
+=================================================== ====== =========== ========
+equal-bend counts summed block after block and      12,222 188,419     11.2 ns
+32-bit threshold counts in stage 1, rank in stage 2
+ranks finished in stage 1 from pairwise ranks       11,278 171,016     9.5 ns
+inside blocks, crossbar in stage 2
+count table registered, rank added in stage 2,      10,875 178,662     6.8 ns
+thresholds through abs(bend)
+the same, thresholds straight from the bend         11,060 181,533     5.8 ns
+the same, stage 5 from the boundary thermometer     10,792 177,807     5.7 ns
+(chosen)
+table entry selected per slot in stage 1            11,605 180,409     7.3 ns
+=================================================== ====== =========== ========
+
+Separate parts were also compared. Counting the equal-bend lower slots pairwise over all 31 lower slots
+took 4,669 cells and 8.2 ns of logic, against 3,261 cells for the block counts. For the crossbar, the
+one-hot AND-OR took 3,432 cells and 37,300 um2, and a mux tree on a binary slot index 3,076 cells but
+66,400 um2, so we kept the AND-OR. A 32-bit count maps to 133 cells and 4.05 ns however it is written,
+because Yosys builds the same adder tree. We did not build a sorting network. Its compare-exchange units
+would move both records at every level, and we judged from their count alone that it would be larger
+than the crossbar.
+
+Checks
+------
+
+The bench runs 20,000 random blocks at 32, 24, 25 and 31 slots in Verilator: back-to-back blocks, gaps
+of 1 to 4 and of 23 cycles, contiguous, sparse, full and empty slot patterns, few distinct bends so that
+ties are common, junk in invalid slots, and a reset in traffic every 2,000 blocks with a block in the
+first cycle after it. Every block is compared with a reference that scans abs(bend) 0 to 7 and the slots
+upwards, at exactly five cycles, including the zero words past the count. With ``+wrong`` the reference
+sends ties to the higher slot, and the run must fail. It does, with about 1,700 mismatches in 2,000
+blocks. Three changes to the RTL (a tie counted in the wrong block, saturation removed, out_valid one
+stage short) each failed the bench. An immediate assertion in the RTL checks that out_valid follows
+in_valid by five cycles and that out_count is min(valid slots, 12) of that block. It is not a property,
+because Icarus and Yosys's default reader reject property syntax. The RTL compiles in Icarus, Verilator
+and Yosys.
+
+Not checked
+-----------
+
+- Timing in the chip's floorplan between the SRAM strips, the wires from the collector and to the output
+  writer, scan insertion itself (only the flop cells were swapped), hold, the fast corner and power.
+- 26 to 30 slots were neither simulated nor synthesized.
+- The bench ran in Verilator only.
+- A valid slot with bend 1000, which the correlator never sends, counts as abs(bend) 0 in its own block
+  but as beyond every threshold, so it can share a rank with another slot and the crossbar ORs the two.
