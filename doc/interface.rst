@@ -333,8 +333,13 @@ TAP reset           Test-Logic-Reset (five TCK cycles with tms high, or rst_n wh
                     and BIST mode. It touches no other logic.
 =================== ==================================================================
 
-Assertion of each reset is asynchronous. Each domain leaves reset through its
-own two-stage synchronizer, two edges of its clock after the cause ends. After
+Assertion of each reset is asynchronous, except in the output domain. Each
+domain leaves reset through its own two-stage synchronizer, two edges of its
+clock after the cause ends. The output domain keeps out_clk running through
+reset, so it also enters reset just after an out_clk edge, the second or third
+after the cause. Until then the word in progress and the rest of its block may
+go on, and the link then sends idle words. The output domain leaves reset
+three out_clk edges after the cause ends. After
 any reset of the input or core side, FIFO writes start again at the first
 crossing whose tag is a multiple of eight after both sides of the FIFOs run,
 so the core only ever sees whole blocks.

@@ -70,6 +70,7 @@ fe_clk          u_fe_mux (nacalar_clock_mux): fe_clk pad, or core_clk while
 half_clk        u_half_mux: divider register half_divider_q (toggles on every
                 core_clk edge, no functional reset), or core_clk while
                 clock_select is 1
+out_clk         half_divider_q, to the out_clk pad
 ring_clk        u_ring_mux: ring_clk pad, or core_clk while clock_select is 1
 tck             ring_clk pad, straight to the TAP's tree
 =============== =================================================================
@@ -92,7 +93,13 @@ tap_rst_n           tck       rst_n while test_mode is 0 (asynchronous, not sync
 =================== ========= ============================================================
 
 Each reset asserts asynchronously and releases through a nacalar_reset_sync on
-its own clock. In test mode every one of them is rst_n itself, and the soft
+its own clock. half_rst_n is the exception: its synchronizer catches a cause
+of any length in its first stage but asserts the reset just after a half_clk
+edge, two or three edges later, and releases it three edges after the cause
+ends, so out_data changes only just after out_clk edges. The writer's
+published pointer is reset with the link for the same reason. out_clk is the
+divider's output itself, taken before u_half_mux, so the mux switch at BIST
+entry and exit never reaches the pad. In test mode every one of them is rst_n itself, and the soft
 resets and mode_hold are ignored.
 
 The mode sequencer in nacalar_tap turns the TEST_MODE register into four

@@ -33,7 +33,7 @@ module nacalar_cic (
   logic        tdo_core;
   logic [15:0] out_data_core;
   logic [15:0] out_data_pad;
-  logic        half_clk;
+  logic        out_clk_core;
   logic        test_mode;
   logic        scan_enable;
   logic [7:0]  scan_in;
@@ -116,7 +116,7 @@ module nacalar_cic (
 
   sg13g2_IOPadOut30mA u_pad_out_clk (
     .pad   (out_clk),
-    .c2p   (half_clk)
+    .c2p   (out_clk_core)
   );
 
   // South pads
@@ -230,7 +230,7 @@ module nacalar_cic (
     .rst_n       (rst_n_core),
     .fe_data     (fe_data_core),
     .out_data    (out_data_core),
-    .half_clk    (half_clk),
+    .out_clk     (out_clk_core),
     .ring_din    (ring_din_core),
     .ring_dout   (ring_dout_core),
     .tms         (tms_core),

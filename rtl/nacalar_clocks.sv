@@ -11,6 +11,7 @@ module nacalar_clocks (
   input  logic core_soft_reset,
   output logic fe_clk,
   output logic half_clk,
+  output logic out_clk,
   output logic ring_clk,
   output logic tck,
   output logic fe_base_rst_n,
@@ -34,6 +35,10 @@ module nacalar_clocks (
   always_ff @(posedge core_clk) begin
     half_divider_q <= !half_divider_q;
   end
+
+  // The forwarded clock leaves before the half mux, so it never sees the
+  // mux switch at BIST entry or exit.
+  assign out_clk = half_divider_q;
 
   // Clock muxes
   nacalar_clock_mux u_fe_mux (
@@ -97,7 +102,11 @@ module nacalar_clocks (
     .rst_n      (core_rst_n)
   );
 
-  nacalar_reset_sync u_half_reset (
+  // The link's reset asserts just after a half_clk edge, two or three edges
+  // after its cause, so out_data never changes between two edges of out_clk.
+  nacalar_reset_sync #(
+    .SYNCHRONOUS_ASSERT (1'b1)
+  ) u_half_reset (
     .clk        (half_clk),
     .reset_in_n (core_release_n),
     .test_mode  (test_mode),

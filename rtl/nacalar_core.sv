@@ -8,7 +8,7 @@ module nacalar_core #(
   input  logic        rst_n,
   input  logic [47:0] fe_data,
   output logic [15:0] out_data,
-  output logic        half_clk,
+  output logic        out_clk,
   input  logic        ring_din,
   output logic        ring_dout,
   input  logic        tms,
@@ -24,6 +24,7 @@ module nacalar_core #(
 );
 
   // Clocks and resets
+  logic half_clk;
   logic fe_tree_clk;
   logic ring_tree_clk;
   logic tck;
@@ -54,6 +55,7 @@ module nacalar_core #(
     .core_soft_reset  (core_soft_reset),
     .fe_clk           (fe_tree_clk),
     .half_clk         (half_clk),
+    .out_clk          (out_clk),
     .ring_clk         (ring_tree_clk),
     .tck              (tck),
     .fe_base_rst_n    (fe_base_rst_n),
@@ -416,6 +418,7 @@ module nacalar_core #(
   nacalar_output_writer u_writer (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .link_rst_n           (half_rst_n),
     .sorted_valid         (sorted_valid),
     .sorted_block         (sorted_block),
     .sorted_lost          (sorted_lost),

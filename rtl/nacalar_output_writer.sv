@@ -6,6 +6,7 @@
 module nacalar_output_writer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         link_rst_n,
   input  logic         sorted_valid,
   input  logic [6:0]   sorted_block,
   input  logic [5:0]   sorted_lost,
@@ -91,9 +92,12 @@ module nacalar_output_writer (
 
   // Published pointer
   // It moves on the edge at which the buffer takes the last word, so the link
-  // reads that word two core cycles later at the earliest.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // reads that word two core cycles later at the earliest. It is reset with
+  // the link, whose reset comes a few edges after the core's, so the link
+  // never sees it jump back while it still runs. The first block after a
+  // reset needs eight crossings, long after both resets have settled.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       write_pointer <= '0;
     end else if (last_write_q) begin
       write_pointer <= next_address_q;

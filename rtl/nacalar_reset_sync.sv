@@ -1,5 +1,8 @@
-// Reset synchronizer: asynchronous assertion, release after two edges
-module nacalar_reset_sync (
+// Reset synchronizer: release after two edges, assertion at once or, with
+// SYNCHRONOUS_ASSERT, at a clock edge
+module nacalar_reset_sync #(
+  parameter bit SYNCHRONOUS_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
@@ -18,10 +21,31 @@ module nacalar_reset_sync (
   always_ff @(posedge clk or negedge local_rst_n) begin
     if (!local_rst_n) begin
       stage1_q <= 1'b0;
-      stage2_q <= 1'b0;
     end else begin
       stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
+    end
+  end
+
+  if (SYNCHRONOUS_ASSERT) begin : g_synchronous
+    logic stage2_unreset_q;
+    logic stage3_q;
+
+    // The first stage still catches a pulse of any length, and two plain
+    // stages behind it make the assertion reach the domain just after a
+    // clock edge. The domain keeps a running clock through reset.
+    always_ff @(posedge clk) begin
+      stage2_unreset_q <= stage1_q;
+      stage3_q         <= stage2_unreset_q;
+    end
+
+    assign stage2_q = stage3_q;
+  end else begin : g_asynchronous
+    always_ff @(posedge clk or negedge local_rst_n) begin
+      if (!local_rst_n) begin
+        stage2_q <= 1'b0;
+      end else begin
+        stage2_q <= stage1_q;
+      end
     end
   end
 

@@ -181,6 +181,13 @@ module nacalar_tb;
     return RUN;
   endfunction
 
+  function automatic bit output_reset_pending(realtime at);
+    foreach (holds[CORE][i])
+      if (at > holds[CORE][i].assert_high && at <= holds[CORE][i].assert_high + 3.0 * 2.0 * core_period + 1.0)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic bit domain_held(int domain);
     int last;
     last = holds[domain].size() - 1;
@@ -963,6 +970,14 @@ module nacalar_tb;
       return;
     state = domain_state(CORE, at);
     if (state == HELD) begin
+      // the output domain takes its reset at the second or third out_clk edge
+      // after the cause, so the block in progress may go on until then
+      if (link_block != null && output_reset_pending(at) && word == link_block.words[link_index]) begin
+        link_index++;
+        if (link_index == link_block.words.size())
+          link_block = null;
+        return;
+      end
       if (word != IDLE_WORD)
         fail($sformatf("link sends %04h while the output domain is held", word));
       link_block = null;

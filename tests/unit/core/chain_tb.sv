@@ -161,6 +161,7 @@ module chain_tb #(
   nacalar_output_writer u_writer (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .link_rst_n           (rst_n),
     .sorted_valid         (sorted_valid),
     .sorted_block         (sorted_block),
     .sorted_lost          (sorted_lost),
