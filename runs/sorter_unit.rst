@@ -91,7 +91,12 @@ the same, thresholds straight from the bend         11,060 181,533     5.8 ns
 the same, stage 5 from the boundary thermometer     10,792 177,807     5.7 ns
 (chosen)
 table entry selected per slot in stage 1            11,605 180,409     7.3 ns
+chosen, with table entries kept to 5 bits (an       10,842 181,511     5.37 ns
+overflow bit) instead of saturated, scan flops
 =================================================== ====== =========== ========
+
+The last row gains 0.37 ns in synthesis, but placed alone and repaired its stages 1 and 2 ended at -0.30
+and +0.03 ns against -0.09 and 0.00 ns, which is within the noise of that check, so we kept saturation.
 
 Separate parts were also compared. Counting the equal-bend lower slots pairwise over all 31 lower slots
 took 4,669 cells and 8.2 ns of logic, against 3,261 cells for the block counts. For the crossbar, the
@@ -114,7 +119,8 @@ blocks. Three changes to the RTL (a tie counted in the wrong block, saturation r
 stage short) each failed the bench. An immediate assertion in the RTL checks that out_valid follows
 in_valid by five cycles and that out_count is min(valid slots, 12) of that block. It is not a property,
 because Icarus and Yosys's default reader reject property syntax. The RTL compiles in Icarus, Verilator
-and Yosys.
+and Yosys. The core pipeline bench (``tests/unit/core/run.sh``) also passes with this sorter in place of
+its stand-in, at 32 and 24 slots, with the output writer's latency assertion in force.
 
 Not checked
 -----------
