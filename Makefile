@@ -56,7 +56,7 @@ $(BUILD)/detail_place.sig: $(BUILD)/global_place.sig FORCE
 $(BUILD)/synth.odb: $(BUILD)/synth.sig
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
 	$(ORFS) clean_synth > /dev/null
-	$(ORFS) synth 2>&1 | tee $(BUILD)/synth.log
+	/usr/bin/time -f "synth: %e s, %M kB" $(ORFS) synth 2>&1 | tee $(BUILD)/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_synth.odb $@
@@ -68,7 +68,8 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.sig | $(BUILD)/scan.odb
 $(BUILD)/global_place.odb: $(BUILD)/global_place.sig | $(BUILD)/pdn.odb
 $(BUILD)/detail_place.odb: $(BUILD)/detail_place.sig | $(BUILD)/global_place.odb
 $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global_place.odb $(BUILD)/detail_place.odb:
-	$(OPENROAD) flow/$(basename $(notdir $@)).tcl 2>&1 | tee $(BUILD)/$(basename $(notdir $@)).log
+	/usr/bin/time -f "$(@F): %e s, %M kB" $(OPENROAD) flow/$(basename $(notdir $@)).tcl 2>&1 \
+	  | tee $(BUILD)/$(basename $(notdir $@)).log
 
 # Pictures of a stage, as build/flow/STAGE.png
 .PHONY: image-%

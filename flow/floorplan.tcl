@@ -157,9 +157,13 @@ proc place_side {row names start step} {
     if {[dict exists $signal_pads $name]} {
       set inst [dict get $signal_pads $name]
     } else {
+      # A supply pad named for this side goes first.
       set master sg13g2_IOPad$name
-      set inst [lindex [dict get $supply_pads $master] 0]
-      dict set supply_pads $master [lrange [dict get $supply_pads $master] 1 end]
+      set candidates [dict get $supply_pads $master]
+      set names [lmap candidate $candidates {$candidate getName}]
+      set index [lsearch -glob $names "*[string tolower [string range $row 3 end]]*"]
+      set inst [lindex $candidates [expr {max($index, 0)}]]
+      dict set supply_pads $master [lreplace $candidates [expr {max($index, 0)}] [expr {max($index, 0)}]]
     }
     place_pad -row $row -location [expr {$position - $::pad_width / 2}] [$inst getName]
     set position [expr {$position + $step}]
@@ -211,7 +215,7 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
     sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
 connect_by_abutment
-place_bondpad -bond bondpad_70x70 -offset "5.0 -70.0" [lmap inst $pads {$inst getName}]
+place_bondpad -bond bondpad_70x70 -offset "5.0 -70.0" [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 remove_io_rows
 
 # SRAMs, found by master and port index
