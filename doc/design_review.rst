@@ -25,9 +25,10 @@ R3   serious  A soft reset returned the domains'       Handshake receivers and c
               offsets, windows, width limit and port   copies are reset by rst_n and BIST mode  test=core_reset
               mask to reset values while the ring      alone; a counter read in reset returns
               still read the programmed ones.          the last snapshot.
-R4   serious  The half_clk divider sat in the core     The divider has no reset; the output     test=core_reset,
-              domain, so a reset stopped out_clk or    register resets to the idle word.        test=rst_n
-              cut a high phase to 1 ns.
+R4   serious  The half_clk divider sat in the core     The divider has no reset and out_clk     test=core_reset,
+              domain, so a reset stopped out_clk or    leaves it ahead of the test mux; the     test=chip_reset,
+              cut a high phase to 1 ns.                output domain enters reset just after    test=bist
+                                                       an out_clk edge and sends idle words.
 R5   serious  BIST ran on live FIFOs; the core read    bist_mode holds the input, core, output  test=bist
               March data as crossings and the link     and ring domains in reset; enables
               sent 0xFFFF as a stub.                   change with memory enables low; FIFOs
@@ -76,7 +77,7 @@ S1   serious  Calibrating the beat phase on empty      Calibration uses a valid 
 S2   serious  An input soft reset in mid-block left    The core discards the open block when    test=input_reset
               the cut block's stubs in the collector,  it sees the input side in reset; closed
               where they joined a later block.         blocks are still sent.
-S3   serious  FIFO overflow dropped crossings port by  One write decision for all eight FIFOs   test=overflow
+S3   serious  FIFO overflow dropped crossings port by  One write decision for all eight FIFOs   test=drain
               port, so ports could slip against each   at each block's first crossing; a block
               other and blocks could mix.              is written whole or dropped whole and
                                                        counted as eight per enabled port.
