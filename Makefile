@@ -113,3 +113,6 @@ ci:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)
+
+# Clock tree, routing, finishing and sign-off stages
+-include flow/finish.mk
