@@ -159,8 +159,9 @@ The ring holds 90 pads: 74 signal pads, 5 VDD and 5 VSS core supply pads, and
 3 IOVDD and 3 IOVSS pads. West and east hold 25 pads each and set the die.
 With 80 um pads, 180 um corners and 140 um between the die edge and the pad
 cells for the bond pads and the seal ring, a side needs
-2 x (140 + 180) + 25 x 80 = 2,640 um before fillers, so the die is about
-2,700 um square.
+2 x (140 + 180) + 25 x 80 = 2,640 um before fillers. The kit's rules also
+want a 5 um I/O filler wherever two supply pads of different nets abut, which
+happens 8 times on the east side, so the die is 2,680 um square.
 
 ======= ==================================================================
 Side    Pads
@@ -224,8 +225,12 @@ with both memory enables low for a cycle on either side.
 Floorplan
 ---------
 
-The core is square and sits near the north-west of the pad ring, 40 to
-60 um from its north and west sides. The SRAMs have their pins on one long
+The core is square and sits near the north-west of the pad ring, about
+50 um from its north and west sides. It is sized for 53% utilization from
+the synthesized cell area, 500,241 um2, grown by 30% for scan, clock trees
+and repair buffers, plus 827,654 um2 of SRAM, which gives a side of
+1,670.9 um on the row and site grid. The side is fixed at RTL freeze from the
+routed area. The SRAMs have their pins on one long
 edge, so they stand in facing pairs with about 100 um between their pin
 edges. That channel holds the port's write logic and the DOUT capture
 registers and opens at both ends.
@@ -251,9 +256,9 @@ the output writer lies between the sorter and the output buffer. The ring,
 the TAP, the BIST controller and the clock muxes sit in the south band near
 their pads.
 
-A square at the core's south-east corner, a fifth of the core side each way,
-and the space from it to the pad ring hold no cells and no routing below
-TopMetal1. It is kept for the next revision's dose and temperature monitor
+A square at the core's south-east corner, a fifth of the core side each way
+(336.4 um), and the space from it to the pad ring hold no cells and no
+routing below TopMetal1. It is kept for the next revision's dose and temperature monitor
 and takes any growth of the die that the pad ring forces.
 
 Signals use Metal1 to Metal5. The grid uses TopMetal1 and TopMetal2 over the
