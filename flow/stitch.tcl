@@ -380,32 +380,39 @@ proc stitch_scan_chains {{chain_file ""}} {
   }
 
   # Scan enable
-  # Synthesis drops the top's scan_enable gate while nothing reads it, so it
-  # is built here from test_mode and the fe1_data[1] pad.
-  set test_mode_net NULL
-  foreach inst [$block getInsts] {
-    if {[string match u_core/u_tap/test_mode_q* [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
-      set test_mode_net [[$inst findITerm Q] getNet]
+  # Synthesis drops the top's scan_enable gate while nothing reads it, so
+  # unless a netlist keeps it, it is built here from test_mode and the
+  # fe1_data[1] pad.
+  set enable_net [$block findNet scan_enable]
+  if {$enable_net ne "NULL" && [scan_driver $enable_net] eq "NULL"} {
+    error "scan: net scan_enable has no driver"
+  }
+  if {$enable_net eq "NULL"} {
+    set test_mode_net NULL
+    foreach inst [$block getInsts] {
+      if {[string match u_core/u_tap/test_mode_q* [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+        set test_mode_net [[$inst findITerm Q] getNet]
+      }
     }
-  }
-  if {$test_mode_net eq "NULL"} {
-    error "scan: no test_mode register in the TAP"
-  }
-  set enable_pad_net [scan_pad_net fe1_data\[1\] p2c]
-  set enable_net [odb::dbNet_create $block scan_enable]
-  set enable_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] scan_enable_gate]
-  [$enable_gate findITerm A] connect $test_mode_net
-  [$enable_gate findITerm B] connect $enable_pad_net
-  [$enable_gate findITerm X] connect $enable_net
-  set pad_point {0 0}
-  foreach iterm [$enable_pad_net getITerms] {
-    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-      set pad_point [scan_center [$iterm getInst]]
+    if {$test_mode_net eq "NULL"} {
+      error "scan: no test_mode register in the TAP"
     }
+    set enable_pad_net [scan_pad_net fe1_data\[1\] p2c]
+    set enable_net [odb::dbNet_create $block scan_enable]
+    set enable_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] scan_enable_gate]
+    [$enable_gate findITerm A] connect $test_mode_net
+    [$enable_gate findITerm B] connect $enable_pad_net
+    [$enable_gate findITerm X] connect $enable_net
+    set pad_point {0 0}
+    foreach iterm [$enable_pad_net getITerms] {
+      if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+        set pad_point [scan_center [$iterm getInst]]
+      }
+    }
+    $enable_gate setLocation [expr {max([$core xMin], min([$core xMax], [lindex $pad_point 0]))}] \
+      [expr {max([$core yMin], min([$core yMax], [lindex $pad_point 1]))}]
+    $enable_gate setPlacementStatus PLACED
   }
-  $enable_gate setLocation [expr {max([$core xMin], min([$core xMax], [lindex $pad_point 0]))}] \
-    [expr {max([$core yMin], min([$core yMax], [lindex $pad_point 1]))}]
-  $enable_gate setPlacementStatus PLACED
 
   # Stitching
   # A lockup latch is transparent while the clock of the flop before it is
