@@ -1,0 +1,11 @@
+# Board drivers and loads, and on-chip variation, in every mode
+
+# Every pad, clocks included, sees a buf_4 on the board and 10 pF.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# Derates for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
