@@ -164,6 +164,8 @@ module nacalar_tb;
 
   hold_t holds [2][$];
   bit mode_active = 0;
+  bit mode_exit_pending = 0;
+  realtime mode_exit_update = 0;
   bit await_quiet = 0;
   realtime quiet_from = 0;
   realtime last_skipped = 0;
@@ -385,6 +387,7 @@ module nacalar_tb;
   int last_written_tag = -1;
   realtime restart_low = 0;
   realtime restart_high = NEVER;
+  realtime restart_earliest = 0;
   int dropped_blocks = 0;
   int written_crossings = 0;
   realtime write_grace_until = -1.0;
@@ -483,6 +486,25 @@ module nacalar_tb;
       return;
     frame_base = found - 2 * tag;
     mapping_known = 1;
+
+    // After a mode exit the domains leave reset 5 TCK cycles after the Update-DR or Test-Logic-Reset cycle,
+    // and tag 0 is the beat 0 sampled at the third fe_clk edge after that.
+    if (mode_exit_pending) begin
+      realtime first_beat;
+      realtime released;
+      mode_exit_pending = 0;
+      released = mode_exit_update + 6.0 * RING_PERIOD;
+      if (frame_base + 2 * tag_base < 0 || frame_base + 2 * tag_base >= fe_edge_time.size()) begin
+        fail("tag 0 after the mode exit lies outside the sampled fe_clk edges");
+      end else begin
+        first_beat = fe_edge_time[frame_base + 2 * tag_base];
+        note($sformatf("tag 0 after the mode exit sampled %0.1f ns after the end of its Update-DR cycle",
+                       first_beat - mode_exit_update - RING_PERIOD));
+        if (first_beat <= released || first_beat > released + 3.0 * FE_PERIOD + 0.1)
+          fail($sformatf("the mode exit releases the input domain for tag 0 at %0.1f ns, not 5 TCK cycles after Update-DR",
+                         first_beat));
+      end
+    end
     note($sformatf("chip frames beat 0 on fe edges of parity %0d, the front-end chips on parity %0d",
                    parity(frame_base), fe_parity));
   endfunction
@@ -518,6 +540,12 @@ module nacalar_tb;
       if (mapping_known && edge_of_tag(tag) >= 0 && edge_of_tag(tag) < fe_edge_time.size()) begin
         if (fe_edge_time[edge_of_tag(tag)] < restart_low)
           fail($sformatf("FIFO writes restart with tag %0d, sampled before the reset ended", tag12));
+        else if (restart_low < NEVER)
+          note($sformatf("FIFO writes restart with tag %0d, sampled %0.1f ns after the reset ended", tag12,
+                         fe_edge_time[edge_of_tag(tag)] - restart_low));
+        if (fe_edge_time[edge_of_tag(tag)] >= restart_low && fe_edge_time[edge_of_tag(tag)] <= restart_earliest)
+          fail($sformatf("FIFO writes restart with tag %0d, sampled %0.1f ns after the reset ended, before both FIFO sides run",
+                         tag12, fe_edge_time[edge_of_tag(tag)] - restart_low));
         if (edge_of_tag(tag - BLOCK_CROSSINGS) >= 0 && fe_edge_time[edge_of_tag(tag - BLOCK_CROSSINGS)] > restart_high + 300.0)
           fail($sformatf("FIFO writes restart with tag %0d, a block boundary later than the first after the reset", tag12));
       end
@@ -863,6 +891,7 @@ module nacalar_tb;
   // SRAM events in time order
   int bist_accesses [9][2];
   int functional_accesses = 0;
+  int mode_fifo_writes = 0;
 
   function automatic void drain_sram_events();
     realtime write_at;
@@ -891,6 +920,8 @@ module nacalar_tb;
       functional_accesses++;
       // after a mode change the domains run on until the hold reaches them
       if (mode_active || await_quiet) begin
+        if (mode_active && item.memory == 0 && !item.port_b && item.access == ACCESS_WRITE)
+          mode_fifo_writes++;
         last_skipped = item.at;
         continue;
       end
@@ -1112,6 +1143,7 @@ module nacalar_tb;
     end
     restart_low = NEVER;
     restart_high = NEVER;
+    restart_earliest = 0;
   endfunction
 
   function automatic void end_hold(bit input_side, bit core_side, realtime low, realtime high);
@@ -1139,6 +1171,14 @@ module nacalar_tb;
     restart_high = high;
     if (domain_held(INPUT) || domain_held(CORE))
       restart_low = NEVER;
+
+    // Each side leaves reset two edges after the cause. The read side then runs after 16 core_clk cycles and
+    // reaches the write side through two fe_clk edges, and the write side runs after 8 fe_clk cycles, so no
+    // block may start at a beat 0 sampled before these.
+    if (core_side && low + 17.0 * core_period + FE_PERIOD > restart_earliest)
+      restart_earliest = low + 17.0 * core_period + FE_PERIOD;
+    if (input_side && low + 9.0 * FE_PERIOD > restart_earliest)
+      restart_earliest = low + 9.0 * FE_PERIOD;
   endfunction
 
   // ------------------------------------------------------------------
@@ -1153,6 +1193,7 @@ module nacalar_tb;
     bit exact;
   } ring_frame_t;
 
+  bit ring_from_core = 0;
   ring_frame_t ring_waiting [$];
   ring_frame_t ring_flight [$];
   ring_frame_t ring_last_returned;
@@ -1309,7 +1350,7 @@ module nacalar_tb;
       ring_flight.push_back(frame);
       ring_din = 1;
       ring_bit = 1;
-    end else begin
+    end else if (!ring_from_core) begin
       ring_din = 0;
     end
   end
@@ -1395,6 +1436,8 @@ module nacalar_tb;
     end else begin
       note("functional mode requested");
       mode_active = 0;
+      mode_exit_pending = 1;
+      mode_exit_update = at;
       // test mode ignores mode_hold until test_mode itself drops, four TCK after the request
       await_quiet = 1;
       quiet_from = test_before ? at + 450.0 : at;
@@ -1547,7 +1590,7 @@ module nacalar_tb;
     ring_open = 0;
   endtask
 
-  task automatic startup(bit opposite);
+  task automatic startup(bit opposite, realtime release_after);
     fe_parity = 1;
     traffic = TRAFFIC_EMPTY;
     push_control(CONTROL_RESET, 0, 1);
@@ -1563,7 +1606,7 @@ module nacalar_tb;
     end
     foreach (counters[i])
       counters[i].hold(0);
-    #(150.0);
+    #(release_after);
     release_chip(opposite ? 1 - fe_parity : fe_parity);
   endtask
 
@@ -1591,6 +1634,103 @@ module nacalar_tb;
 
   task automatic wait_ns(real duration);
     #(duration);
+  endtask
+
+  // A control write whose last bit is sampled 100 to 140 ns before a block start, one ring_clk cycle later if
+  // needed. A core soft reset released there restarts the FIFO writes a block later than it would if the read
+  // side ran sooner than 16 core_clk cycles after its reset.
+  task automatic ring_write_before_block(logic [15:0] value);
+    ring_wait();
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      realtime last_bit;
+      realtime block_start;
+      int edge_number;
+      @(posedge ring_clk);
+      last_bit = $realtime + 26.0 * RING_PERIOD;
+      edge_number = fe_edge_time.size() - 1;
+      block_start = fe_edge_time[edge_number];
+      while (block_start <= last_bit || parity(edge_number - frame_base) != 0
+             || ((edge_number - frame_base) / 2) % BLOCK_CROSSINGS != 0) begin
+        edge_number++;
+        block_start += FE_PERIOD;
+      end
+      if (block_start - last_bit >= 100.0 && block_start - last_bit < 140.0) begin
+        ring_queue(1, ADDRESS_CONTROL, value);
+        ring_wait();
+        return;
+      end
+    end
+    fail("no ring_clk edge puts a block start 100 to 140 ns after the last bit of a control write");
+  endtask
+
+  // In test mode the ring runs from core_clk. Every frame comes back 27 core_clk cycles after it was sent,
+  // a read with the register's contents in its data field.
+  task automatic core_ring_frames(logic [25:0] sent [$], logic [25:0] returned [$]);
+    bit bits_in [$];
+    bit bits_out [$];
+    foreach (sent[f]) begin
+      for (int b = 25; b >= 0; b--) begin
+        bits_in.push_back(sent[f][b]);
+        bits_out.push_back(returned[f][b]);
+      end
+      repeat (3) begin
+        bits_in.push_back(0);
+        bits_out.push_back(0);
+      end
+    end
+    ring_from_core = 1;
+    for (int i = 0; i < bits_in.size() + 27; i++) begin
+      bit expected;
+      @(negedge core_clk);
+      expected = i >= 27 ? bits_out[i - 27] : 1'b0;
+      if (ring_dout !== expected) begin
+        fail($sformatf("in test mode ring_dout is %b, %0d core_clk cycles after the frames began, expected %b",
+                       ring_dout, i, expected));
+        break;
+      end
+      ring_din = i < bits_in.size() ? bits_in[i] : 1'b0;
+    end
+    ring_din = 0;
+    ring_from_core = 0;
+  endtask
+
+  function automatic logic [25:0] core_ring_frame(bit write, logic [7:0] address, logic [15:0] data);
+    return {1'b1, write, address, data};
+  endfunction
+
+  // In test mode core_clk clocks the ring, the soft reset bits reset nothing and a rst_n pulse leaves the TAP
+  // and its modes alone. The ports stay empty, so scan_en (fe1_data[1]) is low and every flop works as in
+  // function.
+  task automatic test_mode_checks();
+    logic [25:0] sent [$];
+    logic [25:0] returned [$];
+    logic [63:0] captured;
+    int writes_before;
+    sent = '{core_ring_frame(0, 8'h30, 16'hBEEF), core_ring_frame(0, ADDRESS_CONTROL, 16'h1234),
+             core_ring_frame(1, ADDRESS_CONTROL, 16'h06FF), core_ring_frame(0, ADDRESS_CONTROL, 16'h0000)};
+    returned = '{core_ring_frame(0, 8'h30, 16'hBEEF), core_ring_frame(0, ADDRESS_CONTROL, CONTROL_RESET),
+                 core_ring_frame(1, ADDRESS_CONTROL, 16'h06FF), core_ring_frame(0, ADDRESS_CONTROL, 16'h06FF)};
+    core_ring_frames(sent, returned);
+
+    // both soft reset bits are set, and the FIFOs go on taking crossings
+    writes_before = mode_fifo_writes;
+    #(2000.0);
+    note($sformatf("%0d FIFO writes in 2 us of test mode with both soft reset bits set", mode_fifo_writes - writes_before));
+    if (mode_fifo_writes - writes_before < 50)
+      fail($sformatf("only %0d FIFO writes in 2 us of test mode with the soft reset bits set", mode_fifo_writes - writes_before));
+
+    // rst_n resets the ring, not the TAP
+    @(negedge core_clk);
+    rst_n = 0;
+    #(200.0);
+    rst_n = 1;
+    #(100.0);
+    sent = '{core_ring_frame(0, ADDRESS_CONTROL, 16'h0000)};
+    returned = '{core_ring_frame(0, ADDRESS_CONTROL, CONTROL_RESET)};
+    core_ring_frames(sent, returned);
+    tap_data(2, 32'h1, captured);
+    if (captured[1:0] != 2'b01)
+      fail($sformatf("TEST_MODE captures %02b after a rst_n pulse in test mode", captured[1:0]));
   endtask
 
   // let every closed block reach the link
@@ -1695,9 +1835,16 @@ module nacalar_tb;
   endtask
 
   task automatic run_chip_reset();
+    realtime started;
+    ring_queue(1, ADDRESS_CONTROL, 16'h00FE);
     program_regions();
     traffic = TRAFFIC_FULL;
-    #(10000.0);
+    framing_ports = 8'h01;
+    framing_percent = 10;
+    started = $realtime;
+    #(3000.0);
+    ring_read(ADDRESS_FRAMING);
+    wait_ns(10000.0 - ($realtime - started));
     #(2.1);
     note("rst_n asserted");
     assert_chip_reset();
@@ -1715,13 +1862,13 @@ module nacalar_tb;
   task automatic run_input_reset();
     program_regions();
     traffic = TRAFFIC_FULL;
-    framing_ports = 8'h04;
+    framing_ports = 8'h06;
     framing_percent = 10;
     #(12000.0);
-    ring_write(ADDRESS_CONTROL, 16'h02FF);
+    ring_write(ADDRESS_CONTROL, 16'h02FD);
     ring_queue(0, ADDRESS_FRAMING + 2, 16'h0);
     ring_queue(0, ADDRESS_BUSY + 2, 16'h0);
-    ring_queue(1, ADDRESS_CONTROL, 16'h00FF);
+    ring_queue(1, ADDRESS_CONTROL, 16'h00FD);
     ring_queue(0, ADDRESS_CONTROL, 16'h0);
     ring_wait();
     #(12000.0);
@@ -1744,23 +1891,24 @@ module nacalar_tb;
     ring_queue(0, ADDRESS_FRAMING + 5, 16'h0);
     // a configuration write while the core domain is held, used from its release
     ring_queue(1, ADDRESS_REGION + 1, region_value(-1, 6));
-    ring_queue(1, ADDRESS_CONTROL, 16'h00FF);
-    ring_queue(0, ADDRESS_CONTROL, 16'h0);
-    ring_wait();
+    ring_write_before_block(16'h00FF);
+    ring_read(ADDRESS_CONTROL);
     #(12000.0);
     settle();
     read_configuration();
     read_counters(ADDRESS_WIDE_DROP, 4);
     read_counters(ADDRESS_FRAMING + 5, 1);
 
-    // both soft resets together, released together
+    // both soft resets together, released together, with port 6 disabled while they are held
     traffic = TRAFFIC_FULL;
+    framing_percent = 5;
     #(3000.0);
-    ring_write(ADDRESS_CONTROL, 16'h06FF);
-    ring_write(ADDRESS_CONTROL, 16'h00FF);
+    ring_write(ADDRESS_CONTROL, 16'h06DF);
+    ring_write(ADDRESS_CONTROL, 16'h00DF);
     #(8000.0);
     settle();
     read_counters(ADDRESS_WIDE_DROP, 4);
+    read_counters(ADDRESS_FRAMING + 5, 1);
   endtask
 
   task automatic run_beat_phase();
@@ -1782,9 +1930,14 @@ module nacalar_tb;
     for (int p = 0; p < PORTS; p++)
       if (ring_value[ADDRESS_FRAMING + 8'(p)] != 0)
         fail($sformatf("framing errors counted at port %0d after the flip", p + 1));
+    ring_write(ADDRESS_CONTROL, 16'h01F7);
+    #(2500.0);
     traffic = TRAFFIC_RANDOM;
+    framing_ports = 8'h08;
+    framing_percent = 20;
     #(12000.0);
     settle();
+    read_counters(ADDRESS_FRAMING + 3, 1);
   endtask
 
   task automatic run_tap();
@@ -1823,11 +1976,13 @@ module nacalar_tb;
     #(4000.0);
 
     // test mode, cleared by Test-Logic-Reset
+    traffic = TRAFFIC_EMPTY;
     tap_instruction(INSTRUCTION_TEST_MODE, instruction);
     tap_data(2, 32'h1, captured);
     tap_idle(12);
-    tap_data(2, 32'h1, captured);
+    test_mode_checks();
     tap_test_logic_reset();
+    traffic = TRAFFIC_RANDOM;
     tap_idle_tms = 1;
     tap_idle(12);
     tap_instruction(INSTRUCTION_TEST_MODE, instruction);
@@ -1850,6 +2005,23 @@ module nacalar_tb;
     resynchronize();
     #(8000.0);
     settle();
+  endtask
+
+  // start a run through BIST_CTRL and read BIST_STATUS until it reports done
+  task automatic bist_run(output logic [63:0] captured);
+    logic [3:0] instruction;
+    tap_instruction(INSTRUCTION_BIST_CTRL, instruction);
+    tap_data(1, 64'h1, captured);
+    #(38000.0);
+    tap_instruction(INSTRUCTION_BIST_STATUS, instruction);
+    for (int poll = 0; poll < 8; poll++) begin
+      tap_data(16, 0, captured);
+      if (captured[0])
+        break;
+      #(2000.0);
+    end
+    if (!captured[0])
+      fail("BIST never reports done");
   endtask
 
   task automatic run_bist();
@@ -1913,6 +2085,36 @@ module nacalar_tb;
       fail($sformatf("BIST_STATUS %04h, expected done, fail, memory 3, port A, address 45", captured[15:0]));
     fault_memory = -1;
 
+    // a clean run after the failing one clears fail and its fields, and busy falls at done
+    bist_run(captured);
+    if (captured[15:0] != 16'h0001)
+      fail($sformatf("BIST_STATUS %04h after a clean run that followed a failing one, expected 0001", captured[15:0]));
+    tap_instruction(INSTRUCTION_BIST_CTRL, instruction);
+    tap_data(1, 64'h0, captured);
+    if (captured[0] !== 1'b0)
+      fail("BIST_CTRL still captures busy after the run is done");
+
+    // a stuck bit in the read path of port B of the output buffer, seen in the middle of port B's March
+    fault_memory = BUFFER_MEMORY;
+    fault_port = 1;
+    fault_address = 8'h9A;
+    fault_bit = 3;
+    fault_value = 1;
+    tap_instruction(INSTRUCTION_BIST_CTRL, instruction);
+    tap_data(1, 64'h1, captured);
+    #(30000.0);
+    tap_data(1, 64'h0, captured);
+    if (captured[0] !== 1'b1)
+      fail("BIST_CTRL does not capture busy while port B is under test");
+    #(12000.0);
+    tap_instruction(INSTRUCTION_BIST_STATUS, instruction);
+    tap_data(16, 0, captured);
+    note($sformatf("BIST_STATUS %04h with a stuck bit on port B at address 9A of memory 8", captured[15:0]));
+    if (captured[15:0] != {1'b0, 8'h9A, 1'b1, 4'd8, 1'b1, 1'b1})
+      fail($sformatf("BIST_STATUS %04h, expected done, fail, memory 8, port B, address 9A", captured[15:0]));
+    fault_memory = -1;
+    fault_port = -1;
+
     // leaving BIST mode during a run stops it with done clear
     tap_instruction(INSTRUCTION_BIST_CTRL, instruction);
     tap_data(1, 64'h1, captured);
@@ -1939,6 +2141,7 @@ module nacalar_tb;
   task automatic run_directed();
     logic [95:0] crossing [BLOCK_CROSSINGS];
     logic [11:0] word [PORTS];
+    int disabled_ports [2] = '{2, 4};
     #(1000.0);
 
     // merge example, half-strips 255 and 256, ties and edge segments
@@ -2038,19 +2241,25 @@ module nacalar_tb;
       send_block(crossing);
     end
 
-    // disabled port: its clusters and framing errors are ignored
-    ring_write(ADDRESS_CONTROL, 16'h00FB);
-    #(2500.0);
-    empty_block(crossing);
-    for (int c = 0; c < BLOCK_CROSSINGS; c++) begin
-      word = '{default: 12'h000};
-      word[2] = c % 2 ? cluster_word(60, 0) : 12'h0F0;
-      word[6] = cluster_word(61, 1);
-      crossing[c] = crossing_of(word);
+    // disabled port: its clusters and framing errors are ignored, a bottom port and a top port
+    foreach (disabled_ports[i]) begin
+      int port;
+      int partner;
+      port = disabled_ports[i];
+      partner = port < SEGMENTS ? port + SEGMENTS : port - SEGMENTS;
+      ring_write(ADDRESS_CONTROL, 16'h00FF & ~(16'h1 << port));
+      #(2500.0);
+      empty_block(crossing);
+      for (int c = 0; c < BLOCK_CROSSINGS; c++) begin
+        word = '{default: 12'h000};
+        word[port] = c % 2 ? cluster_word(60, 0) : 12'h0F0;
+        word[partner] = cluster_word(61, 1);
+        crossing[c] = crossing_of(word);
+      end
+      send_block(crossing);
+      ring_write(ADDRESS_CONTROL, 16'h00FF);
+      #(2500.0);
     end
-    send_block(crossing);
-    ring_write(ADDRESS_CONTROL, 16'h00FF);
-    #(2500.0);
 
     // random traffic under a changed configuration
     program_regions();
@@ -2058,7 +2267,7 @@ module nacalar_tb;
     #(10000.0);
     settle();
     read_counters(ADDRESS_WIDE_DROP, 4);
-    read_counters(ADDRESS_FRAMING, 4);
+    read_counters(ADDRESS_FRAMING, 8);
   endtask
 
   task automatic run_counters();
@@ -2099,6 +2308,16 @@ module nacalar_tb;
     ring_read(ADDRESS_FRAMING + 4);
     if (ring_last_returned.data != 37)
       fail($sformatf("framing error counter of port 5 reads %0d after 37 errors", ring_last_returned.data));
+
+    // the same burst on disabled port 7 counts nothing
+    ring_write(ADDRESS_CONTROL, 16'h00BF);
+    #(2500.0);
+    burst_port = 6;
+    burst_left = 37;
+    #(4000.0);
+    ring_read(ADDRESS_FRAMING + 6);
+    if (ring_last_returned.data != 0)
+      fail($sformatf("framing error counter of disabled port 7 reads %0d", ring_last_returned.data));
     settle();
   endtask
 
@@ -2132,7 +2351,7 @@ module nacalar_tb;
       counters[i] = new($sformatf("counter %02h", ADDRESS_BUSY + i));
     for (int p = 0; p < PORTS; p++)
       fe_data[p] = 0;
-    watchdog = test_name == "counters" ? 400000.0 : 250000.0;
+    watchdog = test_name == "counters" || test_name == "bist" ? 400000.0 : 250000.0;
     fork
       begin
         #(watchdog);
@@ -2142,7 +2361,9 @@ module nacalar_tb;
       end
     join_none
 
-    startup(test_name == "beat_phase");
+    // core_reset releases rst_n two fe_clk cycles earlier, which puts its block starts 22.7 ns after every other
+    // ring_clk edge; ring_write_before_block needs that phase
+    startup(test_name == "beat_phase", test_name == "core_reset" ? 125.0 : 150.0);
     case (test_name)
       "workload": run_workload();
       "drain": run_drain();

@@ -22,8 +22,10 @@ package nacalar_tb_pkg;
   string sram_violations [$];
   int sram_models = 0;
 
-  // a stuck bit that the SRAM models apply while fault_memory is set
+  // a stuck bit that the SRAM models apply while fault_memory is set; with fault_port 0 or 1 it sits
+  // in that port's read path alone, and the cell itself keeps its data
   int fault_memory = -1;
+  int fault_port = -1;
   int fault_address = 0;
   int fault_bit = 0;
   bit fault_value = 1;
@@ -71,8 +73,9 @@ package nacalar_tb_pkg;
     sram_violations.push_back($sformatf("%0.3f ns: %s", $realtime, text));
   endfunction
 
-  function automatic logic [31:0] apply_fault(int memory, int address, logic [31:0] data);
-    if (fault_memory >= 0 && memory == fault_memory && address == fault_address)
+  function automatic logic [31:0] apply_fault(int memory, bit port_b, bit read, int address, logic [31:0] data);
+    if (fault_memory >= 0 && memory == fault_memory && address == fault_address
+        && (fault_port < 0 || (read && fault_port == int'(port_b))))
       data[fault_bit] = fault_value;
     return data;
   endfunction

@@ -78,14 +78,14 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     a_started <= 1;
 
     if (enable && write) begin
-      next = 16'(nacalar_tb_pkg::apply_fault(index, int'(address), 32'((memory[address] & ~mask) | (data & mask))));
+      next = 16'(nacalar_tb_pkg::apply_fault(index, 1'b0, 1'b0, int'(address), 32'((memory[address] & ~mask) | (data & mask))));
       memory[address] <= next;
       if (read)
         A_DOUT <= next;
       nacalar_tb_pkg::sram_record(index, 0, read ? nacalar_tb_pkg::ACCESS_WRITE_THROUGH : nacalar_tb_pkg::ACCESS_WRITE,
                                   A_BIST_EN, int'(address), 32'(next));
     end else if (enable && read) begin
-      next = 16'(nacalar_tb_pkg::apply_fault(index, int'(address), 32'(memory[address])));
+      next = 16'(nacalar_tb_pkg::apply_fault(index, 1'b0, 1'b1, int'(address), 32'(memory[address])));
       A_DOUT <= next;
       nacalar_tb_pkg::sram_record(index, 0, nacalar_tb_pkg::ACCESS_READ, A_BIST_EN, int'(address), 32'(next));
     end
@@ -120,14 +120,14 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     b_started <= 1;
 
     if (enable && write) begin
-      next = 16'(nacalar_tb_pkg::apply_fault(index, int'(address), 32'((memory[address] & ~mask) | (data & mask))));
+      next = 16'(nacalar_tb_pkg::apply_fault(index, 1'b1, 1'b0, int'(address), 32'((memory[address] & ~mask) | (data & mask))));
       memory[address] <= next;
       if (read)
         B_DOUT <= next;
       nacalar_tb_pkg::sram_record(index, 1, read ? nacalar_tb_pkg::ACCESS_WRITE_THROUGH : nacalar_tb_pkg::ACCESS_WRITE,
                                   B_BIST_EN, int'(address), 32'(next));
     end else if (enable && read) begin
-      next = 16'(nacalar_tb_pkg::apply_fault(index, int'(address), 32'(memory[address])));
+      next = 16'(nacalar_tb_pkg::apply_fault(index, 1'b1, 1'b1, int'(address), 32'(memory[address])));
       B_DOUT <= next;
       nacalar_tb_pkg::sram_record(index, 1, nacalar_tb_pkg::ACCESS_READ, B_BIST_EN, int'(address), 32'(next));
     end
