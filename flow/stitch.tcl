@@ -15,12 +15,7 @@ proc scan_pad_net {port pin} {
 }
 
 proc scan_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
+  return [$net getFirstOutput]
 }
 
 proc scan_signal_inputs {inst} {
