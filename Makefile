@@ -25,9 +25,9 @@ LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.l
   $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
 
-.PHONY: all synth floorplan scan pdn global_place detail_place flow
+.PHONY: all synth floorplan scan pdn global_place detail_place cts flow
 all flow: detail_place
-synth floorplan scan pdn global_place detail_place: %: $(BUILD)/%.odb
+synth floorplan scan pdn global_place detail_place cts: %: $(BUILD)/%.odb
 
 # Stage signatures
 # Each stage has a hash of its scripts, settings and the signature of the
@@ -48,9 +48,11 @@ $(BUILD)/scan.sig: $(BUILD)/floorplan.sig FORCE
 $(BUILD)/pdn.sig: $(BUILD)/scan.sig FORCE
 	$(call signature,$< flow/setup.tcl flow/pdn.tcl)
 $(BUILD)/global_place.sig: $(BUILD)/pdn.sig FORCE
-	$(call signature,$< flow/setup.tcl flow/global_place.tcl $(SDC))
+	$(call signature,$< flow/setup.tcl flow/global_place.tcl $(wildcard flow/stitch.tcl) $(sort $(wildcard sdc/*.sdc)),$(SDC))
 $(BUILD)/detail_place.sig: $(BUILD)/global_place.sig FORCE
-	$(call signature,$< flow/setup.tcl flow/detail_place.tcl)
+	$(call signature,$< flow/setup.tcl flow/detail_place.tcl $(sort $(wildcard sdc/*.sdc)),$(SDC))
+$(BUILD)/cts.sig: $(BUILD)/detail_place.sig FORCE
+	$(call signature,$< flow/setup.tcl flow/cts.tcl $(sort $(wildcard sdc/*.sdc)),$(SDC))
 
 # Synthesis in ORFS
 $(BUILD)/synth.odb: $(BUILD)/synth.sig
@@ -67,7 +69,9 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sig | $(BUILD)/floorplan.odb
 $(BUILD)/pdn.odb: $(BUILD)/pdn.sig | $(BUILD)/scan.odb
 $(BUILD)/global_place.odb: $(BUILD)/global_place.sig | $(BUILD)/pdn.odb
 $(BUILD)/detail_place.odb: $(BUILD)/detail_place.sig | $(BUILD)/global_place.odb
-$(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global_place.odb $(BUILD)/detail_place.odb:
+$(BUILD)/cts.odb: $(BUILD)/cts.sig | $(BUILD)/detail_place.odb
+$(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global_place.odb $(BUILD)/detail_place.odb \
+$(BUILD)/cts.odb:
 	/usr/bin/time -f "$(@F): %e s, %M kB" $(OPENROAD) flow/$(basename $(notdir $@)).tcl 2>&1 \
 	  | tee $(BUILD)/$(basename $(notdir $@)).log
 
@@ -91,6 +95,30 @@ check-floorplan-rejects: $(BUILD)/detail_place.odb
 	  grep -q "FAIL $$rule" $(BUILD)/damaged_check.log || { echo "damaged copy passed $$rule"; exit 1; }; \
 	done
 
+# The flow's own checks, each once on a copy with one fault that it must stop on
+FAULTS := unmatched:names.objects.that.are.not.in.the.design unconstrained:points.untimed \
+  macro:off.the.site.grid supply:supply.pins.left.unconnected
+.PHONY: flow-rejects
+flow-rejects: $(BUILD)/pdn.odb
+	@for case in $(FAULTS); do \
+	  fault=$${case%%:*}; message=$${case#*:}; \
+	  if FAULT=$$fault $(OPENROAD) tests/cases/flow_faults.tcl > $(BUILD)/fault_$$fault.log 2>&1; then \
+	    echo "the flow passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep -q "Error: .*$$message" $(BUILD)/fault_$$fault.log || { echo "the $$fault fault stopped the flow for another reason"; exit 1; }; \
+	  echo "flow stopped on the $$fault fault"; \
+	done
+
+# Worst slack by mode and clock, as build/flow/STAGE_timing.txt
+MODES := func shift capture bist tap
+.PHONY: timing-%
+timing-%: $(BUILD)/%.odb
+	@rm -f $(BUILD)/$*_timing.txt
+	@for mode in $(MODES); do \
+	  ODB=$< MODE=$$mode PATHS=$(BUILD)/$*_paths_$$mode.txt $(OPENROAD) scripts/mode_timing.tcl 2>&1 \
+	    | grep '^TIMING' | tee -a $(BUILD)/$*_timing.txt; \
+	done
+
 # Sign-off
 .PHONY: signoff-bench early
 signoff-bench:
@@ -99,7 +127,7 @@ early: $(BUILD)/detail_place.odb
 	signoff run signoff/nacalar_cic.toml --early $<
 
 # Continuous integration
-CI_STEPS := signoff-bench flow early check-floorplan check-floorplan-rejects
+CI_STEPS := signoff-bench flow flow-rejects early check-floorplan check-floorplan-rejects
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \

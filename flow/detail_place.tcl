@@ -1,34 +1,25 @@
-# Detailed placement, legality and supply connections
+# Detailed placement, setup repair, legality and supply connections
 
 source flow/setup.tcl
 load_stage global_place
-set block [ord::get_db_block]
+read_constraints $::env(SDC)
 
+set_dont_use [get_lib_cells sg13g2_IOPad*]
+detailed_placement
+
+# Setup repair at the slow corner, then legal places for what it changed
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
 # Every supply pin on a supply net, and both grids in one piece
 global_connect
-set floating {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $floating] > 0} {
-  error "supply pins left unconnected: [lrange $floating 0 9]"
-}
-foreach net {VDD VSS} {
-  utl::redirectStringBegin
-  check_power_grid -net $net
-  set report [utl::redirectStringEnd]
-  puts -nonewline $report
-  if {[regexp {PSM-00(38|39|69)} $report]} {
-    error "$net grid is not connected everywhere"
-  }
-}
+check_supplies
 
 write_db $build/detail_place.odb

@@ -311,26 +311,6 @@ foreach row [$block getRows] {
   }
 }
 
-# Every SRAM inside the core, on the site grid and clear of the others
-set core [$block getCoreArea]
-set sram_boxes {}
-foreach inst [concat [dict values $fifos] $buffers] {
-  set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    error "[$inst getName] lies outside the core"
-  }
-  if {([$box xMin] - [$core xMin]) % round($site_width * $dbu) != 0 ||
-      ([$box yMin] - [$core yMin]) % round($row_height * $dbu) != 0} {
-    error "[$inst getName] is off the site grid"
-  }
-  foreach other $sram_boxes {
-    if {[$box xMin] < [lindex $other 2] && [lindex $other 0] < [$box xMax] &&
-        [$box yMin] < [lindex $other 3] && [lindex $other 1] < [$box yMax]} {
-      error "[$inst getName] overlaps another SRAM"
-    }
-  }
-  lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+check_macros
 
 write_db $build/floorplan.odb

@@ -1,7 +1,8 @@
-# Global placement and electrical repair
+# Global placement, scan stitching and electrical repair
 
 source flow/setup.tcl
 load_stage pdn
+check_macros
 read_constraints $::env(SDC)
 check_constraints
 
@@ -13,11 +14,63 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-# Timing-driven placement stays off with scan flops in, the setting under which
-# scan insertion on IHP is known to work.
+# Test clock muxes and the divider
+# The three muxes and half_divider_q sit side by side at the core's south
+# edge, just north of the core_clk pad, so that in test mode the fe, half and
+# ring trees start from the same point as the core tree. Ten sites between
+# them leave room for resizing.
+set block [ord::get_db_block]
+set pad_box [[$block findInst u_pad_core_clk] getBBox]
+set pad_centre [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set core [$block getCoreArea]
+set root_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_core/u_clocks/u_(fe|half|ring)_mux/u_mux$} $name] ||
+      ([string match u_core/u_clocks/half_divider_q* $name] && [[$inst getMaster] isSequential])} {
+    lappend root_cells $inst
+  }
+}
+if {[llength $root_cells] != 4} {
+  error "expected three clock muxes and the divider, found [llength $root_cells] cells"
+}
+set row_orient ""
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [$core yMin]} {
+    set row_orient [$row getOrient]
+    set site_width [[$row getSite] getWidth]
+  }
+}
+set gap [expr {10 * $site_width}]
+set width [expr {3 * $gap}]
+foreach inst $root_cells {
+  incr width [[$inst getMaster] getWidth]
+}
+set x [expr {[$core xMin] + (($pad_centre - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+foreach inst $root_cells {
+  $inst setOrient $row_orient
+  $inst setLocation $x [$core yMin]
+  $inst setPlacementStatus FIRM
+  incr x [expr {[[$inst getMaster] getWidth] + $gap}]
+}
+
+# Timing-driven placement crashed in its rebuffering step once the clock
+# muxes were fixed in place, so placement is routability-driven only and the
+# detailed placement stage repairs setup.
 global_placement -density 0.55 -routability_driven
+
+# Scan chains by placement, once the flops have their places
+if {[file exists flow/stitch.tcl]} {
+  source flow/stitch.tcl
+  stitch_scan_chains
+  check_constraints
+}
 
 estimate_parasitics -placement
 repair_design
+
+# New buffers and gates on the grid
+global_connect
+check_supplies 0
 
 write_db $build/global_place.odb

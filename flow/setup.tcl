@@ -34,14 +34,103 @@ proc read_constraints {file} {
   }
 }
 
-# Stops on unconstrained endpoints, unclocked registers, loops and bad
-# generated clocks
+# Stops on unconstrained endpoints, ports without a delay, unclocked
+# registers, loops and bad generated clocks. Scan pins that stitching has not
+# reached yet and the port of a forwarded clock are no faults.
 proc check_constraints {} {
   utl::redirectStringBegin
-  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
+    -loops -generated_clocks
   set report [utl::redirectStringEnd]
-  puts -nonewline $report
-  if {[string trim $report] ne ""} {
-    error "the constraints leave parts of the design untimed"
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set faults {}
+  set unstitched 0
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {![string match "  *" $line] || $name eq ""} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {[regexp {/(SCD|SCE)$} $name] && $pin ne "NULL" &&
+        [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+      incr unstitched
+    } elseif {$name ni $clock_ports} {
+      lappend faults $name
+    }
+  }
+  puts "Constraints: $unstitched scan pins wait for stitching"
+  if {[llength $faults] > 0} {
+    puts -nonewline $report
+    error "the constraints leave [llength $faults] points untimed: [lrange $faults 0 9]"
+  }
+}
+
+# Stops on a macro outside the core, off the site grid, movable or on top of
+# another macro
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "$name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0 ||
+        ([$box yMin] - [$core yMin]) % $row_height != 0} {
+      error "$name is off the site grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      error "$name is not fixed in place"
+    }
+    foreach other $boxes {
+      if {[$box xMin] < [lindex $other 2] && [lindex $other 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other 3] && [lindex $other 1] < [$box yMax]} {
+        error "$name overlaps another macro"
+      }
+    }
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "Macros: [llength $boxes] legal"
+}
+
+# Stops on a supply pin off its net and, once cells are legal, on a grid in
+# several pieces
+proc check_supplies {{legal 1}} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $floating] > 0} {
+    error "supply pins left unconnected: [lrange $floating 0 9]"
+  }
+  if {!$legal} {
+    return
+  }
+  foreach net {VDD VSS} {
+    utl::redirectStringBegin
+    check_power_grid -net $net
+    set report [utl::redirectStringEnd]
+    puts -nonewline $report
+    if {[regexp {PSM-00(38|39|69)} $report]} {
+      error "$net grid is not connected everywhere"
+    }
   }
 }

@@ -41,3 +41,11 @@ set_max_delay 7.5 -from $held_inputs
 set held_outputs [get_ports {out_data* out_clk ring_dout}]
 set_output_delay 0.0 $held_outputs
 set_max_delay 15.0 -from [get_clocks core_clk] -to $held_outputs
+
+# Register ring and configuration ports
+# mode_hold keeps the ring and both sides of each configuration port in
+# reset through bist mode, so none of their registers changes. Their logic is
+# built for ring_clk's 100 ns, and the paths among them carry no transition
+# at the core_clk period here.
+set_false_path -from [get_pins {u_core/u_ring/*/CLK u_core/u_fe_port/*/CLK u_core/u_core_port/*/CLK}] \
+  -to [get_pins {u_core/u_ring/*/D u_core/u_fe_port/*/D u_core/u_core_port/*/D}]
