@@ -1098,7 +1098,7 @@ module nacalar_tb;
     realtime changed;
     changed = $realtime;
     #0.01;
-    if (changed > 50.0 && last_ring_rise != changed)
+    if (changed > 50.0 && changed >= tap_quiet_until && last_ring_rise != changed)
       fail($sformatf("tdo changes at %0.3f ns, not at a rising edge of TCK", changed));
   end
 
@@ -1409,6 +1409,7 @@ module nacalar_tb;
   int tap_capture_count = 0;
   bit tap_idle_tms = 1;
   bit tap_checks = 1;
+  realtime tap_quiet_until = 0;
 
   function automatic void mode_change(bit test_before, bit bist_before, realtime at);
     bit active_before;
@@ -1463,7 +1464,7 @@ module nacalar_tb;
     bit bist_before;
     if (!rst_n && !tap.test_mode)
       tap.reset();
-    if (tap_checks && tap.tdo_known() && tdo !== tap.tdo())
+    if (tap_checks && $realtime >= tap_quiet_until && tap.tdo_known() && tdo !== tap.tdo())
       fail($sformatf("tdo is %b in TAP state %s, expected %b", tdo, tap.state.name(), tap.tdo()));
     if (tap_steps.size() > 0) begin
       tap_step_t step;
@@ -1606,6 +1607,12 @@ module nacalar_tb;
     end
     foreach (counters[i])
       counters[i].hold(0);
+
+    // The TAP's test_mode register has no reset, so the chip may power up in test mode, and it leaves it
+    // within 12 TCK cycles with tms high. rst_n stays low longer than that, and the link and tdo are
+    // judged from its release.
+    link_quiet_until = release_after;
+    tap_quiet_until = release_after;
     #(release_after);
     release_chip(opposite ? 1 - fe_parity : fe_parity);
   endtask
@@ -2363,7 +2370,7 @@ module nacalar_tb;
 
     // core_reset releases rst_n two fe_clk cycles earlier, which puts its block starts 22.7 ns after every other
     // ring_clk edge; ring_write_before_block needs that phase
-    startup(test_name == "beat_phase", test_name == "core_reset" ? 125.0 : 150.0);
+    startup(test_name == "beat_phase", test_name == "core_reset" ? 1325.0 : 1350.0);
     case (test_name)
       "workload": run_workload();
       "drain": run_drain();
