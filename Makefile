@@ -52,7 +52,8 @@ $(BUILD)/global_place.sig: $(BUILD)/pdn.sig FORCE
 $(BUILD)/detail_place.sig: $(BUILD)/global_place.sig FORCE
 	$(call signature,$< flow/setup.tcl flow/detail_place.tcl $(sort $(wildcard sdc/*.sdc)),$(SDC))
 $(BUILD)/cts.sig: $(BUILD)/detail_place.sig FORCE
-	$(call signature,$< flow/setup.tcl flow/cts.tcl $(sort $(wildcard sdc/*.sdc)),$(SDC))
+	$(call signature,$< flow/setup.tcl flow/cts.tcl flow/balance.tcl flow/repair.tcl \
+	  $(sort $(wildcard sdc/*.sdc)),$(SDC) $(HOLD_MODES))
 
 # Synthesis in ORFS
 $(BUILD)/synth.odb: $(BUILD)/synth.sig
@@ -69,11 +70,24 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sig | $(BUILD)/floorplan.odb
 $(BUILD)/pdn.odb: $(BUILD)/pdn.sig | $(BUILD)/scan.odb
 $(BUILD)/global_place.odb: $(BUILD)/global_place.sig | $(BUILD)/pdn.odb
 $(BUILD)/detail_place.odb: $(BUILD)/detail_place.sig | $(BUILD)/global_place.odb
-$(BUILD)/cts.odb: $(BUILD)/cts.sig | $(BUILD)/detail_place.odb
-$(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global_place.odb $(BUILD)/detail_place.odb \
-$(BUILD)/cts.odb:
+$(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global_place.odb $(BUILD)/detail_place.odb:
 	/usr/bin/time -f "$(@F): %e s, %M kB" $(OPENROAD) flow/$(basename $(notdir $@)).tcl 2>&1 \
 	  | tee $(BUILD)/$(basename $(notdir $@)).log
+
+# Clock trees: build, balance for test mode, setup repair at the slow corner
+# and hold repair in every mode with its own clocking at both corners, each
+# corner in a session of its own
+HOLD_MODES := func shift capture bist tap
+$(BUILD)/cts.odb: $(BUILD)/cts.sig | $(BUILD)/detail_place.odb
+	@set -e; rm -f $(BUILD)/cts.log; \
+	run() { script=$$1; shift; env "$$@" /usr/bin/time -f "$$script $$*: %e s, %M kB" \
+	  $(OPENROAD) $$script 2>&1 | tee -a $(BUILD)/cts.log; }; \
+	run flow/cts.tcl CORNERS=slow; \
+	run flow/balance.tcl CORNERS=slow; \
+	run flow/repair.tcl CORNERS=slow MODE=func REPAIR=setup; \
+	for mode in $(HOLD_MODES); do for corner in slow fast; do \
+	  run flow/repair.tcl CORNERS=$$corner MODE=$$mode REPAIR=hold; \
+	done; done
 
 # Pictures of a stage, as build/flow/STAGE.png
 .PHONY: image-%

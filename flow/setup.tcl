@@ -7,15 +7,25 @@ set memories {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
 set_thread_count $::env(NUM_CORES)
 
-# Slow and fast corners
-define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-foreach memory $memories {
-  read_liberty -corner slow $sram_dir/lib/${memory}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_dir/lib/${memory}_fast_1p32V_m55C.lib
+# Slow and fast corners, or one of them where CORNERS says so. A generated
+# clock's latency mixes the corners of one session, so forwarded clocks and
+# hold are judged with one corner loaded.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+set libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+foreach corner $corners {
+  lassign [dict get $libraries $corner] cells pads memory_corner
+  read_liberty -corner $corner $platform_dir/lib/$cells.lib
+  read_liberty -corner $corner $platform_dir/lib/$pads.lib
+  foreach memory $memories {
+    read_liberty -corner $corner $sram_dir/lib/${memory}_$memory_corner.lib
+  }
 }
 
 proc load_stage {name} {

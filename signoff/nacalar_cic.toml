@@ -2,10 +2,13 @@ include = "signoff/nacalar_cic.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # Pad cells come from the kit's I/O library at each corner
 [[corner]]

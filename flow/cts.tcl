@@ -1,0 +1,91 @@
+# Clock trees from the pads and the test muxes
+
+source flow/setup.tcl
+load_stage detail_place
+read_constraints $::env(SDC)
+set_dont_use [get_lib_cells sg13g2_IOPad*]
+set block [ord::get_db_block]
+
+proc net_of {pin} {
+  return [get_full_name [get_nets -of_objects [get_pins $pin]]]
+}
+
+# Core tree root
+# The core_clk pad feeds the three test muxes and the divider directly, and
+# the core tree from its root buffer beside them. Left to itself, the tree
+# builder hangs the mux inputs on leaves of the core tree, 1.7 ns down, so
+# they stay off the pad net while the trees are built.
+set muxes {u_core/u_clocks/u_fe_mux/u_mux u_core/u_clocks/u_half_mux/u_mux u_core/u_clocks/u_ring_mux/u_mux}
+set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set direct {}
+foreach iterm [$pad_net getITerms] {
+  set name [[$iterm getInst] getName]
+  if {[regexp {^u_core/u_clocks/(u_(fe|half|ring)_mux/u_mux|half_divider_q.*)$} $name]} {
+    lappend direct $iterm
+  }
+}
+if {[llength $direct] != 4} {
+  error "expected three mux inputs and the divider on the core_clk pad, found [llength $direct]"
+}
+foreach iterm $direct {
+  $iterm disconnect
+}
+
+# Trees from the core root, the three muxes, the BIST clock gate and the
+# ring_clk pad, which feeds the TAP and u_ring_mux. Liberty's fanout limit of
+# 8 binds clock nets too, so leaf clusters hold at most eight sinks.
+set tree_nets [list [$pad_net getName] [net_of u_core/u_bist/u_gate/u_gate/GCLK] \
+  [net_of u_pad_ring_clk/p2c]]
+foreach mux $muxes {
+  lappend tree_nets [net_of $mux/X]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 50 -distance_between_buffers 100 -repair_clock_nets
+foreach iterm $direct {
+  $iterm connect $pad_net
+}
+
+# Divider outputs
+# half_divider_q drives u_half_mux, its own inverter and, through the
+# out_clk pad, the forwarded clock. Its scan output gets a buffer of its own,
+# and the nets from the divider to the pad are closed to repair: a hold
+# buffer there, fitted for the scan hop, would move out_clk against out_data.
+set divider [get_full_name [get_cells -of_objects [get_pins u_core/u_clocks/half_divider_q*/Q]]]
+set divider_net [[[$block findInst $divider] findITerm Q] getNet]
+set pad_pin [[$block findInst u_pad_out_clk] findITerm c2p]
+set forward_nets {}
+set net [$pad_pin getNet]
+while {1} {
+  lappend forward_nets $net
+  set driver [[$net getFirstOutput] getInst]
+  if {[$driver getName] eq $divider} {
+    break
+  }
+  set net [[$driver findITerm A] getNet]
+}
+set scan_loads {}
+foreach net $forward_nets {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "SCD" ||
+        [string match sg13g2_dl* [$master getName]])} {
+      $iterm disconnect
+      $iterm connect $divider_net
+      lappend scan_loads [sta::find_pin [string map {\\ {}} \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+}
+if {[llength $scan_loads] > 0} {
+  insert_buffer -buffer_cell sg13g2_buf_1 \
+    -net [get_nets -of_objects [get_pins u_core/u_clocks/half_divider_q*/Q]] \
+    -load_pins $scan_loads -buffer_name divider_scan -net_name divider_scan
+}
+foreach net $forward_nets {
+  $net setDoNotTouch 1
+}
+
+detailed_placement
+
+write_db $build/cts.odb
