@@ -30,6 +30,13 @@ source sdc/tck.sdc
 set tester_inputs [get_ports {fe_clk fe*_data* ring_din}]
 set_input_delay -clock core_clk -max 5.6 $tester_inputs
 set_input_delay -clock core_clk -min 1.0 $tester_inputs
-set tester_outputs [get_ports {out_data* out_clk ring_dout}]
+set tester_outputs [get_ports {out_data* ring_dout}]
 set_output_delay -clock core_clk -max 6.8 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
+
+# out_clk carries the state of half_divider_q, a scan flop that takes
+# core_clk straight from the pad as the root of half_clk, 3 ns ahead of the
+# trees. The tester does not compare it, so it is bounded like an
+# asynchronous output, by one scan period.
+set_output_delay 0.0 [get_ports out_clk]
+set_max_delay $scan_period -from [get_clocks core_clk] -to [get_ports out_clk]

@@ -1,0 +1,31 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. WNS and TNS are setup
+in func on core_clk at the slow corner, hold is the worst hold slack over all
+modes at either corner, both in ns. Before the clock trees, clocks are ideal
+and hold is not judged. Overflow is the global placer's estimate of tiles over
+routing capacity until a run reaches global routing. Area is the standard
+cell area without fill, and utilization counts cells and macros over the
+core. Records: ``placement.rst`` (P1 to P3) and ``clock_tree.rst`` (C1 to C5).
+
+===== ============== ======== ========= ======== ========= ===== ============ ================================================
+Run   Stage reached  WNS      TNS       Hold     Overflow  DRC   Area, util   What it decided
+===== ============== ======== ========= ======== ========= ===== ============ ================================================
+P1    detail_place   -0.585   -1.909    --       13.0%     --    --           scan hops, rst_n bound and bist pads were
+                                                                              constraint faults
+P2    detail_place   -0.585   -1.475    --       13.0%     --    --           only the sorter's sizing left; the setup repair
+                                                                              goes into detailed placement
+P3    detail_place   -0.020   -0.020    --       14.4%     --    607,369 um2, placement without timing-driven passes (they
+                                                            51.4%        aborted), repair after legalization
+C1    cts            +0.036   0.000     -5.373   --        --    --           mux inputs on core tree leaves; mixed corners
+                                                                              in one session give false hold misses
+C3    cts            +0.052   0.000     -1.447   --        --    --           roots from the pad, balanced trees, one corner
+                                                                              a session
+C4    cts            +0.052   0.000     -1.552   --        --    --           divider to out_clk pad closed to repair; its
+                                                                              scan hop then had nowhere to take delay
+C5    cts            +0.052   0.000     -0.004   --        --    see below    scan output of the divider on its own buffer
+===== ============== ======== ========= ======== ========= ===== ============ ================================================
+
+C2 built the trees from the pad roots without balancing and was measured
+only for latency (``clock_tree.rst``). DRC counts start with routing.
