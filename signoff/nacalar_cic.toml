@@ -229,3 +229,17 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 hold = { "u_core/u_tap/test_mode_q/Q" = 0 }
 stage = "layout"
 reason = "scan flops, chains, lockup latches and the scan enable gate are added by placement; in functional mode test_mode is 0"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_clocks.u_bist_reset.stage2_q"]
+to = ["u_core.u_fifo_bank.g_port[*].u_ram.u_compare_a.mismatch"]
+modes = ["func", "tap"]
+reason = "the BIST reset clears the port A mismatch flags, which change only in bist mode, where the FIFO write ports run on core_clk; outside it the flags stay at their reset value"
+
+[[crossing]]
+scheme = "static"
+from = ["fe*_data", "ring_din"]
+to = ["u_core.u_input.port_q", "u_core.u_ring.*"]
+modes = ["bist"]
+reason = "in bist mode mode_hold keeps the input and ring domains in reset, so the front-end and ring inputs change no register"
