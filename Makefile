@@ -123,15 +123,17 @@ flow-rejects: $(BUILD)/pdn.odb
 	  echo "flow stopped on the $$fault fault"; \
 	done
 
-# Worst slack by mode and clock, as build/flow/STAGE_timing.txt
+# Worst slack by mode, corner and clock, as build/flow/STAGE_timing.txt;
+# clocks are propagated from the clock tree stage on
 MODES := func shift capture bist tap
 .PHONY: timing-%
 timing-%: $(BUILD)/%.odb
 	@rm -f $(BUILD)/$*_timing.txt
-	@for mode in $(MODES); do \
-	  ODB=$< MODE=$$mode PATHS=$(BUILD)/$*_paths_$$mode.txt $(OPENROAD) scripts/mode_timing.tcl 2>&1 \
-	    | grep '^TIMING' | tee -a $(BUILD)/$*_timing.txt; \
-	done
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  ODB=$< MODE=$$mode CORNERS=$$corner PROPAGATED=$(if $(filter cts route,$*),1,0) \
+	    PATHS=$(BUILD)/$*_paths_$${mode}_$$corner.txt $(OPENROAD) scripts/mode_timing.tcl 2>&1 \
+	    | grep '^TIMING\|^LATENCY\|^ELECTRICAL' | tee -a $(BUILD)/$*_timing.txt; \
+	done; done
 
 # Sign-off
 .PHONY: signoff-bench early

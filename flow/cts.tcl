@@ -33,15 +33,33 @@ foreach iterm $direct {
 
 # Trees from the core root, the three muxes, the BIST clock gate and the
 # ring_clk pad, which feeds the TAP and u_ring_mux. Liberty's fanout limit of
-# 8 binds clock nets too, so leaf clusters hold at most eight sinks.
+# 8 binds clock nets too, so leaf clusters hold at most eight sinks. With
+# buf_16 in the list every level took it, and the trees were 7% of the cell
+# area.
 set tree_nets [list [$pad_net getName] [net_of u_core/u_bist/u_gate/u_gate/GCLK] \
   [net_of u_pad_ring_clk/p2c]]
 foreach mux $muxes {
   lappend tree_nets [net_of $mux/X]
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -clk_nets $tree_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 -distance_between_buffers 100 -repair_clock_nets
+
+# Clock fanout
+# The tree builder can leave a root with more than eight loads, the kit's
+# limit, on a small tree. Such loads are split over buffers of eight.
+foreach buffer [get_cells clkbuf_*] {
+  set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [lrange $loads $first [expr {$first + 7}]] \
+      -buffer_name clkbuf_split -net_name clkbuf_split
+  }
+}
+
 foreach iterm $direct {
   $iterm connect $pad_net
 }

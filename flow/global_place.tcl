@@ -66,6 +66,12 @@ if {[file exists flow/stitch.tcl]} {
   check_constraints
 }
 
+# Mode nets
+# test_mode, the scan enable behind it and the other mode registers are held
+# by case analysis in every mode, and repair leaves constant nets alone. The
+# case analysis is lifted here so that their fanout gets buffers as well.
+unset_case_analysis [get_pins {u_core/u_tap/test_mode_q*/Q u_core/u_tap/bist_mode_q*/Q
+  u_core/u_tap/clock_select_q*/Q u_core/u_tap/mode_hold_q*/Q}]
 estimate_parasitics -placement
 repair_design
 

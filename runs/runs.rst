@@ -7,7 +7,7 @@ modes at either corner, both in ns. Before the clock trees, clocks are ideal
 and hold is not judged. Overflow is the global placer's estimate of tiles over
 routing capacity until a run reaches global routing. Area is the standard
 cell area without fill, and utilization counts cells and macros over the
-core. Records: ``placement.rst`` (P1 to P3) and ``clock_tree.rst`` (C1 to C5).
+core. Records: ``placement.rst`` (P1 to P3) and ``clock_tree.rst`` (C1 to C8).
 
 ===== ============== ======== ========= ======== ========= ===== ============ ================================================
 Run   Stage reached  WNS      TNS       Hold     Overflow  DRC   Area, util   What it decided
@@ -24,7 +24,13 @@ C3    cts            +0.052   0.000     -1.447   --        --    --           ro
                                                                               a session
 C4    cts            +0.052   0.000     -1.552   --        --    --           divider to out_clk pad closed to repair; its
                                                                               scan hop then had nowhere to take delay
-C5    cts            +0.052   0.000     -0.004   --        --    see below    scan output of the divider on its own buffer
+C5    cts            +0.052   0.000     -0.004   --        --    --           scan output of the divider on its own buffer
+C6    cts            +0.052   0.000     +0.050   --        --    693,992 um2, delay cells in front of output pads
+                                                            54.5%
+C7    cts            +0.050   0.000     +0.050   --        --    666,188 um2, trees of buf_4 and buf_8; mode nets buffered
+                                                            53.5%
+C8    cts            +0.050   0.000     +0.050   --        --    666,217 um2, tree roots split to eight loads
+                                                            53.5%
 ===== ============== ======== ========= ======== ========= ===== ============ ================================================
 
 C2 built the trees from the pad roots without balancing and was measured

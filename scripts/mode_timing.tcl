@@ -50,6 +50,12 @@ foreach side {max min} {
   summary $side outputs $bounded
 }
 
+# Slew, capacitance and fanout over their limits
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set report [utl::redirectStringEnd]
+puts [format "ELECTRICAL %-8s %-5s pins over a limit %d" $mode $corner [regexp -all {VIOLATED} $report]]
+
 # Late clock arrival at the registers of each tree, named by the tree's
 # root net in the buffers that the tree builder adds
 if {$::clock_tree_built} {
