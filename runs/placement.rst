@@ -72,21 +72,25 @@ legalization. Two faults had to be cleared on the way:
   sites apart.
 
 Without the timing-driven passes the placed netlist starts setup repair far
-worse: repair's own first estimate was -4.298 ns over 743 endpoints (TNS
--1,101.6 ns), the worst at the collector's ``slot_stubs``. Repair sized up 345
+worse: repair's own first estimate was -4.295 ns over 743 endpoints (TNS
+-1,099.9 ns), the worst at the collector's ``slot_stubs``. Repair sized up 345
 gates, removed 9 buffers and added 76, and ended at +0.002 ns by its
 estimate.
 
 ================================ ================== ==============
 Figure                           after global place after repair
 ================================ ================== ==============
-func core_clk worst setup        -4.298 ns          -0.020 ns
+func core_clk worst setup        -4.295 ns          -0.020 ns
 func core_clk failing endpoints  743                2
-cells                            38,314             38,381
-cell area                        605,351 um2        607,369 um2
-utilization (cells and macros)   51.3%              51.4%
-repair buffers, share of area    5.1%               5.3%
+cells                            39,207             39,274
+cell area                        611,866 um2        613,884 um2
+utilization (cells and macros)   51.6%              51.6%
+repair buffers, share of area    6.1%               6.3%
 ================================ ================== ==============
+
+These figures include the buffers on the test_mode and scan enable nets,
+which global placement repairs with the mode registers' case analysis
+lifted (``clock_tree.rst``, C7).
 
 The worst path left runs in the sorter's stage 1, from ``magnitude_1`` to
 ``gathered_2[143]``, at -0.020 ns against -0.375 ns allowed (5% of 7.5 ns).

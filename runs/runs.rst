@@ -16,8 +16,8 @@ P1    detail_place   -0.585   -1.909    --       13.0%     --    --           sc
                                                                               constraint faults
 P2    detail_place   -0.585   -1.475    --       13.0%     --    --           only the sorter's sizing left; the setup repair
                                                                               goes into detailed placement
-P3    detail_place   -0.020   -0.020    --       14.4%     --    607,369 um2, placement without timing-driven passes (they
-                                                            51.4%        aborted), repair after legalization
+P3    detail_place   -0.020   -0.020    --       14.4%     --    613,884 um2, placement without timing-driven passes (they
+                                                            51.6%        aborted), repair after legalization
 C1    cts            +0.036   0.000     -5.373   --        --    --           mux inputs on core tree leaves; mixed corners
                                                                               in one session give false hold misses
 C3    cts            +0.052   0.000     -1.447   --        --    --           roots from the pad, balanced trees, one corner
