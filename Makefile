@@ -138,7 +138,7 @@ timing-%: $(BUILD)/%.odb
 # Sign-off
 .PHONY: signoff-bench early
 signoff-bench:
-	signoff run signoff/nacalar_cic.toml --only lock,design,bench
+	signoff run signoff/nacalar_cic.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 early: $(BUILD)/detail_place.odb
 	signoff run signoff/nacalar_cic.toml --early $<
 
