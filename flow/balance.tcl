@@ -85,7 +85,7 @@ foreach tree {core fe half ring} {
       set first [sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]]
       set location [lmap value [$first getLocation] {expr {$value / 1000.0}}]
       insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] \
-        -load_pins $loads -location $location -buffer_name balance_$tree -net_name balance_$tree
+        -load_pins $loads -location $location -buffer_name balance_$tree -net_name balance_${tree}_net
       estimate_parasitics -placement
       dict set latency $tree [tree_latency $tree]
     }

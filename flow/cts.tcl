@@ -56,7 +56,7 @@ foreach buffer [get_cells clkbuf_*] {
   }
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [lrange $loads $first [expr {$first + 7}]] \
-      -buffer_name clkbuf_split -net_name clkbuf_split
+      -buffer_name clkbuf_split -net_name clkbuf_split_net
   }
 }
 
@@ -98,7 +98,7 @@ foreach net $forward_nets {
 if {[llength $scan_loads] > 0} {
   insert_buffer -buffer_cell sg13g2_buf_1 \
     -net [get_nets -of_objects [get_pins u_core/u_clocks/half_divider_q*/Q]] \
-    -load_pins $scan_loads -buffer_name divider_scan -net_name divider_scan
+    -load_pins $scan_loads -buffer_name divider_scan -net_name divider_scan_net
 }
 foreach net $forward_nets {
   $net setDoNotTouch 1

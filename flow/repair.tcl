@@ -42,7 +42,7 @@ if {$::env(REPAIR) eq "hold"} {
         break
       }
       insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pad_input] \
-        -load_pins $pad_input -buffer_name pad_hold -net_name pad_hold
+        -load_pins $pad_input -buffer_name pad_hold -net_name pad_hold_net
       estimate_parasitics -placement
       incr added
     }

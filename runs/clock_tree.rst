@@ -140,6 +140,16 @@ The 38 pins left in C8 are the 19 output pad pins into the board's 10 pF,
 each over its Liberty slew and capacitance limits; sign-off holds them to
 the pads' delay tables instead (``[[timing.macro_pin]]``).
 
+Names and the netlist
+---------------------
+
+Sign-off's crossing check reads the layout's netlist with Yosys, which
+stopped on C8: ``insert_buffer`` numbers buffer and net names from one
+counter, so the balance cell ``balance_core7066`` shared its name with the
+net of another. Nets of inserted cells now end in ``_net``. On the rebuilt
+stage (same figures as C8) the crossing check passes all 25 items in every
+mode, and ``scripts/check_chains`` passes all its rules.
+
 What the timing check of sign-off said
 --------------------------------------
 
