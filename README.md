@@ -9,28 +9,36 @@ forwarded clock. It is one flat block, `nacalar_cic`: a 133.3 MHz core of
 about 32,000 cells, nine two-port SRAMs, a 90-pad ring, full scan, memory
 BIST and a JTAG TAP.
 
-![Floorplan after the power grid](runs/floorplan.png)
+![Layout after the clock trees, run C8](runs/clock_tree.png)
 
 The design is **not signed off**. The RTL and its testbench are complete and
-pass; the flow runs from synthesis through the power grid, and placement,
-scan stitching, clock trees, routing and the full sign-off are in progress.
+pass, the flow runs from synthesis through placement, scan stitching and the
+clock trees with every mode meeting setup and hold at both corners on
+placement parasitics, and a routing stage exists. A routed, filled GDS and a
+whole sign-off run in every mode are still open.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload, `signoff run --only bench` |
+| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload (`signoff run --only bench`) |
 | Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain |
 | Cells | about 32,000 (CANDIDATES 24 to 32) | 32,198 logic cells at CANDIDATES 32 | `signoff run --only size` on build/flow/synth.v |
+| Bench | every run passes | 11 of 11 | `signoff run --only bench` |
 | RTL line and branch coverage | 90% each | 99.2% lines, 94.9% branches | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 (open) | `signoff run --only mutants` |
-| Die and core | core square at 53%, die set by the pad ring | die 2,680 um, core 1,670.9 um | flow floorplan stage |
-| Timing, every mode, slow and fast corners | no negative slack | not yet measured | |
-| Static IR drop | 1.6% at the heaviest load | not yet measured | |
-| DRC and LVS | clean | not yet run | |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` (runs/bench_mutants.rst) |
+| Setup at placement, every mode | within 5% of the period | worst -0.020 ns (func and bist, core_clk) | run P3 (runs/placement.rst) |
+| Setup and hold after the clock trees | no negative slack | worst setup +0.050 ns, hold +0.050 ns, every mode, slow and fast | run C8 (runs/clock_tree.rst), placement parasitics |
+| Scan chains | eight, within 2%, every flop outside the TAP | 617 or 618 flops each, 4,940 flops, 46 lockup latches | scripts/check_chains on the placed database |
+| Scan shift through every chain, R7 | passes | passes, 25,216 bits at the pins | scripts/scan_sim on the placed netlist |
+| Die and core | square core at 53%, die set by the pad ring | die 2,680 um, core 1,670.9 um, 53.5% after the trees | runs C8 |
+| Timing with extracted parasitics, every mode | no negative slack | not measured on a routed design yet | |
+| Static IR drop | 1.6% at the heaviest load | not measured on the final grid yet | |
+| Hold buffers | under 8% of cell area | not measured yet | |
+| DRC and LVS | clean | not run on a final GDS yet | |
 
-Each figure names the run that made it; runs/ keeps the run table and the
-records of runs that decided something.
+Each figure names the run that made it. runs/runs.rst keeps the run table
+and the records of runs that decided something.
 
 ## Using it
 
@@ -41,7 +49,10 @@ everything that the project builds.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench, the flow through placement with its checks, early sign-off on the placed design, and the floorplan rules |
+| `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the flow through placement with its checks (and a damaged copy that they must reject), early sign-off on the placed design, and the floorplan rules |
+| `make cts`, `make route` | clock trees, and routing with antenna repair and fill cells |
+| `scripts/check_chains`, `scripts/scan_sim` | scan chain rules on a database, and a scan shift simulation of a netlist through every chain with a reset pulse in capture |
+| `scripts/xcheck`, `scripts/bist_netlist` | a four-state simulation in which no control output may be unknown after reset, and BIST started through the TAP on a netlist |
 | `make synth`, `make floorplan`, ... | one stage of the flow; each stage saves a database in build/flow and reruns only when the content of its inputs changes |
 | `signoff run signoff/nacalar_cic.toml` | the whole sign-off |
 
