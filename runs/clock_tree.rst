@@ -89,8 +89,9 @@ capture  core_clk +1.259       +0.153       +0.050
 capture  ring_clk +6.403       +0.227       +0.066
 bist     core_clk +0.050       +0.226       +0.050
 bist     ring_clk +2.288       +0.227       +0.066
-tap      (as func)
 ======== ======== ============ ============ ============
+
+tap mode gives the same figures as func.
 
 In C5 the out_clk hold at the fast corner was -0.004 ns. It is the link's
 own: out_data falls through its pad in 1.41 ns while out_clk rises through

@@ -9,29 +9,26 @@ routing capacity until a run reaches global routing. Area is the standard
 cell area without fill, and utilization counts cells and macros over the
 core. Records: ``placement.rst`` (P1 to P3) and ``clock_tree.rst`` (C1 to C8).
 
-===== ============== ======== ========= ======== ========= ===== ============ ================================================
-Run   Stage reached  WNS      TNS       Hold     Overflow  DRC   Area, util   What it decided
-===== ============== ======== ========= ======== ========= ===== ============ ================================================
-P1    detail_place   -0.585   -1.909    --       13.0%     --    --           scan hops, rst_n bound and bist pads were
-                                                                              constraint faults
-P2    detail_place   -0.585   -1.475    --       13.0%     --    --           only the sorter's sizing left; the setup repair
-                                                                              goes into detailed placement
-P3    detail_place   -0.020   -0.020    --       14.4%     --    613,884 um2, placement without timing-driven passes (they
-                                                            51.6%        aborted), repair after legalization
-C1    cts            +0.036   0.000     -5.373   --        --    --           mux inputs on core tree leaves; mixed corners
-                                                                              in one session give false hold misses
-C3    cts            +0.052   0.000     -1.447   --        --    --           roots from the pad, balanced trees, one corner
-                                                                              a session
-C4    cts            +0.052   0.000     -1.552   --        --    --           divider to out_clk pad closed to repair; its
-                                                                              scan hop then had nowhere to take delay
-C5    cts            +0.052   0.000     -0.004   --        --    --           scan output of the divider on its own buffer
-C6    cts            +0.052   0.000     +0.050   --        --    693,992 um2, delay cells in front of output pads
-                                                            54.5%
-C7    cts            +0.050   0.000     +0.050   --        --    666,188 um2, trees of buf_4 and buf_8; mode nets buffered
-                                                            53.5%
-C8    cts            +0.050   0.000     +0.050   --        --    666,217 um2, tree roots split to eight loads
-                                                            53.5%
-===== ============== ======== ========= ======== ========= ===== ============ ================================================
+===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
+Run   Stage        WNS      TNS      Hold     Overflow DRC   Area (um2)  Util.  What it decided
+===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
+P1    detail_place -0.585   -1.909   --       13.0%    --    --          --     scan hops, the rst_n bound and the bist pads
+                                                                                were constraint faults
+P2    detail_place -0.585   -1.475   --       13.0%    --    --          --     only the sorter's sizing left; setup repair
+                                                                                goes into detailed placement
+P3    detail_place -0.020   -0.020   --       14.4%    --    613,884     51.6%  placement without the timing-driven passes
+                                                                                (they aborted), repair after legalization
+C1    cts          +0.036   0.000    -5.373   --       --    --          --     mux inputs on core tree leaves; two corners
+                                                                                in one session give false hold misses
+C3    cts          +0.052   0.000    -1.447   --       --    --          --     roots from the pad, balanced trees, one
+                                                                                corner a session
+C4    cts          +0.052   0.000    -1.552   --       --    --          --     divider to out_clk pad closed to repair; its
+                                                                                scan hop then had nowhere to take delay
+C5    cts          +0.052   0.000    -0.004   --       --    --          --     scan output of the divider on its own buffer
+C6    cts          +0.052   0.000    +0.050   --       --    693,992     54.5%  delay cells in front of output pads
+C7    cts          +0.050   0.000    +0.050   --       --    666,188     53.5%  trees of buf_4 and buf_8; mode nets buffered
+C8    cts          +0.050   0.000    +0.050   --       --    666,217     53.5%  tree roots split to eight loads
+===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
 
 C2 built the trees from the pad roots without balancing and was measured
 only for latency (``clock_tree.rst``). DRC counts start with routing.
