@@ -7,7 +7,8 @@ modes at either corner, both in ns. Before the clock trees, clocks are ideal
 and hold is not judged. Overflow is the global placer's estimate of tiles over
 routing capacity until a run reaches global routing. Area is the standard
 cell area without fill, and utilization counts cells and macros over the
-core. Records: ``placement.rst`` (P1 to P3) and ``clock_tree.rst`` (C1 to C8).
+core. Records: ``placement.rst`` (P1 to P3), ``clock_tree.rst`` (C1 to C8)
+and ``route_trial.rst`` (R1, timed by sign-off on extracted parasitics).
 
 ===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
 Run   Stage        WNS      TNS      Hold     Overflow DRC   Area (um2)  Util.  What it decided
@@ -28,6 +29,8 @@ C5    cts          +0.052   0.000    -0.004   --       --    --          --     
 C6    cts          +0.052   0.000    +0.050   --       --    693,992     54.5%  delay cells in front of output pads
 C7    cts          +0.050   0.000    +0.050   --       --    666,188     53.5%  trees of buf_4 and buf_8; mode nets buffered
 C8    cts          +0.050   0.000    +0.050   --       --    666,217     53.5%  tree roots split to eight loads
+R1    route, gds   -8.825   -1,260   -0.064   --       0     667,638     53.6%  routed C8; cells sized on placement estimates,
+                                                                                no repair after global route
 ===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
 
 C2 built the trees from the pad roots without balancing and was measured

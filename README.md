@@ -9,13 +9,16 @@ forwarded clock. It is one flat block, `nacalar_cic`: a 133.3 MHz core of
 about 32,000 cells, nine two-port SRAMs, a 90-pad ring, full scan, memory
 BIST and a JTAG TAP.
 
-![Layout after the clock trees, run C8](runs/clock_tree.png)
+![Routed, sealed and filled layout, run R1](runs/layout.png)
 
 The design is **not signed off**. The RTL and its testbench are complete and
-pass, the flow runs from synthesis through placement, scan stitching and the
-clock trees with every mode meeting setup and hold at both corners on
-placement parasitics, and a routing stage exists. A routed, filled GDS and a
-whole sign-off run in every mode are still open.
+pass. The flow runs from synthesis through placement, scan stitching, clock
+trees, routing and a filled GDS with seal ring, and every mode meets setup
+and hold at both corners on placement parasitics after the trees (run C8).
+The first routed layout (run R1) misses timing on extracted parasitics,
+because the flow does not yet repair after global routing, and DRC, LVS,
+IR drop and the netlist checks have not yet been judged on it.
+signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
@@ -32,10 +35,11 @@ whole sign-off run in every mode are still open.
 | Scan chains | eight, within 2%, every flop outside the TAP | 617 or 618 flops each, 4,940 flops, 46 lockup latches | scripts/check_chains on the placed database |
 | Scan shift through every chain, R7 | passes | passes, 25,216 bits at the pins | scripts/scan_sim on the placed netlist |
 | Die and core | square core at 53%, die set by the pad ring | die 2,680 um, core 1,670.9 um, 53.5% after the trees | runs C8 |
-| Timing with extracted parasitics, every mode | no negative slack | not measured on a routed design yet | |
-| Static IR drop | 1.6% at the heaviest load | not measured on the final grid yet | |
-| Hold buffers | under 8% of cell area | not measured yet | |
-| DRC and LVS | clean | not run on a final GDS yet | |
+| Timing with extracted parasitics, every mode | no negative slack | setup -8.83 ns (sorter, slow), hold -0.064 ns (fast): open | run R1 (runs/route_trial.rst) |
+| Routing | no router DRC marker, no antenna violation | 0 and 0 | run R1 |
+| Static IR drop | 1.6% at the heaviest load | not judged on the final grid yet (2.63% on VDD on an earlier routed trial) | |
+| Hold buffers | under 8% of cell area | 0.9% after the clock trees; not measured after routing | run C8 |
+| DRC and LVS | clean | not finished on the GDS of run R1 | |
 
 Each figure names the run that made it. runs/runs.rst keeps the run table
 and the records of runs that decided something.
@@ -50,11 +54,11 @@ everything that the project builds.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the flow through placement with its checks (and a damaged copy that they must reject), early sign-off on the placed design, and the floorplan rules |
-| `make cts`, `make route` | clock trees, and routing with antenna repair and fill cells |
+| `make cts`, `make route`, `make gds` | clock trees, routing with antenna repair and fill cells, and the streamed GDS with seal ring and metal fill |
 | `scripts/check_chains`, `scripts/scan_sim` | scan chain rules on a database, and a scan shift simulation of a netlist through every chain with a reset pulse in capture |
 | `scripts/xcheck`, `scripts/bist_netlist` | a four-state simulation in which no control output may be unknown after reset, and BIST started through the TAP on a netlist |
 | `make synth`, `make floorplan`, ... | one stage of the flow; each stage saves a database in build/flow and reruns only when the content of its inputs changes |
-| `signoff run signoff/nacalar_cic.toml` | the whole sign-off |
+| `signoff run signoff/nacalar_cic.toml` | the whole sign-off; `-D layout=DIR` judges the routed database and GDS in another folder |
 
 `.ci/run` installs what the tests use and runs `make ci`.
 
