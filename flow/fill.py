@@ -169,7 +169,7 @@ for number, layer, along, across, tile in ((1, 8, columns, rows, 4.0), (2, 10, r
     placed = pya.Region(scratch.begin_shapes_rec(layout.layer(layer, 22)))
     free = (area - placed.sized(um(0.6))).sized(-um(0.5)).sized(um(0.5))
     pieces = free & along
-    wide = pieces.with_bbox_max(um(4.5), None)
+    wide = pieces.with_bbox_max(um(4.5), None, False)
     pieces = (pieces - wide) + (wide & across)
     scratch.shapes(layout.layer(layer, 22)).insert(pieces.sized(-um(0.5)).sized(um(0.5)))
 
