@@ -80,9 +80,15 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width \
   -spacings $ring_spacing -pad_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# Core supply enters only from the south and east pads, so the far
+# north-west corner sets the static drop. TopMetal2 carries no signal and
+# takes wide straps. TopMetal1 straps drop a via stack to every Metal1 rail
+# they cross, which blocks Metal2 to Metal5 under them, so they stay narrow.
+# At 6 um the VSS strap beside FIFO 7 covered only the last 0.76 um of the
+# rails in the channel, too little for a via, and left them floating.
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 20.0 \
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch 60.0 -offset 10.0 \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -108,5 +114,35 @@ add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram_upright -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# pdngen joins the VDD straps to the pads' own TopMetal1 pins with TopVia2
+# arrays that land on the pads' internal vias and break TV2.a and TV2.b. The
+# straps already meet each pad's TopMetal2 pin, so vias inside a supply pad go.
+set pad_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+    lappend pad_boxes [$inst getBBox]
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach box $pad_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "Grid: $removed vias inside supply pads removed"
 
 write_db $build/pdn.odb
