@@ -64,6 +64,56 @@ foreach iterm $direct {
   $iterm connect $pad_net
 }
 
+# Lockup latches
+# The tree builder does not take a latch enable as a sink, so each lockup
+# latch was left on its tree's root net with a 450 ps slew. It joins the leaf
+# net of the flop before it, whose clock it follows anyway.
+set moved 0
+set crowded 0
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]] || [$latch findITerm GATE_N] eq "NULL"} {
+    continue
+  }
+  set driver [[[$latch findITerm D] getNet] getFirstOutput]
+  set steps 0
+  while {$driver ne "NULL" && [[$driver getInst] findITerm CLK] eq "NULL" && $steps < 8} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    incr steps
+  }
+  if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+    error "no flop found ahead of lockup latch [$latch getName]"
+  }
+  set leaf [[[$driver getInst] findITerm CLK] getNet]
+  set gate [$latch findITerm GATE_N]
+  if {[$gate getNet] eq $leaf} {
+    continue
+  }
+
+  # A full leaf passes the latch to the net one buffer up
+  set target $leaf
+  if {[loads $leaf] >= 8} {
+    set buffer [[$leaf getFirstOutput] getInst]
+    if {[$buffer findITerm A] ne "NULL" && [loads [[$buffer findITerm A] getNet]] < 8} {
+      set target [[$buffer findITerm A] getNet]
+    } else {
+      incr crowded
+    }
+  }
+  $gate disconnect
+  $gate connect $target
+  incr moved
+}
+puts "CTS: $moved lockup latches moved to the clock of the flop before them, $crowded onto a full leaf"
+
 # Divider outputs
 # half_divider_q drives u_half_mux, its own inverter and, through the
 # out_clk pad, the forwarded clock. Its scan output gets a buffer of its own,
