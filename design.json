@@ -70,7 +70,8 @@
       "+test=bist",
       "+test=directed",
       "+test=counters",
-      "+test=abort +period_ns=8.3"
+      "+test=abort +period_ns=8.3",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/interface.rst",

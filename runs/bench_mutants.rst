@@ -67,6 +67,35 @@ slot does, and the cleared bit is already 0. Only a bend of 1000 (-8) breaks tha
 correlators never form it because every window is at most 7. No input at the pins reaches the mutant.
 The formal step of the check did not settle it within its time limit.
 
+Scan shift run
+--------------
+
+The bench now has a twelfth run, ``test=scan_shift``. It sets test mode through the TAP, holds fe_clk,
+raises scan_en (fe1_data[1]) and drives random bits into every chain input (fek_data[0]) for 12,000
+core_clk cycles at the 40 ns of shift mode. It then pulses rst_n, checks that TEST_MODE still reads 01,
+leaves test mode through Test-Logic-Reset and checks normal traffic again. The RTL has no chains, so on
+RTL the run judges the TAP and the return to function. On the final netlist its shift window gives the
+activity for the power of shift mode. The window holds most of the run's core_clk cycles, so that the
+run's usual core_clk period is 40 ns (the bench's probe reads 40.0 ns for it).
+
+We repeated ``signoff run signoff/nacalar_cic.toml --only coverage,mutants -j 4`` with the twelve runs.
+The draw and its verdicts did not change, and the same two mutants survive.
+
+============================================= ============ ============
+Figure                                        eleven runs  twelve runs
+============================================= ============ ============
+mutants caught, all modules (bar 26 of 30)    28           28
+mutants caught, control logic (bar 14 of 20)  20           20
+RTL lines covered (bar 90%)                   99.2%        99.2% (918 of 925)
+RTL branches covered (bar 90%)                94.9%        94.9% (314 of 331)
+RTL simulation time of all runs               4.4 s        7.0 s
+gate-level runs passing on the synthesized    44 of 44     48 of 48
+netlist (seeds 1 to 3 and all ones)
+============================================= ============ ============
+
+The twelve-run gate-level figure comes from ``signoff run --only gatesim`` itself, on the synthesized
+netlist of the current flow. Its final-netlist half stops on the missing final database.
+
 Gate-level starts
 -----------------
 

@@ -4,6 +4,20 @@ patience = 4
 
 [vars]
 layout = "build/flow"
+# Load of the power and drop checks, with its window named by FIGUREs of the
+# run. scripts/power_loads sets each of the three loads with -D and names the
+# heaviest by core power, pads left out as in the drop. BIST on all SRAMs
+# together is the heaviest (runs/power_loads.rst).
+power_mode = "bist"
+power_run = "test=bist"
+power_from = "bist_start_ns"
+power_to = "bist_end_ns"
+
+[power]
+mode = "$power_mode"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [files]
 synth = "build/flow/synth.v"

@@ -75,6 +75,7 @@ module nacalar_tb;
 
   // clocks
   bit core_enable = 1;
+  bit fe_enable = 1;
 
   initial begin
     forever begin
@@ -88,7 +89,7 @@ module nacalar_tb;
   initial begin
     #(FE_OFFSET);
     forever begin
-      fe_clk = 1;
+      fe_clk = fe_enable;
       #(FE_PERIOD / 2.0);
       fe_clk = 0;
       #(FE_PERIOD / 2.0);
@@ -890,8 +891,12 @@ module nacalar_tb;
   // ------------------------------------------------------------------
   // SRAM events in time order
   int bist_accesses [9][2];
+  realtime bist_first_access = -1.0;
+  realtime bist_last_access = -1.0;
   int functional_accesses = 0;
   int mode_fifo_writes = 0;
+  bit scan_loaded = 0;
+  int scan_pin_events = 0;
 
   function automatic void drain_sram_events();
     realtime write_at;
@@ -915,6 +920,9 @@ module nacalar_tb;
       end
       if (item.bist) begin
         bist_accesses[item.memory][item.port_b]++;
+        if (bist_first_access < 0)
+          bist_first_access = item.at;
+        bist_last_access = item.at;
         continue;
       end
       functional_accesses++;
@@ -964,6 +972,12 @@ module nacalar_tb;
       fail($sformatf("only FIFOs %08b write at %0.1f ns", write_seen, write_at));
     if (read_seen != 0)
       fail($sformatf("only FIFOs %08b read at %0.1f ns", read_seen, read_at));
+    // Shifted data drives the macros' enable and BIST pins at random, so their pin rules mean nothing
+    // until rst_n has cleared the flops.
+    if (scan_loaded) begin
+      scan_pin_events += sram_violations.size();
+      sram_violations.delete();
+    end
     while (sram_violations.size() > 0)
       fail(sram_violations.pop_front());
     if (await_quiet && $realtime > quiet_from && $realtime > last_skipped + 60.0)
@@ -1776,8 +1790,13 @@ module nacalar_tb;
   // ------------------------------------------------------------------
   // runs
   task automatic run_workload();
+    realtime load_start;
     traffic = TRAFFIC_FULL;
-    #(112000.0);
+    #(5000.0);
+    load_start = $realtime;
+    #(107000.0);
+    $display("FIGURE load_start_ns %0d", int'($ceil(load_start)));
+    $display("FIGURE load_end_ns %0d", int'($floor($realtime)));
     settle();
     read_counters(ADDRESS_WIDE_DROP, 4);
     read_counters(ADDRESS_BUSY, 1);
@@ -2077,6 +2096,10 @@ module nacalar_tb;
         if (bist_accesses[m][b] < 1000)
           fail($sformatf("BIST made only %0d accesses to port %s of memory %0d", bist_accesses[m][b], b ? "B" : "A", m));
 
+    // power window: the first memory access of this run to its last
+    $display("FIGURE bist_start_ns %0d", int'($ceil(bist_first_access)));
+    $display("FIGURE bist_end_ns %0d", int'($floor(bist_last_access)));
+
     // a stuck bit in the FIFO of port 4
     fault_memory = 3;
     fault_address = 8'h45;
@@ -2141,6 +2164,99 @@ module nacalar_tb;
     resynchronize();
     program_regions();
     #(10000.0);
+    settle();
+    read_counters(ADDRESS_WIDE_DROP, 4);
+  endtask
+
+  // Scan shift as a tester runs it: test mode through the TAP, fe_clk held, scan_en (fe1_data[1]) high and
+  // random data into every chain input (fek_data[0]) at the 40 ns of sdc/shift.sdc. The RTL has no chains, so
+  // only the TAP, the mode change and the chip's return to function are judged.
+  localparam real FUNCTION_PERIOD = 7.5;
+  localparam real SHIFT_PERIOD = 40.0;
+
+  // The shift window holds most of the run's core_clk cycles, so that 40 ns is the usual period of the whole
+  // run, as the power check of shift mode wants, and not the 7.5 ns before and after it.
+  localparam int SHIFT_CYCLES = 12000;
+
+  task automatic run_scan_shift();
+    logic [63:0] captured;
+    logic [3:0] instruction;
+    realtime shift_start;
+    traffic = TRAFFIC_FULL;
+    #(6000.0);
+    settle();
+
+    // IDCODE, then test mode
+    tap_data(32, 0, captured);
+    if (captured[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %08h before test mode", captured[31:0]));
+    tap_instruction(INSTRUCTION_TEST_MODE, instruction);
+    if (instruction != 4'b0001)
+      fail($sformatf("instruction register captures %04b", instruction));
+    tap_data(2, 32'h1, captured);
+    if (captured[1:0] != 2'b00)
+      fail($sformatf("TEST_MODE captures %02b before test mode was set", captured[1:0]));
+    tap_idle(12);
+    tap_data(2, 32'h1, captured);
+    if (captured[1:0] != 2'b01)
+      fail($sformatf("TEST_MODE captures %02b in test mode", captured[1:0]));
+
+    // shift clock, then scan_en
+    fe_enable = 0;
+    #(2.0 * FE_PERIOD);
+    for (int p = 0; p < PORTS; p++)
+      fe_data[p] = 0;
+    @(posedge core_clk);
+    core_period = SHIFT_PERIOD;
+    repeat (2)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    fe_data[0][1] = 1;
+    scan_loaded = 1;
+    @(posedge core_clk);
+
+    // shift window
+    shift_start = $realtime;
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++)
+        fe_data[p][0] = 1'($urandom);
+      @(posedge core_clk);
+    end
+    $display("FIGURE shift_start_ns %0d", int'($ceil(shift_start)));
+    $display("FIGURE shift_end_ns %0d", int'($floor($realtime)));
+
+    // scan_en low with rst_n, which clears the shifted data and keeps the TAP in test mode
+    @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++)
+      fe_data[p] = 0;
+    rst_n = 0;
+    #(200.0);
+    rst_n = 1;
+    core_period = FUNCTION_PERIOD;
+    fe_enable = 1;
+    #(100.0);
+    scan_loaded = 0;
+    note($sformatf("%0d SRAM pin rule events ignored while the flops held scan data", scan_pin_events));
+    tap_data(2, 32'h1, captured);
+    if (captured[1:0] != 2'b01)
+      fail($sformatf("TEST_MODE captures %02b after the shift and a rst_n pulse", captured[1:0]));
+
+    // Test-Logic-Reset leaves test mode
+    tap_test_logic_reset();
+    traffic = TRAFFIC_FULL;
+    tap_idle_tms = 1;
+    tap_idle(12);
+    tap_instruction(INSTRUCTION_TEST_MODE, instruction);
+    tap_data(2, 0, captured);
+    if (captured[1:0] != 2'b00)
+      fail($sformatf("TEST_MODE captures %02b after Test-Logic-Reset", captured[1:0]));
+    tap_idle_tms = 1;
+    #(1500.0);
+    reopen_ring();
+    read_configuration();
+    resynchronize();
+    #(8000.0);
     settle();
     read_counters(ADDRESS_WIDE_DROP, 4);
   endtask
@@ -2353,12 +2469,15 @@ module nacalar_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", seed));
+    // scan_shift keeps its own two periods, whatever +period_ns gives
+    if (test_name == "scan_shift")
+      core_period = FUNCTION_PERIOD;
     void'($urandom(seed + test_name.len()));
     for (int i = 0; i < COUNTERS; i++)
       counters[i] = new($sformatf("counter %02h", ADDRESS_BUSY + i));
     for (int p = 0; p < PORTS; p++)
       fe_data[p] = 0;
-    watchdog = test_name == "counters" || test_name == "bist" ? 400000.0 : 250000.0;
+    watchdog = test_name == "scan_shift" ? 700000.0 : test_name == "counters" || test_name == "bist" ? 400000.0 : 250000.0;
     fork
       begin
         #(watchdog);
@@ -2383,6 +2502,7 @@ module nacalar_tb;
       "directed": run_directed();
       "counters": run_counters();
       "abort": run_abort();
+      "scan_shift": run_scan_shift();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
