@@ -4,6 +4,10 @@ source flow/setup.tcl
 load_stage $::env(ROUTE_FROM)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells sg13g2_IOPad*]
 
 # Elapsed time of each step, for the run records
 set lap_start [clock seconds]
@@ -33,6 +37,30 @@ set_global_routing_layer_adjustment Metal5 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
 lap "global route"
+
+# Repair on global-route parasitics
+# Cells were sized against placement estimates, and the crossbar nets of the
+# sorter take detours that those estimates miss. Design rules first, then
+# setup at the slow corner; hold is left to the routed database, one corner
+# and mode at a time.
+proc relegalize {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+repair_design
+relegalize
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -verbose
+relegalize
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+global_connect
+lap "repair"
 
 # Antennas, by the technology LEF's ratios with 30% in hand
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -88,7 +116,7 @@ foreach net [$block getNets] {
 puts "Routing: $markers router DRC markers, [llength $unrouted] unrouted nets, $rounds antenna rounds after detailed routing"
 
 write_db $build/route.odb
-write_def $build/6_final.def
+write_def $build/route.def
 if {[llength $unrouted] > 0} {
   error "nets without wires: [lrange $unrouted 0 9]"
 }
