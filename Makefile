@@ -108,6 +108,7 @@ check-floorplan-rejects: $(BUILD)/detail_place.odb
 	@for rule in square utilization keep-out pads macros layers; do \
 	  grep -q "FAIL $$rule" $(BUILD)/damaged_check.log || { echo "damaged copy passed $$rule"; exit 1; }; \
 	done
+	@grep -q "FAIL keep-out: routed wires" $(BUILD)/damaged_check.log || { echo "damaged copy passed the keep-out wiring"; exit 1; }
 
 # The flow's own checks, each once on a copy with one fault that it must stop on
 FAULTS := unmatched:names.objects.that.are.not.in.the.design unconstrained:points.untimed \
@@ -143,7 +144,8 @@ early: $(BUILD)/detail_place.odb
 	signoff run signoff/nacalar_cic.toml --early $<
 
 # Continuous integration
-CI_STEPS := signoff-bench flow flow-rejects early check-floorplan check-floorplan-rejects
+CI_STEPS := signoff-bench flow flow-rejects early check-floorplan check-floorplan-rejects \
+  hold-share-rejects power-loads-rejects
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
@@ -160,3 +162,5 @@ clean-flow:
 
 # Clock tree, routing, finishing and sign-off stages
 -include flow/finish.mk
+-include flow/checks.mk
+-include flow/power.mk

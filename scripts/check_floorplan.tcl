@@ -19,6 +19,31 @@ proc box {object} {
   return [list [$object xMin] [$object yMin] [$object xMax] [$object yMax]]
 }
 
+# Shapes of a routed net as {layers box}, a via with its bottom and top layer
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_path_shape [odb::dbWirePathShape]
+proc wire_shapes {wire} {
+  set shapes {}
+  $::wire_paths begin $wire
+  while {[$::wire_paths getNextPath $::wire_path]} {
+    while {[$::wire_paths getNextShape $::wire_path_shape]} {
+      set shape [$::wire_path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      lappend shapes [list $layers [box $shape]]
+    }
+  }
+  return $shapes
+}
+
 # Synthesized cell area, from which the floorplan sized the core
 set basis [odb::read_db [odb::dbDatabase_create] $::env(BASIS)]
 set basis_area 0.0
@@ -49,13 +74,17 @@ verdict square [expr {abs($core_width - $core_height) <= $row_height}] \
 # synthesized cells grown by 30% for scan, clock trees and repair
 set cell_area 0.0
 set macro_area 0.0
-set routed 0
+set signal_nets 0
+set routed_nets 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr signal_nets
+    if {[$net getWire] ne "NULL"} {
+      incr routed_nets
+    }
   }
 }
+set routed [expr {2 * $routed_nets > $signal_nets}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
@@ -238,7 +267,10 @@ if {$keepout eq ""} {
 
   # Nothing below TopMetal1 in the keep-out, supply or signal
   set low {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1}
-  set shapes 0
+  set special 0
+  set routed_shapes 0
+  set crossing {}
+  set intruding {}
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
@@ -253,22 +285,34 @@ if {$keepout eq ""} {
         }
         foreach layer $layers {
           if {$layer in $low && [overlaps [box $sbox] $keepout]} {
-            incr shapes
+            incr special
             break
           }
         }
       }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getName] in $low && [overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout]} {
-          incr shapes
-        }
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      incr routed_shapes
+      lassign $shape layers area
+      if {[lindex $layers 0] in $low && [overlaps $area $keepout]} {
+        dict incr crossing [$net getName]
+        dict set intruding [lindex $layers 0] 1
       }
     }
   }
-  verdict keep-out [expr {$shapes == 0}] "shapes below TopMetal1 in the keep-out: $shapes"
+  verdict keep-out [expr {$special == 0}] "special wires and vias below TopMetal1 in the keep-out: $special"
+  set wires [tcl::mathop::+ 0 {*}[dict values $crossing]]
+  set message "routed wires and vias below TopMetal1 in the keep-out: $wires"
+  if {$wires > 0} {
+    append message " on [join [dict keys $intruding] {, }], nets [join [lrange [dict keys $crossing] 0 4] {, }]"
+  }
+  verdict keep-out [expr {$wires == 0}] $message
+  verdict keep-out [expr {$routed_nets == 0 || $routed_shapes > 0}] \
+    "wire shapes read: $routed_shapes, $routed_nets of $signal_nets signal nets routed"
 }
 
 # SRAMs: port K of 1 to 8 is FIFO instance K-1, pins facing its pair
@@ -343,8 +387,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getName] in {TopVia1 TopMetal1 TopVia2 TopMetal2}} {
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0 end] in {TopVia1 TopMetal1 TopVia2 TopMetal2}} {
         incr high_signal
       }
     }

@@ -9,7 +9,7 @@ lines = open(source).read().split("\n")
 
 # the register named fail inside the BIST controller, by its flat or hierarchical name
 flop = next(i for i, line in enumerate(lines)
-            if re.match(r"\s*sg13g2_\w+\s+\\(u_core\.u_bist\.)?fail\$\S*\s*\(", line))
+            if re.match(r"\s*sg13g2_\w+\s+\\(u_core[./]u_bist[./])?fail\$\S*\s*\(", line))
 data = next(i for i in range(flop, flop + 6) if ".D(" in lines[i])
-lines[data] = re.sub(r"\.D\(.*\)", ".D(1'b0)", lines[data])
+lines[data] = re.sub(r"\.D\([^)]*\)", ".D(1'b0)", lines[data])
 open(target, "w").write("\n".join(lines))

@@ -1,6 +1,7 @@
 # Placed design with one fault per floorplan rule, which scripts/check_floorplan.tcl must reject
+# BUILD=build/flow openroad -exit tests/cases/floorplan_damage.tcl
 
-read_db build/flow/detail_place.odb
+read_db $::env(BUILD)/detail_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -48,7 +49,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A signal net routed on Metal2 through the keep-out, 30 um in from the core's
+# south-east corner
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] > 1 && [$net getWire] eq "NULL"} {
+    break
+  }
+}
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer Metal2] ROUTED
+set x [expr {[$core xMax] - 30 * $dbu}]
+$encoder addPoint $x [expr {[$core yMin] + 20 * $dbu}]
+$encoder addPoint $x [expr {[$core yMin] + 60 * $dbu}]
+$encoder end
+puts "Damage: Metal2 wire of [$net getName] in the keep-out"
+
 # Signals allowed onto TopMetal1
 $block setMaxRoutingLayer [expr {[$block getMaxRoutingLayer] + 1}]
 
-write_db build/flow/damaged.odb
+write_db $::env(BUILD)/damaged.odb

@@ -1,0 +1,106 @@
+# The project's own checks on the final database and netlist
+
+# Results go to build/final. FINAL_DB and FINAL_NETLIST can name an earlier
+# stage's database and its netlist, to try the checks before routing ends.
+FINAL ?= build/final
+FINAL_DB ?= $(BUILD)/6_final.odb
+FINAL_NETLIST ?= $(BUILD)/6_final.v
+CHAIN_FILE ?= $(BUILD)/scan_chains.txt
+REJECTS = $(FINAL)/rejects
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.odb ;
+
+# Final netlist
+# Fill cells, pad fillers, corners and bond pads are left out. None has a
+# function or a Liberty model, so the netlist simulations could not read them.
+PHYSICAL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_Corner \
+  sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 \
+  sg13g2_Filler10000 bondpad_70x70
+$(BUILD)/6_final.v: $(BUILD)/6_final.odb
+	echo 'read_db $<; write_verilog -remove_cells {$(PHYSICAL_CELLS)} $@' | $(OPENROAD) > /dev/null
+
+# Hold buffer share of the cell area
+# The final database by default. HOLD_STAGE=cts gives the figure after the
+# clock trees.
+HOLD_STAGE ?= 6_final
+HOLD_FAULTS := share naming
+
+.PHONY: hold-share hold-share-rejects
+hold-share: $(BUILD)/$(HOLD_STAGE).odb
+	@mkdir -p $(FINAL)
+	ODB=$< scripts/hold_share 2>&1 | tee $(FINAL)/hold_share_$(HOLD_STAGE).log
+
+# Once on a damaged copy for each fault, which the check must stop on for
+# that fault
+hold-share-rejects: $(BUILD)/detail_place.odb
+	@mkdir -p $(REJECTS)
+	@for fault in $(HOLD_FAULTS); do \
+	  FAULT=$$fault ODB=$< DAMAGED=$(REJECTS)/hold_$$fault.odb \
+	    $(OPENROAD) tests/cases/hold_share_damage.tcl > $(REJECTS)/hold_$$fault.log 2>&1 || exit 1; \
+	  if ODB=$(REJECTS)/hold_$$fault.odb scripts/hold_share > $(REJECTS)/hold_$${fault}_check.log 2>&1; then \
+	    echo "the damaged copy with the $$fault fault passed"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$fault:" $(REJECTS)/hold_$${fault}_check.log || \
+	    { echo "the $$fault fault failed for another reason"; exit 1; }; \
+	done
+
+# Checks
+FINAL_CHECKS := final-chains final-scan-sim final-xcheck final-bist final-floorplan hold-share power-loads
+.PHONY: final-checks $(FINAL_CHECKS)
+final-chains: $(FINAL_DB)
+	@mkdir -p $(FINAL)
+	ODB=$< CHAINS=$(CHAIN_FILE) $(OPENROAD) scripts/check_chains 2>&1 | tee $(FINAL)/chains.log
+final-scan-sim: $(FINAL_NETLIST)
+	scripts/scan_sim $< $(CHAIN_FILE) $(FINAL)/scan_sim
+final-xcheck: $(FINAL_NETLIST)
+	BUILD=$(abspath $(FINAL))/xcheck scripts/xcheck $<
+final-bist: $(FINAL_NETLIST)
+	BUILD=$(abspath $(FINAL))/bist_netlist scripts/bist_netlist $<
+final-floorplan: $(FINAL_DB)
+	@mkdir -p $(FINAL)
+	ODB=$< BASIS=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FINAL)/floorplan.log
+
+# Each check once on a damaged copy of the final database or netlist
+# The scan faults of tests/cases/scan_damage.tcl break seven of the nine
+# chain rules, and the same netlist must fail the shift simulation.
+CHAIN_RULES := scan_enable chain_paths every_flop balance lockups synchronizers chain_file
+FINAL_REJECTS := final-chains-rejects final-scan-sim-rejects final-xcheck-rejects final-bist-rejects \
+  hold-share-rejects
+.PHONY: final-rejects $(FINAL_REJECTS)
+$(REJECTS)/scan_damaged.v: $(FINAL_DB)
+	@mkdir -p $(@D)
+	ODB=$< DAMAGED=$(@D)/scan_damaged.odb NETLIST=$@ $(OPENROAD) tests/cases/scan_damage.tcl \
+	  > $(@D)/scan_damage.log 2>&1
+final-chains-rejects: $(REJECTS)/scan_damaged.v
+	! ODB=$(REJECTS)/scan_damaged.odb CHAINS=$(CHAIN_FILE) $(OPENROAD) scripts/check_chains 2>&1 \
+	  | tee $(REJECTS)/chains.log
+	@for rule in $(CHAIN_RULES); do \
+	  grep -q "^FAIL $$rule:" $(REJECTS)/chains.log || { echo "the damaged copy passed $$rule"; exit 1; }; \
+	done
+final-scan-sim-rejects: $(REJECTS)/scan_damaged.v
+	! scripts/scan_sim $< $(CHAIN_FILE) $(REJECTS)/scan_sim 2>&1 | tee $(REJECTS)/scan_sim.log
+	grep -q "^ERROR: flush of chain" $(REJECTS)/scan_sim.log
+	grep -q "^SCAN SIM FAIL: [0-9]* errors" $(REJECTS)/scan_sim.log
+final-xcheck-rejects: $(FINAL_NETLIST)
+	@mkdir -p $(REJECTS)
+	tests/cases/xcheck_unreset_flop.py $< $(REJECTS)/xcheck_unreset.v
+	! BUILD=$(abspath $(REJECTS))/xcheck scripts/xcheck $(REJECTS)/xcheck_unreset.v 2>&1 | tee $(REJECTS)/xcheck.log
+	grep -q "^XCHECK FAIL: [0-9]* samples with an unknown control output" $(REJECTS)/xcheck.log
+final-bist-rejects: $(FINAL_NETLIST)
+	@mkdir -p $(REJECTS)
+	tests/cases/bist_fail_cut.py $< $(REJECTS)/bist_fail_cut.v
+	! BUILD=$(abspath $(REJECTS))/bist_netlist scripts/bist_netlist $(REJECTS)/bist_fail_cut.v 2>&1 \
+	  | tee $(REJECTS)/bist.log
+	grep -q "^BIST NETLIST FAIL (" $(REJECTS)/bist.log
+
+# Every check, then every rejection, with the time each took
+final-checks final-rejects:
+	@mkdir -p $(FINAL); : > $(FINAL)/$@.txt; passed=0; failed=0; \
+	for step in $(if $(filter final-checks,$@),$(FINAL_CHECKS)) $(FINAL_REJECTS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "$@: $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a $(FINAL)/$@.txt; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed" | tee -a $(FINAL)/$@.txt; \
+	test $$failed -eq 0
