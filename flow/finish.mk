@@ -10,20 +10,45 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
 KIT_DRC := $(KIT_KLAYOUT)/tech/drc/run_drc.py
 
-.PHONY: route gds image
+.PHONY: route eco gds image
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 gds: $(BUILD)/6_final.gds
 image: $(BUILD)/layout.png
 
 $(BUILD)/route.sig: $(BUILD)/$(ROUTE_FROM).sig FORCE
-	$(call signature,$< flow/setup.tcl flow/route.tcl,$(ROUTE_FROM) $(ROUTE_THREADS))
+	$(call signature,$< flow/setup.tcl flow/route.tcl $(sort $(wildcard sdc/*.sdc)),$(ROUTE_FROM) $(ROUTE_THREADS) $(SDC))
 
 # Route, then the names that sign-off reads
 $(BUILD)/route.odb: $(BUILD)/route.sig | $(BUILD)/$(ROUTE_FROM).odb
-	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f "$(@F): %e s, %M kB" \
+	NUM_CORES=$(ROUTE_THREADS) CORNERS=slow /usr/bin/time -f "$(@F): %e s, %M kB" \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 \
 	  | tee $(BUILD)/route.log
-	cp $@ $(BUILD)/6_final.odb
+
+# Repair on extracted parasitics, one mode at one corner a session, as in
+# the clock tree stage: setup at the slow corner, then hold at both. The new
+# cells are routed in a last session. Extraction scales the kit's nominal
+# rules by 1.1 for the slow corner and 0.9 for the fast one.
+ECO_STEPS := func:slow:setup bist:slow:setup tap:slow:setup \
+  $(foreach mode,$(HOLD_MODES),$(mode):slow:hold $(mode):fast:hold)
+$(BUILD)/eco.sig: $(BUILD)/route.sig FORCE
+	$(call signature,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
+	  $(sort $(wildcard sdc/*.sdc)),$(ROUTE_THREADS) $(ECO_STEPS))
+$(BUILD)/eco.odb: $(BUILD)/eco.sig | $(BUILD)/route.odb
+	@set -e; rm -f $(BUILD)/eco.log; \
+	run() { script=$$1; shift; env NUM_CORES=$(ROUTE_THREADS) "$$@" /usr/bin/time -f "$$script $$*: %e s, %M kB" \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $$script 2>&1 | tee -a $(BUILD)/eco.log; }; \
+	run flow/extract.tcl STAGE=route CORNERS=slow RC_FACTOR=1.1; \
+	mv $(BUILD)/route.spef $(BUILD)/route_slow.spef; \
+	run flow/extract.tcl STAGE=route CORNERS=fast RC_FACTOR=0.9; \
+	mv $(BUILD)/route.spef $(BUILD)/route_fast.spef; \
+	cp $(BUILD)/route.odb $(BUILD)/eco.odb; \
+	for step in $(ECO_STEPS); do \
+	  IFS=: read mode corner repair <<< "$$step"; \
+	  run flow/eco.tcl MODE=$$mode CORNERS=$$corner REPAIR=$$repair; \
+	done; \
+	run flow/eco_route.tcl CORNERS=slow
+	cp $(BUILD)/eco_routed.odb $(BUILD)/6_final.odb
 
 # Layouts merged into the stream: the kit's cells, pads and SRAMs, and the
 # platform's bond pad
@@ -32,18 +57,19 @@ STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
   $(SRAM_GDS)/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(SRAM_GDS)/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
 
-# The keep-out gets fill on TopMetal1 and TopMetal2 only. Left so, the 800 um
-# density windows over it stay under 25% on Activ and Metal1 to Metal5, and
-# the kit's density rules fail there. FILL_KEEPOUT = 1 fills it on every layer.
-FILL_KEEPOUT ?= 0
+# The keep-out holds no cells and no wiring below TopMetal1, but it gets
+# floating fill on every layer. Left empty, the 800 um density windows over it
+# stay under 25% on Activ and Metal1 to Metal5 and the kit's density rules
+# fail. FILL_KEEPOUT = 0 leaves it with fill on TopMetal1 and TopMetal2 only.
+FILL_KEEPOUT ?= 1
 DIE_WIDTH = $$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(BUILD)/6_final.def)
 DIE_HEIGHT = $$(awk '/^DIEAREA/ {print $$8 / 1000; exit}' $(BUILD)/6_final.def)
 
-$(BUILD)/gds.sig: $(BUILD)/route.sig FORCE
+$(BUILD)/gds.sig: $(BUILD)/eco.sig FORCE
 	$(call signature,$< flow/gds.py flow/fill.py $(LEFS) $(STREAM_GDS),$(FILL_KEEPOUT))
 
 # Stream, seal ring in the design's own top cell, then fill
-$(BUILD)/6_final.gds: $(BUILD)/gds.sig | $(BUILD)/route.odb
+$(BUILD)/6_final.gds: $(BUILD)/gds.sig | $(BUILD)/eco.odb
 	/usr/bin/time -f "stream: %e s, %M kB" klayout -zz -r flow/gds.py -rd def=$(BUILD)/6_final.def \
 	  -rd top=nacalar_cic -rd lefs="$(LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$(BUILD)/6_1_stream.gds \
 	  2>&1 | grep -v "^Warning: No mapping for" | tee $(BUILD)/gds.log
@@ -66,3 +92,15 @@ density: $(BUILD)/6_final.gds
 # Picture of the final layout, fill hidden, small enough for the README
 $(BUILD)/layout.png: $(BUILD)/6_final.gds
 	klayout -zz -r flow/layout_image.py -rd gds=$< -rd png=$@ -rd size=800 2>&1 | grep -v "^Warning"
+
+# Everything from the sources to a filled GDS, the whole sign-off and the
+# project's own checks, with the time each took
+.PHONY: signoff
+signoff:
+	@mkdir -p build/final; : > build/final/durations.txt; status=0; \
+	step() { start=$$(date +%s); "$$@" || status=1; \
+	  echo "$$* : $$(( $$(date +%s) - start )) s" | tee -a build/final/durations.txt; }; \
+	step $(MAKE) --no-print-directory gds image density; \
+	step signoff run signoff/nacalar_cic.toml -j $(NUM_CORES) --record; \
+	step $(MAKE) --no-print-directory final-checks; \
+	exit $$status

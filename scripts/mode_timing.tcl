@@ -1,6 +1,7 @@
 # Worst slack by mode, corner and capture clock on a placed or clock-tree
 # database, and with built trees the clock latency of each tree
 # ODB=build/flow/cts.odb MODE=func CORNERS=slow openroad -exit scripts/mode_timing.tcl
+# SPEF=FILE reads extracted parasitics in place of placement estimates
 
 source flow/setup.tcl
 read_db $::env(ODB)
@@ -12,7 +13,11 @@ read_sdc sdc/$mode.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # One line for each clock that captures, and one for outputs that only a
 # set_max_delay bounds
