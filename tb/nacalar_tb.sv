@@ -897,6 +897,8 @@ module nacalar_tb;
   int mode_fifo_writes = 0;
   bit scan_loaded = 0;
   int scan_pin_events = 0;
+  bit chip_started = 0;
+  int power_on_pin_events = 0;
 
   function automatic void drain_sram_events();
     realtime write_at;
@@ -976,6 +978,12 @@ module nacalar_tb;
     // until rst_n has cleared the flops.
     if (scan_loaded) begin
       scan_pin_events += sram_violations.size();
+      sram_violations.delete();
+    end
+    // Before rst_n first rises, flops with a synchronously asserted reset keep their power-on values for a few
+    // cycles, and those values can break the macros' pin rules too.
+    if (!chip_started) begin
+      power_on_pin_events += sram_violations.size();
       sram_violations.delete();
     end
     while (sram_violations.size() > 0)
@@ -1576,6 +1584,9 @@ module nacalar_tb;
     end
     #4.0;
     drain_sram_events();
+    if (!chip_started && power_on_pin_events > 0)
+      note($sformatf("%0d SRAM pin rule events ignored before rst_n first rose", power_on_pin_events));
+    chip_started = 1;
     rst_n = 1;
     chip_release = $realtime;
     tag_base += 2 * TAG_RANGE;
