@@ -259,14 +259,46 @@ their pads.
 A square at the core's south-east corner, a fifth of the core side each way
 (336.4 um), and the space from it to the pad ring hold no cells and no
 routing below TopMetal1. It is kept for the next revision's dose and temperature monitor
-and takes any growth of the die that the pad ring forces.
+and takes any growth of the die that the pad ring forces. It does get the
+floating metal and active fill of the GDS on every layer, since the kit's
+density rules fail in the 800 um windows over an empty square.
 
 Signals use Metal1 to Metal5. The grid uses TopMetal1 and TopMetal2 over the
 whole core, Metal1 rails in the rows, and Metal5 straps over the SRAMs to
-their Metal4 supply pins. Core supply comes only from the south and east
+their Metal4 supply pins. Each net has one TopMetal1 strap of 8 um and one
+TopMetal2 strap of 20 um in every 60 um. TopMetal2 carries no signal, so its
+straps are wide. The via stack from a TopMetal1 strap down to each Metal1 rail
+is two cuts across, because it blocks Metal2 to Metal5 under it. The straps
+from the south VDD pads are drawn after the ring, which would otherwise be
+broken around them. Runs R2 and R3 still had 4 um TopMetal1 straps with full
+via stacks and the broken ring (runs/route_r2.rst). Core supply comes only from the south and east
 pads, so the north-west input logic is farthest from it. The static drop
 must stay within 2% per rail at 1.25 times the heaviest of full load, scan
 shift and BIST on all SRAMs together, which is 1.6% at that load.
+
+Outline for RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed database of run R3 (runs/route_r2.rst) sets the outline. Its
+standard cells, with scan, clock trees, repair, hold and antenna cells but
+without fill, take 676,310 um2, and the nine SRAMs 827,656 um2, so 53%
+utilization needs a core of 2,837,700 um2.
+
+===================== ============== =====================================
+Item                  Value          From
+===================== ============== =====================================
+Cell area             676,310 um2    run R3, scripts/stage_figures.tcl
+Macro area            827,656 um2    eight FIFOs and the output buffer
+Core side at 53%      1,684.5 um     square root of the sum over 0.53
+Core side on the grid 1,685.9 um     446 rows of 3.78 um (52.9%)
+Die                   2,680 um       the east and west pad rows
+Keep-out              337.2 um       a fifth of the core side, each way
+===================== ============== =====================================
+
+The pad ring, not the core, sets the die. A core of 1,685.9 um needs
+2 x 320 + 50 + 1,685.9 + 100 = 2,476 um, well inside 2,680 um, so the
+south-east margin keeps taking the rest. The core of runs R2 and R3 is
+1,670.9 um at 53.9%, sized before the clock trees and repair were known.
 
 Test
 ----

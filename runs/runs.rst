@@ -7,8 +7,10 @@ modes at either corner, both in ns. Before the clock trees, clocks are ideal
 and hold is not judged. Overflow is the global placer's estimate of tiles over
 routing capacity until a run reaches global routing. Area is the standard
 cell area without fill, and utilization counts cells and macros over the
-core. Records: ``placement.rst`` (P1 to P3), ``clock_tree.rst`` (C1 to C8)
-and ``route_trial.rst`` (R1, timed by sign-off on extracted parasitics).
+core. Records: ``placement.rst`` (P1 to P3), ``clock_tree.rst`` (C1 to C8),
+``route_trial.rst`` (R1) and ``route_r2.rst`` (R2 and R3), timed by sign-off
+on extracted parasitics. ``power_loads.rst`` compares the three power loads
+on R3.
 
 ===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
 Run   Stage        WNS      TNS      Hold     Overflow DRC   Area (um2)  Util.  What it decided
@@ -31,7 +33,12 @@ C7    cts          +0.050   0.000    +0.050   --       --    666,188     53.5%  
 C8    cts          +0.050   0.000    +0.050   --       --    666,217     53.5%  tree roots split to eight loads
 R1    route, gds   -8.825   -1,260   -0.064   --       0     667,638     53.6%  routed C8; cells sized on placement estimates,
                                                                                 no repair after global route
+R2    route, gds   -3.436   -216.9   -0.056   0        397k  672,667     53.7%  new build; repair at global route, latches
+                                                                                on leaf nets; fill and strap widths break DRC
+R3    eco, gds     -3.154   -194.7   met      0        --    676,310     53.9%  ECO by mode and corner: hold met everywhere,
+                                                                                sorter setup left; IR 2.50% at BIST load
 ===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
 
 C2 built the trees from the pad roots without balancing and was measured
-only for latency (``clock_tree.rst``). DRC counts start with routing.
+only for latency (``clock_tree.rst``). DRC counts start with routing: the
+router's markers for R1, the kit's deck on the filled GDS from R2 on.

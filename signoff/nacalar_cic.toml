@@ -240,9 +240,9 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 [[inserted]]
-hold = { "u_core/u_tap/test_mode_q/Q" = 0 }
+hold = { "scan_enable_gate/A" = 0 }
 stage = "layout"
-reason = "scan flops, chains, lockup latches and the scan enable gate are added by placement; in functional mode test_mode is 0"
+reason = "scan flops, chains, lockup latches and the scan enable gate are added by placement; the gate takes test_mode, which is 0 in functional mode"
 
 [[crossing]]
 scheme = "static"
