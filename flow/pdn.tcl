@@ -24,6 +24,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # misses the south side and ties into the rails of every signal pad too, so
 # we draw straps to the VDD and VSS pads alone and let pdngen add the vias.
 # A VDD strap runs on TopMetal2 from the pad's TopMetal2 pin to the VDD ring.
+# pdngen cuts its ring around a TopMetal2 shape that exists before it runs,
+# which left the south VDD pads off the ring, so those straps are drawn after
+# pdngen and join the ring on TopMetal2 without a via.
 # A VSS strap starts on TopMetal1 over the pad's innermost rail. On the east
 # side, where the ring is TopMetal1, it climbs to TopMetal2 to cross the VDD
 # ring.
@@ -42,6 +45,7 @@ proc strap {net layer x0 y0 x1 y1} {
 
 set vdd_reach [expr {$ring_offset + $ring_width}]
 set vss_reach [expr {$vdd_reach + $ring_spacing + $ring_width}]
+set south_vdd_straps {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
@@ -58,8 +62,8 @@ foreach inst [$block getInsts] {
 
   # Depths into the pad: TopMetal2 VDD pin from 141.5, VSS rail from 160 to 178
   if {$master eq "sg13g2_IOPadVdd" && $south} {
-    strap VDD TopMetal2 [expr {$centre_x - $strap_half}] [expr {$y0 + 141.5}] \
-      [expr {$centre_x + $strap_half}] [expr {$y1 + $vdd_reach}]
+    lappend south_vdd_straps [list VDD TopMetal2 [expr {$centre_x - $strap_half}] [expr {$y0 + 141.5}] \
+      [expr {$centre_x + $strap_half}] [expr {$y1 + $vdd_reach}]]
   } elseif {$master eq "sg13g2_IOPadVdd"} {
     strap VDD TopMetal2 [expr {$x1 - 141.5}] [expr {$centre_y - $strap_half}] \
       [expr {$x0 - $vdd_reach}] [expr {$centre_y + $strap_half}]
@@ -82,15 +86,17 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width \
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Core supply enters only from the south and east pads, so the far
 # north-west corner sets the static drop. TopMetal2 carries no signal and
-# takes wide straps. TopMetal1 straps drop a via stack to every Metal1 rail
-# they cross, which blocks Metal2 to Metal5 under them, so they stay narrow.
-# At 6 um the VSS strap beside FIFO 7 covered only the last 0.76 um of the
-# rails in the channel, too little for a via, and left them floating.
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 \
+# takes wide straps. The TopMetal1 straps carry the supply north, so they are
+# wide, but the via stack down to each Metal1 rail is held to two cuts across,
+# since it blocks Metal2 to Metal5 under it. At 6 um and an offset of 20 the
+# VSS strap beside FIFO 7 covered only the last 0.76 um of the rails in the
+# channel, too little for a via, and left them floating; at 8 um and 17 every
+# rail gets its vias.
+add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 60.0 -offset 17.0 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch 60.0 -offset 10.0 \
   -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name pad_straps -existing
@@ -114,6 +120,10 @@ add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram_upright -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+foreach shape $south_vdd_straps {
+  strap {*}$shape
+}
 
 # pdngen joins the VDD straps to the pads' own TopMetal1 pins with TopVia2
 # arrays that land on the pads' internal vias and break TV2.a and TV2.b. The
