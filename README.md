@@ -16,8 +16,8 @@ pass, and the flow runs from synthesis to a routed, filled GDS with seal
 ring, an ECO stage for timing on extracted parasitics, and the whole
 sign-off in every mode at the slow and fast corners (run R3,
 runs/route_r2.rst). Routing, antennas, LVS, the grid's connectivity, power,
-hold in every mode and corner, crossings and the project's own netlist
-checks pass on it. Setup in the sorter misses by 3.15 ns at the slow corner,
+hold in every mode and corner, crossings, the bench on the final netlist and
+the project's own netlist checks pass on it. Setup in the sorter misses by 3.15 ns at the slow corner,
 the static drop at the BIST load is 2.50% against 1.6%, and the items listed
 in signoff/pending are open, each with its figure.
 
