@@ -28,20 +28,22 @@ $(BUILD)/route.odb: $(BUILD)/route.sig | $(BUILD)/$(ROUTE_FROM).odb
 # Repair on extracted parasitics, one mode at one corner a session, as in
 # the clock tree stage: setup at the slow corner, then hold at both. The new
 # cells are routed in a last session. Extraction scales the kit's nominal
-# rules by 1.1 for the slow corner and 0.9 for the fast one.
+# capacitance by 1.12 for the slow corner and 0.88 for the fast one, as
+# sign-off does.
+ECO_CAP := slow:1.12 fast:0.88
 ECO_STEPS := func:slow:setup bist:slow:setup tap:slow:setup \
   $(foreach mode,$(HOLD_MODES),$(mode):slow:hold $(mode):fast:hold)
 $(BUILD)/eco.sig: $(BUILD)/route.sig FORCE
 	$(call signature,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
-	  $(sort $(wildcard sdc/*.sdc)),$(ROUTE_THREADS) $(ECO_STEPS))
+	  $(sort $(wildcard sdc/*.sdc)),$(ROUTE_THREADS) $(ECO_STEPS) $(ECO_CAP))
 $(BUILD)/eco.odb: $(BUILD)/eco.sig | $(BUILD)/route.odb
 	@set -e; rm -f $(BUILD)/eco.log; \
 	run() { script=$$1; shift; env NUM_CORES=$(ROUTE_THREADS) "$$@" /usr/bin/time -f "$$script $$*: %e s, %M kB" \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $$script 2>&1 | tee -a $(BUILD)/eco.log; }; \
-	run flow/extract.tcl STAGE=route CORNERS=slow RC_FACTOR=1.1; \
-	mv $(BUILD)/route.spef $(BUILD)/route_slow.spef; \
-	run flow/extract.tcl STAGE=route CORNERS=fast RC_FACTOR=0.9; \
-	mv $(BUILD)/route.spef $(BUILD)/route_fast.spef; \
+	for pair in $(ECO_CAP); do \
+	  run flow/extract.tcl STAGE=route CORNERS=$${pair%%:*} CAP_FACTOR=$${pair#*:}; \
+	  mv $(BUILD)/route.spef $(BUILD)/route_$${pair%%:*}.spef; \
+	done; \
 	cp $(BUILD)/route.odb $(BUILD)/eco.odb; \
 	for step in $(ECO_STEPS); do \
 	  IFS=: read mode corner repair <<< "$$step"; \
