@@ -158,11 +158,11 @@ wants slotted above 30 um.
 Next run
 --------
 
-- The new grid (commit after this record), built from floorplan on.
+- The new grid of commit a4cbf29, built from the grid stage on.
 - The sorter: its crossbar selects driven from registers or strong cells,
   judged at global route against the estimate after legalization.
-- extract.tcl: sign-off scales only capacitance, by 1.12 and 0.88, not
-  resistance and capacitance by 1.1 and 0.9.
+- The ECO's extraction scales only capacitance, by 1.12 and 0.88, as
+  sign-off does (commit 40f964d), where R3 scaled both by 1.1 and 0.9.
 - The ECO's router limit of 16 passes was reached without harm here, but
   a whole reroute costs an hour: keep the untouched nets' guides.
 - Fill: poly fill kept clear of the active fill's ends, metal pieces no
