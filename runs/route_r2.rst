@@ -103,6 +103,22 @@ coverage,
 mutants
 ============== ====================================================================
 
+Worst slack of R3 in ns, by mode and corner, from sign-off's timing of the
+whole run (setup, then hold):
+
+======= ================ ================ ================
+Mode    slow             typical          fast
+======= ================ ================ ================
+func    -3.154 / +0.078  +1.261 / +0.064  +3.267 / +0.014
+shift   +6.410 / +0.067  +6.832 / +0.071  +7.076 / +0.037
+capture +2.192 / +0.067  +6.305 / +0.071  +7.076 / +0.037
+bist    -3.154 / +0.172  +1.261 / +0.094  +3.267 / +0.039
+tap     -3.154 / +0.078  +1.261 / +0.064  +3.267 / +0.014
+======= ================ ================ ================
+
+Setup TNS at slow is -194.7 ns in func and tap (215 endpoints) and -207.6 ns
+in bist (234 endpoints); recovery in bist adds -1.485 ns on 16 endpoints.
+
 The project's own checks on R3 pass: eight chains of 617 or 618 flops
 with every flop outside the TAP on one, the scan shift simulation through
 every chain (25,216 bits, a rst_n pulse in capture leaves test mode on), the
