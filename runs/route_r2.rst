@@ -175,8 +175,12 @@ Next run
 --------
 
 - The new grid of commit a4cbf29, built from the grid stage on.
-- The sorter: its crossbar selects driven from registers or strong cells,
-  judged at global route against the estimate after legalization.
+- The sorter: stage 2 now computes each slot's rank, decodes it and
+  drives the AND-OR crossbar of 32 slots by 12 outputs in one cycle, while
+  stages 3 and 4 only carry the winners. Registering the one-hot selects
+  and the payloads at stage 2 and gathering in stage 3 keeps the latency
+  and drives every crossbar select from a register. Judged at global route
+  against the estimate after legalization.
 - The ECO's extraction scales only capacitance, by 1.12 and 0.88, as
   sign-off does (commit 40f964d), where R3 scaled both by 1.1 and 0.9.
 - The ECO's router limit of 16 passes was reached without harm here, but
