@@ -84,14 +84,16 @@ electrical     171 slew and 67 capacitance pins over at slow, the same nets
 clocks         18 pins over 150 ps at typical, worst 246 ps; port skew passes
 routing        no marker; 74 pad nets on TopMetal2 (the bond pads)
 antenna        passes (R2 had two SRAM address pins over the ratio)
-equiv          out_data[0] to [7] differ in test mode; registers and resets match
+equiv, rtl     out_data[0] to [7] differ in test mode; registers and resets match
+               the synthesized netlist, one sorter register is undecided against
+               the RTL
 gatesim        the final netlist failed from the second random start at 11.25 ns,
                before reset had acted; with the bench of commit 50bfd0e every run
                passes on both netlists from every start (``--only gatesim``)
 power, ir      power passes; drop 2.50% VDD and 1.72% VSS at the BIST load
 drc (R2)       fill: 395,050 GFil.j and 1,773 Metal fill width and space markers;
                Slt.c on 10 supply straps over 30 um
-lvs (R2)       passes
+lvs            passes
 structure,     pass
 crossings,
 placement,
