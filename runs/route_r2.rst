@@ -71,8 +71,9 @@ Sign-off
 --------
 
 ``make signoff`` streamed, sealed and filled R3 (976 s with the density
-check) and started the whole sign-off with ``--record``. The figures below
-are from that run, except DRC, which is R2's.
+check) and ran the whole sign-off with ``--record`` in 5,558 s on 12
+threads, most of it DRC; runs/signoff.csv is that run's record. The figures
+below are from it.
 
 ============== ====================================================================
 Check          R3
@@ -91,8 +92,8 @@ gatesim        the final netlist failed from the second random start at 11.25 ns
                before reset had acted; with the bench of commit 50bfd0e every run
                passes on both netlists from every start (``--only gatesim``)
 power, ir      power passes; drop 2.50% VDD and 1.72% VSS at the BIST load
-drc (R2)       fill: 395,050 GFil.j and 1,773 Metal fill width and space markers;
-               Slt.c on 10 supply straps over 30 um
+drc            fill: 395,050 GFil.j and 2,298 Metal fill width and space markers;
+               Slt.c on 10 supply straps over 30 um (R2: 1,773 fill markers)
 lvs            passes
 structure,     pass
 crossings,

@@ -36,7 +36,7 @@ in signoff/pending are open, each with its figure.
 | Scan chains | eight, within 2%, every flop outside the TAP | 617 or 618 flops each, 4,940 flops, 46 lockup latches | `make final-chains`, run R3 |
 | Scan shift through every chain, R7 | passes | passes, 25,216 bits at the pins, test mode held through a rst_n pulse | `make final-scan-sim`, run R3 |
 | Routing | no router marker, no antenna violation | 0 and 0 | run R3 |
-| DRC and LVS | clean | DRC: fill and pad strap markers on the GDS of run R2 (signoff/pending); LVS passes | runs R2, R3 |
+| DRC and LVS | clean | DRC: 397,358 markers, all from the metal and poly fill and the 40 um pad straps (signoff/pending); LVS passes | run R3 |
 | Static IR drop | 1.6% at the heaviest load (BIST) | 2.50% VDD, 1.72% VSS | run R3 |
 | Heaviest load | the larger of full load, scan shift and BIST | BIST, 92.8 mW in the core (full load 58.7, shift 27.7) | `make power-loads`, run R3 |
 | Hold buffers | under 8% of cell area | 0.98% | `make hold-share`, run R3 |
