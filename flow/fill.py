@@ -122,14 +122,16 @@ def fill(region, tiles):
 
 # Activ and GatPoly, beside every cell and outside the keep-out. Fill cells
 # carry neither, so the die's open space must bring the whole die up to 35%
-# Activ and 15% GatPoly. GatPoly fill lies over Activ fill as in the kit's
-# own pattern, which is the only way to reach both. A finer tile takes the
-# narrow ground the coarse one leaves.
+# Activ and 15% GatPoly. GatPoly fill crosses Activ fill, which is the only
+# way to reach both. Each GatPoly bar overhangs the Activ by 0.3 um at both
+# ends (GFil.j wants 0.18) and ends 0.3 um inside it along its sides, where
+# a bar edge on the Activ edge would be an end cap of zero. A finer tile
+# takes the narrow ground the coarse one leaves.
 feol_area = inside - keepout - cell_boxes.sized(um(1.5)) - sram_boxes.sized(um(1.5)) \
     - pad_boxes.sized(um(1.5))
-feol_tiles = [pattern("FILL_FEOL_0", [(1, 22, (0.5, 0.5, 4.5, 4.5)), (5, 22, (0.4, 0.4, 4.6, 2.0)),
-                                      (5, 22, (0.4, 2.8, 4.6, 4.4))], 5.0, 5.0),
-              pattern("FILL_FEOL_1", [(1, 22, (0.5, 0.5, 2.1, 2.1)), (5, 22, (0.4, 0.9, 2.2, 1.7))],
+feol_tiles = [pattern("FILL_FEOL_0", [(1, 22, (0.7, 0.5, 4.3, 4.5)), (5, 22, (0.4, 0.8, 4.6, 2.1)),
+                                      (5, 22, (0.4, 2.9, 4.6, 4.2))], 5.0, 5.0),
+              pattern("FILL_FEOL_1", [(1, 22, (0.7, 0.5, 1.9, 2.1)), (5, 22, (0.4, 0.9, 2.2, 1.7))],
                       2.6, 2.6)]
 fill(feol_area, feol_tiles)
 
@@ -170,8 +172,14 @@ for number, layer, along, across, tile in ((1, 8, columns, rows, 4.0), (2, 10, r
     free = (area - placed.sized(um(0.6))).sized(-um(0.5)).sized(um(0.5))
     pieces = free & along
     wide = pieces.with_bbox_max(um(4.5), None, False)
-    pieces = (pieces - wide) + (wide & across)
-    scratch.shapes(layout.layer(layer, 22)).insert(pieces.sized(-um(0.5)).sized(um(0.5)))
+    pieces = ((pieces - wide) + (wide & across)).sized(-um(0.5)).sized(um(0.5))
+
+    # The opening leaves diagonal necks where two pieces meet at a corner,
+    # under 1 um wide or 0.42 um apart, so such pieces are dropped.
+    narrow = pieces.width_check(um(1.0)).polygons(1)
+    crowded = (pieces + placed).space_check(um(0.42)).polygons(1)
+    pieces -= pieces.interacting(narrow + crowded)
+    scratch.shapes(layout.layer(layer, 22)).insert(pieces)
 
 # TopMetal1 and TopMetal2 over the whole die, keep-out included
 for number, layer in ((1, 126), (2, 134)):
