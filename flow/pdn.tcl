@@ -36,11 +36,29 @@ set ring_spacing 3.0
 set strap_half 20.0
 set pad_height 180.0
 
-proc strap {net layer x0 y0 x1 y1} {
+# A strap is drawn as two halves with a 4 um gap along its middle, since
+# metal over 30 um wide outside a pad needs slits (Slt.c). The axis names the
+# direction across the strap.
+proc strap {net layer axis x0 y0 x1 y1} {
   set swire [odb::dbSWire_create [$::block findNet $net] ROUTED]
-  odb::dbSBox_create $swire [$::tech findLayer $layer] \
-    [expr {round(min($x0, $x1) * $::dbu)}] [expr {round(min($y0, $y1) * $::dbu)}] \
-    [expr {round(max($x0, $x1) * $::dbu)}] [expr {round(max($y0, $y1) * $::dbu)}] STRIPE
+  set left [expr {min($x0, $x1)}]
+  set right [expr {max($x0, $x1)}]
+  set bottom [expr {min($y0, $y1)}]
+  set top [expr {max($y0, $y1)}]
+  if {$axis eq "x"} {
+    set middle [expr {($left + $right) / 2}]
+    set halves [list [list $left $bottom [expr {$middle - 2.0}] $top] \
+      [list [expr {$middle + 2.0}] $bottom $right $top]]
+  } else {
+    set middle [expr {($bottom + $top) / 2}]
+    set halves [list [list $left $bottom $right [expr {$middle - 2.0}]] \
+      [list $left [expr {$middle + 2.0}] $right $top]]
+  }
+  foreach half $halves {
+    lassign $half a b c d
+    odb::dbSBox_create $swire [$::tech findLayer $layer] [expr {round($a * $::dbu)}] \
+      [expr {round($b * $::dbu)}] [expr {round($c * $::dbu)}] [expr {round($d * $::dbu)}] STRIPE
+  }
 }
 
 set vdd_reach [expr {$ring_offset + $ring_width}]
@@ -62,18 +80,18 @@ foreach inst [$block getInsts] {
 
   # Depths into the pad: TopMetal2 VDD pin from 141.5, VSS rail from 160 to 178
   if {$master eq "sg13g2_IOPadVdd" && $south} {
-    lappend south_vdd_straps [list VDD TopMetal2 [expr {$centre_x - $strap_half}] [expr {$y0 + 141.5}] \
+    lappend south_vdd_straps [list VDD TopMetal2 x [expr {$centre_x - $strap_half}] [expr {$y0 + 141.5}] \
       [expr {$centre_x + $strap_half}] [expr {$y1 + $vdd_reach}]]
   } elseif {$master eq "sg13g2_IOPadVdd"} {
-    strap VDD TopMetal2 [expr {$x1 - 141.5}] [expr {$centre_y - $strap_half}] \
+    strap VDD TopMetal2 y [expr {$x1 - 141.5}] [expr {$centre_y - $strap_half}] \
       [expr {$x0 - $vdd_reach}] [expr {$centre_y + $strap_half}]
   } elseif {$south} {
-    strap VSS TopMetal1 [expr {$centre_x - $strap_half}] [expr {$y0 + 160.0}] \
+    strap VSS TopMetal1 x [expr {$centre_x - $strap_half}] [expr {$y0 + 160.0}] \
       [expr {$centre_x + $strap_half}] [expr {$y1 + $vss_reach}]
   } else {
-    strap VSS TopMetal1 [expr {$x1 - 160.0}] [expr {$centre_y - $strap_half}] \
+    strap VSS TopMetal1 y [expr {$x1 - 160.0}] [expr {$centre_y - $strap_half}] \
       [expr {$x0 - $ring_offset + 4.0}] [expr {$centre_y + $strap_half}]
-    strap VSS TopMetal2 [expr {$x0}] [expr {$centre_y - $strap_half}] \
+    strap VSS TopMetal2 y [expr {$x0}] [expr {$centre_y - $strap_half}] \
       [expr {$x0 - $vss_reach}] [expr {$centre_y + $strap_half}]
   }
 }
