@@ -462,17 +462,24 @@ proc stitch_scan_chains {{chain_file ""}} {
       set previous $name
     }
 
-    # The tie leaves and its sink takes the chain's last bit.
+    # The tie gives way to a buffer named scan_out_K from the chain's last
+    # bit. Sign-off holds the buffer's input at the tie's 0 when it compares
+    # the netlist with the RTL, whose test mux still takes the tie.
     set tie_net [lindex $tie($k) 0]
     set tie_inst [[scan_driver $tie_net] getInst]
+    set sink_inst {}
     foreach iterm [$tie_net getITerms] {
       if {[$iterm getInst] ne $tie_inst} {
-        $iterm disconnect
-        $iterm connect $previous_net
+        set sink_inst [$iterm getInst]
       }
     }
     odb::dbInst_destroy $tie_inst
-    odb::dbNet_destroy $tie_net
+    set out_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] scan_out_$k]
+    [$out_buffer findITerm A] connect $previous_net
+    [$out_buffer findITerm X] connect $tie_net
+    lassign [scan_center $sink_inst] x y
+    $out_buffer setLocation $x $y
+    $out_buffer setPlacementStatus PLACED
 
     incr lockups $chain_lockups
     set port_in fe${k}_data\[0\]

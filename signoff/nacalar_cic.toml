@@ -240,9 +240,9 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 [[inserted]]
-hold = { "scan_enable_gate/A" = 0 }
+hold = { "scan_enable_gate/A" = 0, "scan_out_*/A" = 0 }
 stage = "layout"
-reason = "scan flops, chains, lockup latches and the scan enable gate are added by placement; the gate takes test_mode, which is 0 in functional mode"
+reason = "scan flops, chains, lockup latches, the scan enable gate and the chain-end buffers scan_out_1 to scan_out_8 are added by placement; the gate takes test_mode, which is 0 in functional mode, and each buffer stands where the RTL ties the test arm of the out_data mux to 0"
 
 [[crossing]]
 scheme = "static"
