@@ -1,9 +1,9 @@
 # Routing, GDS, fill and the layout picture
 
-# Routing starts from the clock tree. The router runs on 8 threads whatever
+# Routing starts from the clock tree. The router runs on 12 threads whatever
 # NUM_CORES says, so that its run times and results compare from run to run.
 ROUTE_FROM ?= cts
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 export ROUTE_FROM
 
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -95,14 +95,17 @@ density: $(BUILD)/6_final.gds
 $(BUILD)/layout.png: $(BUILD)/6_final.gds
 	klayout -zz -r flow/layout_image.py -rd gds=$< -rd png=$@ -rd size=800 2>&1 | grep -v "^Warning"
 
-# Everything from the sources to a filled GDS, the whole sign-off and the
-# project's own checks, with the time each took
+# Everything from the sources to a filled GDS, then the whole sign-off and the
+# project's own checks side by side, with the time each took
 .PHONY: signoff
 signoff:
-	@mkdir -p build/final; : > build/final/durations.txt; status=0; \
-	step() { start=$$(date +%s); "$$@" || status=1; \
-	  echo "$$* : $$(( $$(date +%s) - start )) s" | tee -a build/final/durations.txt; }; \
-	step $(MAKE) --no-print-directory gds image density; \
-	step signoff run signoff/nacalar_cic.toml -j $(NUM_CORES) --record; \
-	step $(MAKE) --no-print-directory final-checks; \
+	@mkdir -p build/final; : > build/final/durations.txt; started=$$(date +%s); \
+	step() { start=$$(date +%s); "$$@"; result=$$?; \
+	  echo "$$* : $$(( $$(date +%s) - start )) s, exit $$result" | tee -a build/final/durations.txt; \
+	  return $$result; }; \
+	step $(MAKE) --no-print-directory gds image $(BUILD)/6_final.v || exit 1; \
+	step $(MAKE) --no-print-directory final-checks > build/final/final_checks.log 2>&1 & checks=$$!; \
+	status=0; step signoff run signoff/nacalar_cic.toml -j $(NUM_CORES) --record || status=1; \
+	wait $$checks || status=1; \
+	echo "make signoff : $$(( $$(date +%s) - started )) s, exit $$status" | tee -a build/final/durations.txt; \
 	exit $$status
