@@ -14,7 +14,7 @@ export BUILD NUM_CORES SDC CORE_SIDE
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))/orfs \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL))"
 ORFS_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/nacalar_cic/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/ihp-sg13g2/nacalar_cic/base
