@@ -60,6 +60,51 @@ foreach buffer [get_cells clkbuf_*] {
   }
 }
 
+# SRAM clock pins
+# The tree builder hangs up to four SRAM clock pins on one leaf buffer
+# anywhere in the core, which gave nets of 600 to 1,500 um and slews up to
+# 330 ps at the pins. A smaller macro cluster stopped it with ODB-0372 on the
+# core_clk pad. Each port's clock and BIST clock pins get a buffer of their
+# own beside them instead.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach port {A B} {
+    set iterm [$inst findITerm ${port}_CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach pin_name [list ${port}_CLK ${port}_BIST_CLK] {
+      if {[[$inst findITerm $pin_name] getNet] eq $net} {
+        lappend pins [sta::find_pin [string map {\\ {}} [$inst getName]/$pin_name]]
+      }
+    }
+    if {[llength [$net getITerms]] <= [llength $pins] + 1} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location $location -buffer_name clkbuf_sram -net_name clknet_sram
+    incr sram_buffers
+  }
+}
+puts "CTS: $sram_buffers SRAM clock ports buffered"
+
+# Core trunk
+# The tree builder puts the core root buffer amid its sinks, over 1 mm from
+# the muxes, and the pad drove that wire itself with a slew of 200 ps at the
+# divider. A buffer beside the muxes now drives the trunk.
+set fe_mux [$block findInst u_core/u_clocks/u_fe_mux/u_mux]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$pad_net getName]] \
+  -load_pins [get_pins -of_objects [get_nets [$pad_net getName]] -filter "direction == input"] \
+  -location [lmap value [$fe_mux getLocation] {expr {$value / 1000.0}}] \
+  -buffer_name clkbuf_core_trunk -net_name clknet_core_trunk
+
 foreach iterm $direct {
   $iterm connect $pad_net
 }
@@ -153,6 +198,28 @@ if {[llength $scan_loads] > 0} {
 foreach net $forward_nets {
   $net setDoNotTouch 1
 }
+
+# Clock pins far down a long net
+# The tree builder leaves some registers on branch nets hundreds of um from
+# their driver, and the divider and its lockup latch sit 500 um from the
+# core_clk pad, with slews up to 340 ps at the slow corner. Each clock pin
+# still over 150 ps on placement estimates gets a buffer beside it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_sinks {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet */GATE_N]] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[get_property $pin slew_max] > 0.15 && ![$net isDoNotTouch]} {
+    dict set slow_sinks [get_full_name $pin] $pin
+  }
+}
+foreach pin [dict values $slow_sinks] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [lmap value [$inst getLocation] {expr {$value / 1000.0}}] \
+    -buffer_name clkbuf_sink -net_name clknet_sink
+}
+puts "CTS: [dict size $slow_sinks] clock pins over 150 ps at the slow corner buffered"
 
 detailed_placement
 

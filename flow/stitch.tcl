@@ -438,10 +438,10 @@ proc stitch_scan_chains {{chain_file ""}} {
         [$latch findITerm RESET_B] connect $reset_net
         [$tie_inst findITerm L_HI] connect $reset_net
         [$latch findITerm Q] connect $latch_net
+        # The latch takes the clock of the flop before it, so it sits there.
         lassign [scan_center $inst_of($previous)] x0 y0
-        lassign [scan_center $inst] x1 y1
         foreach cell [list $latch $tie_inst] {
-          $cell setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+          $cell setLocation $x0 $y0
           $cell setPlacementStatus PLACED
         }
         lappend lines "lockup $k $position $tree_of($previous) $latch_name"
