@@ -3,8 +3,9 @@
 // We keep the twelve valid candidates of smallest |bend| in each block, in order of |bend| and then of slot.
 // Every slot gets a rank, the number of valid slots of smaller |bend| plus the valid lower slots of equal
 // |bend|, and output r takes the one slot whose rank is r through a single AND-OR crossbar. Stage 1 counts
-// in blocks of eight slots, stage 2 adds up each rank and gathers, stages 3 and 4 only carry the twelve
-// winners, and stage 5 rebuilds each bend from its sign and the rank boundaries of each |bend|.
+// in blocks of eight slots, stage 2 adds up each rank and registers it as the slot's output position, stage 3
+// gathers through the crossbar, stage 4 only carries the twelve winners, and stage 5 rebuilds each bend from
+// its sign and the rank boundaries of each |bend|.
 //
 // Edge E0 loads the collector's registers, which drive in_valid and the slots during cycle 0. Stage 1 is the
 // logic from those registers to our first registers, which load at edge E1, and stage k ends at edge Ek. So
@@ -178,80 +179,104 @@ module nacalar_sorter #(
     end
   end
 
-  // Stage 2 rank and crossbar
+  // Stage 2 output position of each slot, KEPT for a slot that is not kept
+  logic [CANDIDATES*4-1:0] position;
+
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      logic [4:0] rank;
+      rank = 5'(ahead_1[4*(8*(i/8) + 32'(magnitude_1[3*i +: 3])) +: 4]) + 5'(equal_lower_1[3*i +: 3]);
+      if (slot_valid_1[i] && rank < 5'(KEPT)) begin
+        position[4*i +: 4] = rank[3:0];
+      end else begin
+        position[4*i +: 4] = 4'(KEPT);
+      end
+    end
+  end
+
+  // Stage 2 registers, with |bend| boundaries smaller[m] at [4*(m-1) +: 4]
+  logic                     valid_2;
+  logic [6:0]               block_2;
+  logic [5:0]               lost_2;
+  logic [5:0]               total_2;
+  logic [27:0]              smaller_2;
+  logic [CANDIDATES*4-1:0]  position_2;
+  logic [CANDIDATES*13-1:0] payload_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+      block_2 <= '0;
+      lost_2 <= '0;
+      total_2 <= '0;
+      smaller_2 <= '0;
+      position_2 <= '0;
+      payload_2 <= '0;
+    end else begin
+      valid_2 <= valid_1;
+      block_2 <= block_1;
+      lost_2 <= lost_1;
+      total_2 <= total_1;
+      smaller_2 <= ahead_1[31:4];
+      position_2 <= position;
+      payload_2 <= payload_1;
+    end
+  end
+
+  // Stage 3 crossbar
   logic [KEPT*13-1:0] gathered;
 
   always_comb begin
     gathered = '0;
     for (int i = 0; i < CANDIDATES; i++) begin
-      logic [4:0] rank;
-      rank = 5'(ahead_1[4*(8*(i/8) + 32'(magnitude_1[3*i +: 3])) +: 4]) + 5'(equal_lower_1[3*i +: 3]);
       for (int r = 0; r < KEPT; r++) begin
-        if (slot_valid_1[i] && rank == 5'(r)) begin
-          gathered[13*r +: 13] = gathered[13*r +: 13] | payload_1[13*i +: 13];
+        if (position_2[4*i +: 4] == 4'(r)) begin
+          gathered[13*r +: 13] = gathered[13*r +: 13] | payload_2[13*i +: 13];
         end
       end
     end
   end
 
-  // Stages 2 to 4 registers, with |bend| boundaries smaller[m] at [4*(m-1) +: 4]
-  logic               valid_2;
+  // Stages 3 and 4 registers
   logic               valid_3;
   logic               valid_4;
-  logic [6:0]         block_2;
   logic [6:0]         block_3;
   logic [6:0]         block_4;
-  logic [5:0]         lost_2;
   logic [5:0]         lost_3;
   logic [5:0]         lost_4;
-  logic [5:0]         total_2;
   logic [5:0]         total_3;
   logic [5:0]         total_4;
-  logic [27:0]        smaller_2;
   logic [27:0]        smaller_3;
   logic [27:0]        smaller_4;
-  logic [KEPT*13-1:0] gathered_2;
   logic [KEPT*13-1:0] gathered_3;
   logic [KEPT*13-1:0] gathered_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
-      block_2 <= '0;
       block_3 <= '0;
       block_4 <= '0;
-      lost_2 <= '0;
       lost_3 <= '0;
       lost_4 <= '0;
-      total_2 <= '0;
       total_3 <= '0;
       total_4 <= '0;
-      smaller_2 <= '0;
       smaller_3 <= '0;
       smaller_4 <= '0;
-      gathered_2 <= '0;
       gathered_3 <= '0;
       gathered_4 <= '0;
     end else begin
-      valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
-      block_2 <= block_1;
       block_3 <= block_2;
       block_4 <= block_3;
-      lost_2 <= lost_1;
       lost_3 <= lost_2;
       lost_4 <= lost_3;
-      total_2 <= total_1;
       total_3 <= total_2;
       total_4 <= total_3;
-      smaller_2 <= ahead_1[31:4];
       smaller_3 <= smaller_2;
       smaller_4 <= smaller_3;
-      gathered_2 <= gathered;
-      gathered_3 <= gathered_2;
+      gathered_3 <= gathered;
       gathered_4 <= gathered_3;
     end
   end

@@ -7,9 +7,12 @@ slots of equal abs(bend). Stage 1 counts in blocks of eight slots. For each bloc
 the valid slots below the threshold, sums those counts over the blocks into a table of 8 abs(bend) values
 per block (the slots ahead of that abs(bend) in other blocks and in its own), and counts per slot the
 valid lower slots of equal abs(bend) inside its block. Stage 2 adds the slot's table entry and its own
-count, compares the sum with each output rank and gathers 13 bits per output (crossing, strip and the bend
-sign). Stages 3 and 4 only carry the result, and stage 5 rebuilds each abs(bend) from the rank boundaries
+count and registers the sum as the slot's 4-bit output position, 12 for a slot that is invalid or ranked
+past the twelfth. Stage 3 gathers 13 bits per output (crossing, strip and the bend sign) through the
+crossbar, stage 4 only carries the result, and stage 5 rebuilds each abs(bend) from the rank boundaries
 of the table, zeroes the bend past the count and forms the count and the loss beyond the twelfth.
+Until the retiming described at the end, stage 2 also compared and gathered, and stages 3 and 4 only
+carried; the figures above that section are of that structure.
 
 The latency is five edges. Edge E0 loads the collector's registers, our first registers load at E1, and
 out_valid is high in the cycle after E5. Every stage takes a new block each cycle.
@@ -131,3 +134,34 @@ Not checked
 - The bench ran in Verilator only.
 - A valid slot with bend 1000, which the correlator never sends, counts as abs(bend) 0 in its own block
   but as beyond every threshold, so it can share a rank with another slot and the crossbar ORs the two.
+
+Crossbar moved to stage 3
+-------------------------
+
+On the routed chip (run R3) every setup miss, -3.154 ns at worst, ended at ``gathered_2``: stage 2 ranked,
+decoded and gathered in one cycle, with a decode gate driving its select across the sorter, while stages 3
+and 4 had 6.6 ns to spare. Stage 2 now registers each slot's output position and the 32 payloads, and
+stage 3 gathers, at the same latency. Three ways to hand the selects over were measured with
+``measure.sh 32 {plain|area} place``, slack in ns for stages 1, 2, 3 and 5, placed alone and repaired.
+
+=========================== ============ =============================== ===============================
+Stage 2 hands over          Flops        plain ABC                       flow area script
+=========================== ============ =============================== ===============================
+ranks decoded and gathered  1,584        -0.094, 0.000, +6.007, +2.033   +0.026, -0.176, +5.980, +0.747
+(before)
+one-hot selects             2,228        -0.182, +2.562, +3.762, +0.642  -0.040, +1.776, +0.960, +2.178
+5-bit rank and valid        2,032        -0.359, +3.904, +2.505, +1.115 +0.006, +3.530, +1.652, +2.239
+4-bit position (chosen)     1,972        +0.010, +2.197, +3.289, +2.014 +0.001, +2.497, +2.887, +1.409
+=========================== ============ =============================== ===============================
+
+The 4-bit position takes the fewest flops (388 more than before: stage 2 holds 592 bits instead of
+204) and has the best worst case over stages 2 and 3. Synthesized with no wire load, stage 2 went from
++2.81 to +4.09 ns and stage 3 from +6.62 to +4.75 ns with plain ABC. Stage 1 is now the tightest stage
+placed alone. In the chip's synthesis (``make synth``) the sorter went from 17,445 to 16,362 cells and
+from 217,866 to 227,887 um2, and the chip from 5,057 to 5,445 flops.
+
+The sorter bench (20,020 blocks at each of 32, 24, 25 and 31 slots, and ``+wrong`` caught with 1,690
+mismatches), the core pipeline bench (20 of 20) and the chip bench, coverage and mutants
+(``signoff run --only lock,design,bench,coverage,mutants``: 12 of 12 runs, 99.25% of lines, 94.93% of
+branches, 28 of 30 mutants with the same two survivors) pass with it. Mutant 26 now sits on the stage 3
+OR of ``payload_2``; runs/bench_mutants.rst still explains it.

@@ -7,7 +7,8 @@ mode=${2:-plain}
 place=${3:-}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/sorter/measure_${candidates}_$mode
+out=${OUT_DIR:-$root/build/sorter}/measure_${candidates}_$mode
+threads=${THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 liberty=$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 mkdir -p "$out"
@@ -108,7 +109,7 @@ grep -E "^(===|stage)" "$out/sta.txt"
 # Optional placement alone at the chip's 53% utilization, with the flow's wire RC, repair and timing repair
 if [ "$place" = place ]; then
   cat > "$out/place.tcl" <<TCL
-set_thread_count 4
+set_thread_count $threads
 read_lef $kit/lef/sg13g2_tech.lef
 read_lef $kit/lef/sg13g2_stdcell.lef
 read_liberty $liberty
