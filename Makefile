@@ -139,7 +139,7 @@ timing-%: $(BUILD)/%.odb
 # Sign-off
 .PHONY: signoff-bench early
 signoff-bench:
-	signoff run signoff/nacalar_cic.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
+	signoff run signoff/nacalar_cic.toml --only lock,design,bench,coverage,mutants,faults -j $(NUM_CORES)
 early: $(BUILD)/detail_place.odb
 	signoff run signoff/nacalar_cic.toml --early $<
 

@@ -493,4 +493,14 @@ module nacalar_core #(
   // The chains are stitched after synthesis, which drives these outputs.
   assign scan_out = '0;
 
+  // Checks
+  //
+  // The bist constraints take the paths among the ring and configuration port registers as false. That holds
+  // because mode_hold keeps every one of them in reset for as long as bist_mode is high, which this checks.
+  always @(posedge core_clk) begin
+    if (bist_mode) begin
+      a_bist_held: assert (!ring_rst_n && !fe_base_rst_n && !fe_rst_n && !core_base_rst_n && !core_rst_n);
+    end
+  end
+
 endmodule

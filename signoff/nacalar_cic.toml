@@ -257,3 +257,10 @@ from = ["fe*_data", "ring_din"]
 to = ["u_core.u_input.port_q", "u_core.u_ring.*"]
 modes = ["bist"]
 reason = "in bist mode mode_hold keeps the input and ring domains in reset, so the front-end and ring inputs change no register"
+
+# The bist SDC's false path among the held ring and configuration port
+# registers rests on a_bist_held in nacalar_core; with mode_hold cut from
+# their resets, the BIST run must fail.
+[[fault]]
+patch = "tests/faults/bist_hold_released.patch"
+fails = "bench:run/test=bist"

@@ -54,7 +54,7 @@ everything that the project builds.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the flow through placement with its checks (and damaged copies that they must reject), early sign-off on the placed design, the floorplan rules, and the rejects of the hold share and power load checks |
+| `make ci` | the test command: sign-off of the sources, bench, coverage, mutants and the planted faults, the flow through placement with its checks (and damaged copies that they must reject), early sign-off on the placed design, the floorplan rules, and the rejects of the hold share and power load checks |
 | `make signoff` | everything from the sources to a filled GDS with seal ring, the whole sign-off with `--record`, and the project's own checks on the final database; build/final/durations.txt keeps the time of each step |
 | `make cts`, `make route`, `make eco`, `make gds` | clock trees, routing with repair at global route and antenna repair, the ECO stage (repair on extracted parasitics one mode and corner at a time, then routing of the changed nets), and the streamed GDS with seal ring and metal fill |
 | `make final-checks` | on the final database: chains, scan shift through every chain with a reset pulse in capture, the four-state simulation, BIST through the TAP, floorplan and layer rules with routed wires, hold buffer share and the power of the three loads |
