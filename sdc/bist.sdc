@@ -49,3 +49,10 @@ set_max_delay 15.0 -from [get_clocks core_clk] -to $held_outputs
 # at the core_clk period here.
 set_false_path -from [get_pins {u_core/u_ring/*/CLK u_core/u_fe_port/*/CLK u_core/u_core_port/*/CLK}] \
   -to [get_pins {u_core/u_ring/*/D u_core/u_fe_port/*/D u_core/u_core_port/*/D}]
+
+# Input domain resets
+# The same hold keeps both input domain reset synchronizers in reset, so
+# their outputs stay low and no reset release reaches the input registers,
+# which run on core_clk in this mode. a_bist_held in nacalar_core checks the
+# premise of both false paths in every bench run.
+set_false_path -from [get_pins {u_core/u_clocks/u_fe_base_reset/stage2_q*/CLK u_core/u_clocks/u_fe_reset/stage2_q*/CLK}]
