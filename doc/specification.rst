@@ -270,35 +270,45 @@ TopMetal2 strap of 20 um in every 60 um. TopMetal2 carries no signal, so its
 straps are wide. The via stack from a TopMetal1 strap down to each Metal1 rail
 is two cuts across, because it blocks Metal2 to Metal5 under it. The straps
 from the south VDD pads are drawn after the ring, which would otherwise be
-broken around them. Runs R2 and R3 still had 4 um TopMetal1 straps with full
-via stacks and the broken ring (runs/route_r2.rst). Core supply comes only from the south and east
-pads, so the north-west input logic is farthest from it. The static drop
+broken around them. Each strap from a supply pad to the ring is two halves
+of 18 um with a 4 um gap, since metal over 30 um wide outside a pad needs
+slits. Runs R2 and R3 still had 4 um TopMetal1 straps with full via stacks
+and the broken ring (runs/route_r2.rst), and dropped 2.50% on VDD; run R4,
+with this grid, drops 1.18% on VDD and 1.36% on VSS at the BIST load. Core
+supply comes only from the south and east pads, so the north-west input
+logic is farthest from it. The static drop
 must stay within 2% per rail at 1.25 times the heaviest of full load, scan
 shift and BIST on all SRAMs together, which is 1.6% at that load.
 
 Outline for RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The routed database of run R3 (runs/route_r2.rst) sets the outline. Its
+The routed database of run R4 (runs/route_r4.rst) sets the outline. Its
 standard cells, with scan, clock trees, repair, hold and antenna cells but
-without fill, take 676,310 um2, and the nine SRAMs 827,656 um2, so 53%
-utilization needs a core of 2,837,700 um2.
+without fill, take 671,938 um2, and the nine SRAMs 827,656 um2, so 53%
+utilization needs a core of 2,829,400 um2.
 
 ===================== ============== =====================================
 Item                  Value          From
 ===================== ============== =====================================
-Cell area             676,310 um2    run R3, scripts/stage_figures.tcl
+Cell area             671,938 um2    run R4, scripts/stage_figures.tcl
 Macro area            827,656 um2    eight FIFOs and the output buffer
-Core side at 53%      1,684.5 um     square root of the sum over 0.53
-Core side on the grid 1,685.9 um     446 rows of 3.78 um (52.9%)
+Core side at 53%      1,682.1 um     square root of the sum over 0.53
+Core side on the grid 1,682.1 um     445 rows of 3.78 um (53.0%)
 Die                   2,680 um       the east and west pad rows
-Keep-out              337.2 um       a fifth of the core side, each way
+Keep-out              336.4 um       a fifth of the core side, each way
 ===================== ============== =====================================
 
-The pad ring, not the core, sets the die. A core of 1,685.9 um needs
-2 x 320 + 50 + 1,685.9 + 100 = 2,476 um, well inside 2,680 um, so the
-south-east margin keeps taking the rest. The core of runs R2 and R3 is
-1,670.9 um at 53.9%, sized before the clock trees and repair were known.
+The pad ring, not the core, sets the die. A core of 1,682.1 um needs
+2 x 320 + 50 + 1,682.1 + 100 = 2,472 um, well inside 2,680 um, so the
+south-east margin keeps taking the rest. The core of runs R2 to R4 is
+1,670.9 um at 53.7%, sized before the clock trees and repair were known.
+
+The sorter's stage 2 registers of commit 0f08638 came after R4. After the
+clock trees that RTL takes 685,484 um2 against R4's 664,970 um2, so its
+routed cell area will be about 20,500 um2 larger and its core side at 53%
+about 1,694 um. The outline is fixed from the first routed run of that
+RTL.
 
 Test
 ----
