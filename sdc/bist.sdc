@@ -56,3 +56,9 @@ set_false_path -from [get_pins {u_core/u_ring/*/CLK u_core/u_fe_port/*/CLK u_cor
 # which run on core_clk in this mode. a_bist_held in nacalar_core checks the
 # premise of both false paths in every bench run.
 set_false_path -from [get_pins {u_core/u_clocks/u_fe_base_reset/stage2_q*/CLK u_core/u_clocks/u_fe_reset/stage2_q*/CLK}]
+
+# Input domain registers
+# Every register of u_input and of the input counters takes one of those two
+# resets, so none of them loads anything in this mode, and no path into them
+# is timed. At the core_clk period the counters' adders missed by 1.6 ns.
+set_false_path -to [get_pins {u_core/u_input/*/D u_core/u_fe_counters*/*/D}]
