@@ -136,9 +136,13 @@ Recovery in bist mode missed by -0.308 ns on 57 endpoints, from the input
 domain's reset synchronizer to its registers, which run on core_clk in
 that mode. mode_hold keeps that reset asserted through bist mode, so commit
 65ebef3 declares those paths false in sdc/bist.sdc, and the assertion
-``a_bist_held`` (commit 7d09539) checks the premise in every bench run. On
-R4's database with that SDC, ``signoff run --only slack`` leaves only the
-three sorter setup items.
+``a_bist_held`` (commit 7d09539) checks the premise in every bench run. For
+the same reason commit f79f336 times no path into the input domain's
+registers in bist mode, where the input counters' adders also miss at the
+core_clk period; in R4 they hid behind the sorter (22 of bist's 205
+endpoints). On R4's database with that SDC, ``signoff run --only
+slack,exceptions,constrained,sdc`` leaves only the three sorter setup items,
+with 183 endpoints in bist, and passes the other three checks.
 
 The clock slew misses sit on lockup latch enables and registers far down
 long branch nets, on SRAM clock pins shared four to a leaf across the core,

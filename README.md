@@ -22,8 +22,9 @@ equivalence with the RTL, the bench on the final netlist and the project's
 own netlist checks pass on it. Setup in the sorter misses by 3.18 ns at the
 slow corner, and clock slew and design rule items are open; signoff/pending
 lists each with its figure. The RTL and flow changes made for them since
-R4 (sorter crossbar in stage 3, clock tree buffering, the bist reset false
-path) are in the sources but have not yet been through a whole run.
+R4 (sorter crossbar in stage 3, clock tree buffering, false paths into the
+input domain held in reset in bist mode) are in the sources but have not
+yet been through a whole run.
 
 ## Targets and results
 
