@@ -169,9 +169,57 @@ south VDD pads to the ring. The RTL comparison and the equivalence check
 pass with the chain-end buffers held; one sorter register,
 ``total_1[0]``, rests on 20,000 random cycles rather than a proof.
 
+The ECO's own timing read -1.235 ns before its setup session and +0.002 ns
+after it, where sign-off reads -3.180 ns on the routed result. Its reading
+of the extracted parasitics is incomplete: ``read_spef`` warned 4,518 times
+at slow and 3,286 times at fast that an instance pin named in the SPEF is
+not connected to its net (STA-1651), on names with escaped brackets such as
+``u_core/g_segment\[2\].u_correlator/_0851_``. Those nets keep no or partial
+parasitics, so the ECO repairs against optimistic delays. Matching the
+names, or reading sign-off's own parasitics, is the next change to the ECO.
+
+Run R5 (partial)
+----------------
+
+The sorter of commit 0f08638 with the clock trees of 339e00e was built in a
+folder of its own through routing (global route with 44 extra congestion
+passes and no overflow, 4.46 m; detailed route with no marker, antennas
+clean). Its ECO sessions ran, but the ECO's global route ended with an
+overflow of 57 (GRT-0116). Allowing that congestion, the detailed route
+cleared every marker, and the antenna round then stopped on congested
+guides (DRT-0352), so R5 has no final database. ``signoff run --only
+slack,clocks,electrical`` on its routed database before the ECO gave:
+
+============== ====================================================================
+Check          R5, routed, before the ECO
+============== ====================================================================
+setup          -2.084 ns at slow in func, bist and tap (92 endpoints in func,
+               48.2 ns in all), from ``position_2`` to ``gathered_3``: the
+               crossbar now in stage 3 (R4 after its ECO: -3.180 ns at
+               ``gathered_2``, 183 endpoints)
+hold           -0.265 ns at worst (shift and capture at slow, on a scan hop
+               from a front-end pad), the misses that the ECO's hold sessions
+               repair
+electrical     440 slew and 142 capacitance pins over at slow, worst 4.23 ns in
+               the ring and 494 fF on a sorter fanout buffer, before the ECO's
+               design rule repair
+clocks         6 of 5,447 pins over 150 ps at typical (R4: 13 of 5,051), worst
+               294 ps on a FIFO capture register; port skew of core_clk in
+               capture at slow 0.781 ns against 0.6 ns, input port registers
+               whose clock pins got a buffer of their own (new in R5)
+============== ====================================================================
+
+So the crossbar move gains about 1.1 ns of routed setup before any ECO and
+stage 3 is now the limit, and the clock pin buffering halves the slew
+misses but adds latency to some port registers, which the port skew limit
+of the test modes catches. The next run needs the ECO's parasitics fixed,
+an ECO route that tolerates the overflow of a full reroute, the port
+registers kept out of the per-pin clock buffering, and a cheaper stage 3
+crossbar or its selects spread before the gather.
+
 Not run
 -------
 
-The sorter change and the clock tree changes were not routed or signed off
-in this session, so R4's setup, electrical and clock figures are those of
-the earlier RTL and trees.
+R5 has no ECO'd, filled or signed-off database, and none of the changes
+after R4 has been through a whole ``make signoff``, so R4's figures stand
+for the design.
