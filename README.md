@@ -77,3 +77,5 @@ everything that the project builds.
 - doc/units.rst: unit boundaries and the names that constraints and flow use
 - doc/design_review.rst: faults found in the plan, their fixes and the tests
   that cover them
+- doc/test_notes.rst: scan, TAP and BIST on the test floor, with the
+  sequences that the netlist simulations drive
