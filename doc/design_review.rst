@@ -91,3 +91,63 @@ S5   serious  The segment of a merged cluster was      A cluster belongs to the 
               undefined, and the choice decided        centre, half-strip 255 in the lower
               whether a stub was sent.                 one; the other slot becomes empty.
 ==== ======== ======================================== ======================================== ==============================
+
+Open findings
+-------------
+
+These weaknesses were found while the test and integration notes were
+written, and each was checked against the RTL, the constraints and the
+scripts. None of them is fixed yet. The last column gives what a board,
+tester or host must do until then.
+
+==== ======== ======================================== ====== ========================================
+Id   Severity Failing case                             Status Until it is fixed
+==== ======== ======================================== ====== ========================================
+F1   minor    tdo is driven low outside Shift-IR and   open   Chain the TAPs from tdo to tdi, or give
+              Shift-DR instead of being released to           each chip's tdo a line of its own.
+              high impedance, because its pad is an
+              output-only cell. The tdo pins of
+              several chips therefore cannot share one
+              line. This is a second departure from
+              IEEE 1149.1 besides the early tdo.
+F2   serious  The TAP's test_mode register has no      open   At power-up the board runs ring_clk with
+              reset, since the TAP's own reset is             tms high for at least 12 cycles while
+              rst_n gated by it. A chip that powers up        rst_n is low.
+              with it set stays in test mode until
+              Test-Logic-Reset clears it. No
+              simulation is known to start with it
+              set: scripts/xcheck starts it at 0, and
+              scripts/scan_sim at one pseudo-random
+              value that it does not report.
+F3   minor    scan_en is held constant by case         open   The test program gives scan_en a whole
+              analysis in sdc/shift.sdc and in                shift period (40 ns) on either side of
+              sdc/capture.sdc, so its change through          the capture edge.
+              the buffer tree to every scan flop is
+              timed in neither mode.
+F4   serious  The BIST controller is reset by rst_n    open   Every scan session ends with rst_n
+              alone, so after a scan session it keeps         pulsed low while test mode is still on,
+              whatever the last pattern loaded. Its           before TEST_MODE is cleared, as
+              clock gate closes when test mode ends           doc/test_notes.rst describes.
+              unless busy is set, which freezes a
+              loaded BIST enable, memory enable or
+              write bit. A busy bit loaded in the idle
+              state keeps the gate open, but the
+              controller then stays idle with its
+              outputs unchanged. Either way the SRAMs'
+              BIST pins can take the ports from the
+              functional logic in normal operation.
+              The bench's test=scan_shift ends with an
+              rst_n pulse, but doc/interface.rst does
+              not require one.
+F5   minor    The ring has no chip address. On a ring  open   Give each chip a ring of its own, or
+              through several chips a write reaches           program every chip on a shared ring
+              every chip, and a read returns the              alike and read only the last chip's
+              registers of the last chip, because each        counters.
+              chip replaces the data field in turn.
+F6   minor    scripts/bist_netlist samples tdo at the  open   A tester strobes tdo between 55 ns after
+              falling edge of TCK, 50 ns after the            the rising edge and the next rising
+              rising edge, before the 55 ns from which        edge, as scripts/scan_sim does 10 ns
+              the timing budget guarantees it. Its            before that edge.
+              simulation has no delays, so it passes
+              all the same.
+==== ======== ======================================== ====== ========================================

@@ -16,8 +16,10 @@ and chip k+4 cover the same 128 strips, which we call segment k.
 Ports
 -----
 
-All ports are 1.2 V CMOS through the kit's I/O cells. Every output drives
-10 pF.
+Every signal pin goes through one of the kit's I/O cells, whose pad side runs
+from IOVDD, 3.3 V nominal (3.0 to 3.6 V over the sign-off corners). The board
+therefore sees 3.3 V CMOS levels on every port, not the 1.2 V of the core
+supply. Every output drives 10 pF.
 
 =============== ========= ====== ==================================================
 Port            Direction Width  Function
@@ -40,18 +42,29 @@ tdo             out       1      TAP data output
 
 The clocks core_clk, fe_clk and ring_clk are mutually asynchronous. Every input
 is sampled on the rising edge of its clock and every output changes after a
-rising edge.
+rising edge. The table gives, for each pin, the part of the clock period in
+which it may change and the part in which it is stable, measured from the
+clock at its own pad. For inputs this is what the driving device must meet,
+and for outputs what the chip guarantees. A value that changes after rising
+edge n is sampled at edge n + 1.
 
-=============== ============ ============================================
-Interface       Reference    Budget at the pins
-=============== ============ ============================================
-fe*_data        fe_clk       valid from 1.0 ns to 5.6 ns after the rising edge
-out_data        out_clk      changes at most 6.8 ns before and at least 0 ns
-                             after the capturing rising edge of out_clk
-ring_din        ring_clk     45 ns either side
-ring_dout       ring_clk     45 ns
-tms, tdi, tdo   ring_clk     45 ns
-=============== ============ ============================================
+================== ========= ===================== ===============================
+Pins               Reference May change            Stable
+================== ========= ===================== ===============================
+fe*_data           fe_clk    1.0 to 5.6 ns after a from 5.6 ns after edge n to
+                             rising edge           1.0 ns after edge n + 1
+out_data           out_clk   0 to 8.2 ns after a   from 6.8 ns before edge n + 1
+                             rising edge           until edge n + 1
+ring_din, tms, tdi ring_clk  0 to 45 ns after a    from 45 ns after edge n until
+                             rising edge           edge n + 1
+ring_dout, tdo     ring_clk  0 to 55 ns after a    from 45 ns before edge n + 1
+                             rising edge           until edge n + 1
+================== ========= ===================== ===============================
+
+For example, a front-end chip that drives a beat after fe_clk edge n must
+have it settled by 5.6 ns, and must not drive the next beat until 1.0 ns
+after edge n + 1. The receiver of the link gets each word settled 6.8 ns
+before the out_clk edge that samples it, and out_data holds until that edge.
 
 Front-end input
 ---------------
@@ -77,14 +90,17 @@ word with valid low as empty.
 Beat phase
 ~~~~~~~~~~
 
-A beat toggle and a 12-bit crossing counter start at the release of rst_n and
-then run as long as fe_clk runs. No soft reset stops them. The toggle is 0 at
-the first fe_clk edge of the input domain after rst_n and flips on every
-edge. A beat sampled while the toggle equals the beat phase bit of the control
-register is beat 0. Because the front-end chips do not frame on our reset,
-the right setting of the bit is known only after a calibration. A change of
-the bit takes effect after the next beat 1, and the beat that follows it
-belongs to no crossing.
+A beat toggle and a 12-bit crossing counter start when the input domain's
+base reset is released and then run as long as fe_clk runs. rst_n asserts
+that reset, and so do the entry to and the exit from BIST mode or test mode.
+No soft reset stops them. The toggle is 0 at the first fe_clk edge after the
+release and flips on every edge, so its phase against the front-end chips is
+new after rst_n, after BIST mode and after test mode, and the beat phase must
+be calibrated again after each of them. A beat sampled while the toggle
+equals the beat phase bit of the control register is beat 0. Because the
+front-end chips do not frame on our reset, the right setting of the bit is
+known only after a calibration. A change of the bit takes effect after the
+next beat 1, and the beat that follows it belongs to no crossing.
 
 Calibration must not use empty crossings. Both beats of an empty crossing are
 zero, so a word built from beat 1 of one crossing and beat 0 of the next is
@@ -328,6 +344,11 @@ core soft reset     Holds the core and output domains. FIFOs are flushed, the li
                     output buffer are lost, and the core counters (wide drop,
                     candidate loss, truncated blocks, output abort) return to zero.
                     Configuration is kept.
+BIST or test mode   Entry and exit reset the input, core, output and ring domains
+                    and the configuration copies, and BIST mode holds them in reset
+                    throughout. They come back as after rst_n, beat toggle and
+                    crossing counter included. The TAP and the BIST controller are
+                    not reset.
 TAP reset           Test-Logic-Reset (five TCK cycles with tms high, or rst_n while
                     test mode is off) sets the instruction to IDCODE and clears test
                     and BIST mode. It touches no other logic.
@@ -396,13 +417,20 @@ bist_mode then has no effect.
 bist_mode holds those domains in reset for as long as it is set and runs
 the FIFO write side, the output buffer read side and the ring from core_clk.
 Leaving BIST mode therefore returns the whole configuration to its reset
-values and leaves the FIFOs empty. The host reprograms the chip after BIST.
+values, leaves the FIFOs empty and restarts the beat toggle and crossing
+counter. After BIST the host calibrates the beat phase and reprograms the
+chip.
 
 test_mode selects core_clk for every clock tree, lets rst_n reach every
 register directly past the reset synchronizers, ignores the soft reset bits
 and enables every clock gate. rst_n then no longer resets the TAP, so a reset
 pulse in a scan pattern keeps the chip in test mode. In test mode the scan
-chains use the port pads.
+chains use the port pads. On the way out of test mode the chip holds the
+same domains in reset before it switches their clocks back, as at the end of
+BIST, so a scan session is also followed by a beat phase calibration and
+reprogramming. The BIST controller is reset by rst_n alone, so a scan session
+must end with an rst_n pulse while test mode is still on, before TEST_MODE is
+cleared (doc/design_review.rst, F4).
 
 =============== ===================================
 Signal          Pad
@@ -417,10 +445,12 @@ BIST
 
 With bist_mode in effect, a start through BIST_CTRL runs March C- over port A
 and then over port B of all nine SRAMs together at core_clk. A start while a
-run is busy or while bist_mode is off is ignored. A run takes about 5,200
-core cycles (39 us). The status is cleared at a start, and done is set at the
-end of the run. fail and the memory, port and address fields give the first
-failing read. Memory 0 to 7 are the FIFOs of ports 1 to 8 and memory 8 is
+run is busy or while bist_mode is off is ignored. A run takes 5,130 core_clk
+cycles from the edge that takes the start to the edge that sets done, 38.5 us
+at 133.3 MHz. The start and done cross between TCK and core_clk through
+two-stage synchronizers, which add about 0.3 us seen from the TAP. The
+status is cleared at a start, and done is set at the end of the run. fail and
+the memory, port and address fields give the first failing read. Memory 0 to 7 are the FIFOs of ports 1 to 8 and memory 8 is
 the output buffer. Port 0 is port A (the FIFO write side and the output
 buffer write side) and port 1 is port B. Where several memories fail on the
 same read, the lowest memory number is recorded. Leaving bist_mode during a

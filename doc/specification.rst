@@ -59,9 +59,12 @@ link margin per block           5 ns, one third of a    200 - 195
 buffer fill with one wasted     about 80 us             14 words take 210 ns, so
 slot per block                                          2/3 word stays behind per
                                                         block: 256 / (2/3) x 200 ns
-BIST run                        about 5,200 cycles      2 ports x 10 x 256
-                                (39 us)                 operations, plus mode
-                                                        changes
+BIST run                        5,130 cycles (38.5 us)  2 x (10 x 256 + 5), the
+                                                        March C- operations of
+                                                        each port plus 5 cycles
+                                                        to switch its BIST
+                                                        enable and drain the
+                                                        compare
 register round trip             under 2 us              request and acknowledge
                                                         of 2 + 2 stages at 10 MHz
 =============================== ======================= ==========================
@@ -281,7 +284,7 @@ must stay within 2% per rail at 1.25 times the heaviest of full load, scan
 shift and BIST on all SRAMs together, which is 1.6% at that load.
 
 Outline for RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~
 
 The routed database of run R4 (runs/route_r4.rst) sets the outline. Its
 standard cells, with scan, clock trees, repair, hold and antenna cells but

@@ -271,8 +271,9 @@ TEST_MODE = 00, or Test-Logic-Reset, leaves test mode. test_mode falls first,
 while mode_hold still holds the input, core, output and ring domains in reset,
 and those domains come out of reset with their reset values. The BIST
 controller is reset by rst_n alone, so it keeps whatever the last pattern
-loaded, and a loaded busy bit would let it drive the SRAMs' BIST pins in
-operation. A scan session therefore ends with rst_n pulsed low while test mode
+loaded. A BIST enable or write bit left set stays on the SRAMs' BIST pins
+once the clock gate closes, and a busy bit loaded in the idle state keeps the
+controller running (doc/design_review.rst, F4). A scan session therefore ends with rst_n pulsed low while test mode
 is still on, as the bench's test=scan_shift does, before TEST_MODE is cleared.
 The SRAMs are clocked in shift and see whatever the scan flops drive, so
 their contents are unknown afterwards. BIST does not depend on them, since its

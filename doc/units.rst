@@ -33,6 +33,19 @@ u_core_port                    nacalar_config_port      ring tree and core_clk
 u_fe_counters, u_core_counters nacalar_counter (array)  fe_clk tree, core_clk
 ============================== ======================== ==============================
 
+Numbering
+~~~~~~~~~
+
+Ports, segments and scan chains are numbered from 1, as at the pins and in
+the register map, while generate indices in instance names count from 0.
+g_port[K] is therefore the FIFO of port K+1, g_segment[S] the correlator of
+segment S+1 and g_scan[K] chain K+1. BIST numbers the memories from 0 in the
+order of g_port, so memory K is g_port[K] and memory 8 is u_buffer_ram. For
+example, u_core/u_fifo_bank/g_port[2].u_ram is the FIFO of port 3 and BIST
+memory 2. In the documents and run records, FIFO n means the FIFO of port n,
+which is g_port[n-1]. In g_fe1_data[i] to g_fe8_data[i] and g_out_data[i] the
+index is the bit of the bus.
+
 Wrappers
 ~~~~~~~~
 

@@ -66,7 +66,7 @@ Check          R4
 slack          setup -3.180 ns at slow in func, bist and tap, recovery -0.308 ns
                in bist (57 endpoints); hold met in every mode at every corner
 electrical     113 slew and 36 capacitance pins over at slow, worst 1.745 ns on
-               FIFO 2's BIST address pins and 427 fF on a sorter fanout buffer
+               FIFO 3's BIST address pins and 427 fF on a sorter fanout buffer
 clocks         13 pins over 150 ps at typical, worst 430 ps on a lockup latch
                enable; port skew passes
 routing        no marker; 74 pad nets on TopMetal2 (the bond pads)
@@ -154,7 +154,7 @@ placed copy of the new grid that took the worst clock pin from 633 to
 151 ps at the slow corner, before routing.
 
 The electrical misses are the sorter's crossbar nets, which the RTL change
-removes, and SRAM BIST inputs such as FIFO 2's BIST address bit 0, where a
+removes, and SRAM BIST inputs such as FIFO 3's BIST address bit 0, where a
 ``sg13g2_buf_1`` fanout buffer drives about 400 um of wire, a wire buffer
 and five antenna diodes. The ECO's design rule repair, on its own
 extraction, left them; it reads the nets that it has just buffered with no

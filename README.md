@@ -74,6 +74,7 @@ everything that the project builds.
 - doc/specification.rst: the design, its clocks, pads, memories and
   floorplan, with the sizes and margins derived
 - doc/interface.rst: everything seen at the pins and registers
+- doc/integration.rst: pads, supplies, pin budgets, bring-up and the keep-out
 - doc/units.rst: unit boundaries and the names that constraints and flow use
 - doc/design_review.rst: faults found in the plan, their fixes and the tests
   that cover them
