@@ -2,10 +2,17 @@
 //
 // We keep the twelve valid candidates of smallest |bend| in each block, in order of |bend| and then of slot.
 // Every slot gets a rank, the number of valid slots of smaller |bend| plus the valid lower slots of equal
-// |bend|, and output r takes the one slot whose rank is r through a single AND-OR crossbar. Stage 1 counts
-// in blocks of eight slots, stage 2 adds up each rank and registers it as the slot's output position, stage 3
-// gathers through the crossbar, stage 4 only carries the twelve winners, and stage 5 rebuilds each bend from
-// its sign and the rank boundaries of each |bend|.
+// |bend|, and output r takes the one slot whose rank is r through an AND-OR crossbar. Stage 1 counts in
+// blocks of eight slots, stage 2 adds up each rank and registers it as the slot's output position, stage 3
+// gathers the slots of each block of eight into a partial result per rank, stage 4 ORs the blocks' partials
+// of each rank into the twelve winners, and stage 5 rebuilds each bend from its sign and the rank boundaries
+// of each |bend|.
+//
+// The crossbar is cut at the same blocks of eight as the counts. A block's positions, payloads and partials
+// then sit together, each rank select drives the 13 gates of its own block and each partial bit ORs eight
+// slots, while stage 4 is one four-input OR per bit straight from flops. At 32 slots the partials take 624
+// flops where a whole gather in stage 3 took 156. Halves of sixteen slots would save half of them, but each
+// OR would again spread over half of the sorter.
 //
 // Edge E0 loads the collector's registers, which drive in_valid and the slots during cycle 0. Stage 1 is the
 // logic from those registers to our first registers, which load at edge E1, and stage k ends at edge Ek. So
@@ -223,61 +230,79 @@ module nacalar_sorter #(
     end
   end
 
-  // Stage 3 crossbar
-  logic [KEPT*13-1:0] gathered;
+  // Stage 3 gather within each block, partial results at [13*(KEPT*block + rank) +: 13]
+  logic [BLOCKS*KEPT*13-1:0] partial;
 
   always_comb begin
-    gathered = '0;
+    partial = '0;
     for (int i = 0; i < CANDIDATES; i++) begin
       for (int r = 0; r < KEPT; r++) begin
         if (position_2[4*i +: 4] == 4'(r)) begin
-          gathered[13*r +: 13] = gathered[13*r +: 13] | payload_2[13*i +: 13];
+          partial[13*(KEPT*(i/8) + r) +: 13] = partial[13*(KEPT*(i/8) + r) +: 13] | payload_2[13*i +: 13];
         end
       end
     end
   end
 
-  // Stages 3 and 4 registers
-  logic               valid_3;
-  logic               valid_4;
-  logic [6:0]         block_3;
-  logic [6:0]         block_4;
-  logic [5:0]         lost_3;
-  logic [5:0]         lost_4;
-  logic [5:0]         total_3;
-  logic [5:0]         total_4;
-  logic [27:0]        smaller_3;
-  logic [27:0]        smaller_4;
-  logic [KEPT*13-1:0] gathered_3;
-  logic [KEPT*13-1:0] gathered_4;
+  // Stage 3 registers
+  logic                      valid_3;
+  logic [6:0]                block_3;
+  logic [5:0]                lost_3;
+  logic [5:0]                total_3;
+  logic [27:0]               smaller_3;
+  logic [BLOCKS*KEPT*13-1:0] partial_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_3 <= 1'b0;
-      valid_4 <= 1'b0;
       block_3 <= '0;
-      block_4 <= '0;
       lost_3 <= '0;
-      lost_4 <= '0;
       total_3 <= '0;
-      total_4 <= '0;
       smaller_3 <= '0;
-      smaller_4 <= '0;
-      gathered_3 <= '0;
-      gathered_4 <= '0;
+      partial_3 <= '0;
     end else begin
       valid_3 <= valid_2;
-      valid_4 <= valid_3;
       block_3 <= block_2;
-      block_4 <= block_3;
       lost_3 <= lost_2;
-      lost_4 <= lost_3;
       total_3 <= total_2;
-      total_4 <= total_3;
       smaller_3 <= smaller_2;
+      partial_3 <= partial;
+    end
+  end
+
+  // Stage 4 merge of the blocks
+  logic [KEPT*13-1:0] gathered;
+
+  always_comb begin
+    gathered = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      gathered = gathered | partial_3[KEPT*13*b +: KEPT*13];
+    end
+  end
+
+  // Stage 4 registers
+  logic               valid_4;
+  logic [6:0]         block_4;
+  logic [5:0]         lost_4;
+  logic [5:0]         total_4;
+  logic [27:0]        smaller_4;
+  logic [KEPT*13-1:0] gathered_4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_4 <= 1'b0;
+      block_4 <= '0;
+      lost_4 <= '0;
+      total_4 <= '0;
+      smaller_4 <= '0;
+      gathered_4 <= '0;
+    end else begin
+      valid_4 <= valid_3;
+      block_4 <= block_3;
+      lost_4 <= lost_3;
+      total_4 <= total_3;
       smaller_4 <= smaller_3;
-      gathered_3 <= gathered;
-      gathered_4 <= gathered_3;
+      gathered_4 <= gathered;
     end
   end
 

@@ -67,6 +67,13 @@ slot does, and the cleared bit is already 0. Only a bend of 1000 (-8) breaks tha
 correlators never form it because every window is at most 7. No input at the pins reaches the mutant.
 The formal step of the check did not settle it within its time limit.
 
+Since the sorter's gather was split over stages 3 and 4, the draw holds other sorter mutants, and the
+score is again 28 of 30 and 20 of 20 (runs/sorter_unit.rst). Mutant 19 survives as above. Mutant 26's
+expression is gone, and the new survivor is mutant 24, which holds bit 11 of slot 29's partial input
+at 1 while slot 29 has the rank. That bit is bit 1 of the crossing. Each crossing's stubs take the next
+free slots, at most four per crossing, so crossings 0 to 6 fill at most slots 0 to 27 and slot 29 only
+ever holds a stub of crossing 7, whose bit 1 is already 1. No input at the pins reaches the mutant. The formal step did not settle it within its time limit either.
+
 Scan shift run
 --------------
 

@@ -11,8 +11,9 @@ count and registers the sum as the slot's 4-bit output position, 12 for a slot t
 past the twelfth. Stage 3 gathers 13 bits per output (crossing, strip and the bend sign) through the
 crossbar, stage 4 only carries the result, and stage 5 rebuilds each abs(bend) from the rank boundaries
 of the table, zeroes the bend past the count and forms the count and the loss beyond the twelfth.
-Until the retiming described at the end, stage 2 also compared and gathered, and stages 3 and 4 only
-carried; the figures above that section are of that structure.
+Until the retiming described in the last two sections, stage 2 also compared and gathered, and stages 3
+and 4 only carried; the figures above those sections are of that structure. The last section splits the
+crossbar over stages 3 and 4.
 
 The latency is five edges. Edge E0 loads the collector's registers, our first registers load at E1, and
 out_valid is high in the cycle after E5. Every stage takes a new block each cycle.
@@ -165,3 +166,67 @@ mismatches), the core pipeline bench (20 of 20) and the chip bench, coverage and
 (``signoff run --only lock,design,bench,coverage,mutants``: 12 of 12 runs, 99.25% of lines, 94.93% of
 branches, 28 of 30 mutants with the same two survivors) pass with it. Mutant 26 now sits on the stage 3
 OR of ``payload_2``; runs/bench_mutants.rst still explains it.
+
+Crossbar split over stages 3 and 4
+----------------------------------
+
+On the routed chip of run R5, before its ECO, the worst setup path at the slow corner ended in the stage 3
+crossbar, with 92 of 6,573 endpoints missing in func:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -2.0839 ns (at least 0), u_core/u_sorter/position_2[26]$_DFF_PN0_/Q
+   to u_core/u_sorter/gathered_3[53]$_DFF_PN0_/D; 92 of 6573 endpoints miss, by 48.23 ns in all
+
+Almost all of that path is wire. The rank decode of slot 26 ends in a ``nand2_1`` and an ``inv_1`` that
+drive 310 fF and 283 fF (2.30 and 2.87 ns) on the way to the AND gates of the rank, and each output bit
+then ORs 32 slots spread over the whole sorter, which sits between the FIFO strips.
+
+Stage 3 now gathers within each block of eight slots, the blocks that stage 1 already counts in. It
+registers a partial result per block and rank (``partial_3``, 4 x 12 x 13 bits at 32 slots), and stage 4
+ORs the four partials of each rank into ``gathered_4``. A rank select thus drives only the gates of its
+own block, each partial bit is an OR of eight slots, and stage 4 is one four-input OR per bit from flops.
+The latency stays at five edges and the result is bit-exact. The cost is flops: ``partial_3`` holds 624
+bits where ``gathered_3`` held 156. Cutting into halves of sixteen slots would have cost 156 more flops
+instead of 468, but each OR would again span half of the sorter, so we cut at the blocks.
+
+The figures are from ``OUT_DIR=... THREADS=4 tests/unit/sorter/measure.sh 32 area place`` on the RTL
+before the change and ``THREADS=1`` after it (the thread count only sets OpenROAD's threads). Slack is at
+7.5 ns and the slow corner with scan flops, placed alone and repaired, in ns. Cells and area are of the
+synthesized netlist with plain flops.
+
+=========================== =============== ===============
+Figure                      before          after
+=========================== =============== ===============
+flops                       1,972           2,440
+cells, flow area script     16,519          16,198
+area, flow area script      229,189 um2     245,510 um2
+placed design area          267,936 um2     292,051 um2
+stage 1 slack               +0.001          +0.001
+stage 2 slack               +2.497          +2.262
+stage 3 slack               +2.887          +2.996
+stage 4 slack               +6.284          +5.409
+stage 5 slack               +1.409          +0.825
+stage 3 arrival, no wires   1.892           1.549
+stage 4 arrival, no wires   0.295           0.619
+=========================== =============== ===============
+
+Placed alone at 53%, the sorter is compact and the crossbar's wires are short, so stage 3 gains only
+0.11 ns here. The gain we expect is on the chip, where the rank selects and the OR trees no longer
+cross the sorter, and that has not been measured yet: no chip synthesis or route was run with this RTL.
+The stage 5 logic did not change, so we take its loss of 0.58 ns as placement variation of this check,
+but the path was not examined. Placed alone, the sorter grows by 24,115 um2. At 53% that is about
+45,500 um2 of core, or about 13 um on the core side, which the outline fixed from the first routed run
+of the new sorter must take in.
+
+The sorter bench passed at 32, 24, 25 and 31 slots (20,020 blocks each, ``+wrong`` caught with 1,690
+mismatches), and the core pipeline bench passed 20 of 20, with the real sorter at 32 and 24 slots.
+``signoff run signoff/nacalar_cic.toml --only lock,design,bench,coverage,mutants,faults -j 3`` passed
+bench (12 of 12 runs), coverage (99.26% of lines, 94.99% of branches), mutants (28 of 30 over all
+modules, 20 of 20 in control logic) and faults (1 of 1). The draw moved with the new gather text.
+Mutant 19 survives as before, and the former mutant 26, on the old crossbar OR, is gone with that
+expression. The new survivor is mutant 24. It holds bit 11 of slot 29's partial input at 1 while slot
+29 has the rank, and that bit is bit 1 of the crossing. Each crossing's stubs take the next free slots, at
+most four per crossing, so crossings 0 to 6 fill at most slots 0 to 27 and slot 29 only ever holds a
+stub of crossing 7, whose bit 1 is already 1, and no input
+at the pins reaches the mutant. runs/bench_mutants.rst describes both.
