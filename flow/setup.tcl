@@ -30,7 +30,30 @@ foreach corner $corners {
 
 proc load_stage {name} {
   read_db $::build/$name.odb
+  set_wire_parasitics
+}
+
+# Wire parasitics of the estimates
+# The platform's figures, fitted on other designs, read R5's sorter paths
+# 2 ns better than sign-off. These per-um figures come from sign-off's
+# extraction of R5 (runs/rc_calibration.rst), with capacitance scaled by
+# 1.12 at slow and 0.88 at fast as sign-off does. Metal1 carries no routing
+# and keeps the platform's figures. Units are kohm and pF.
+proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
+  set factors {slow 1.12 fast 0.88}
+  foreach corner $::corners {
+    set factor [dict get $factors $corner]
+    foreach {layer capacitance} {Metal2 1.75e-4 Metal3 1.67e-4 Metal4 1.90e-4 Metal5 1.91e-4} {
+      set_layer_rc -corner $corner -layer $layer -resistance 4.4e-4 \
+        -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach {via resistance} {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022} {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+    set_wire_rc -corner $corner -signal -resistance 4.4e-4 -capacitance [expr {1.84e-4 * $factor}]
+    set_wire_rc -corner $corner -clock -resistance 4.4e-4 -capacitance [expr {1.62e-4 * $factor}]
+  }
 }
 
 # Reads an SDC and stops on any name that matches nothing
