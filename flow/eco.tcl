@@ -11,9 +11,11 @@ read_constraints sdc/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells sg13g2_IOPad*]
 
-# Parasitics extracted from the routed database; nets made by earlier
-# sessions have none yet, so hold keeps 30 ps in hand
-read_spef $build/route_$corners.spef
+# Sign-off's parasitics of the routed database. Nets made by repair have
+# none, and placement estimates can't be mixed with them (EST-0104), so hold
+# keeps 30 ps in hand.
+source flow/eco_parasitics.tcl
+read_signoff_parasitics $corners 0
 puts "ECO: $::env(REPAIR) in $::env(MODE) at $corners"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -29,7 +31,7 @@ remove_fillers
 set before [footprint]
 
 if {$::env(REPAIR) eq "setup"} {
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 } else {
   repair_timing -hold -hold_margin 0.03

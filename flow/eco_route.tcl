@@ -29,8 +29,18 @@ proc net_pins {block} {
   return $pins
 }
 
-# Nets whose pins differ from the routed database lose their wires
-set routed [odb::read_db [odb::dbDatabase_create] $build/route.odb]
+# Nets whose pins differ from the routed database are rerouted, and only
+# they. Incremental global routing keeps every other net's guides as they
+# are; a net is marked for it by taking one pin off and back on.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+lap "guides"
+
+set routed [odb::read_db [odb::dbDatabase_create] $build/eco_base.odb]
 set old [net_pins [[$routed getChip] getBlock]]
 set new [net_pins $block]
 set touched 0
@@ -38,22 +48,20 @@ dict for {name pins} $new {
   if {[dict exists $old $name] && [dict get $old $name] eq $pins} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr touched
 }
 puts "ECO route: $touched nets changed since routing"
-lap "compare"
-
-# Guides for every net, then the router keeps the wires it finds
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 50 -verbose
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 lap "global route"
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -63,7 +71,7 @@ set route_arguments [list -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_
 detailed_route {*}$route_arguments
 lap "detailed route"
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 2} {
+while {[check_antennas] > 0 && $rounds < 4} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   check_placement -verbose
   detailed_route {*}$route_arguments

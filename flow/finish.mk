@@ -25,26 +25,39 @@ $(BUILD)/route.odb: $(BUILD)/route.sig | $(BUILD)/$(ROUTE_FROM).odb
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 \
 	  | tee $(BUILD)/route.log
 
-# Repair on extracted parasitics, one mode at one corner a session, as in
-# the clock tree stage: setup at the slow corner, then hold at both. The new
-# cells are routed in a last session. Extraction scales the kit's nominal
-# capacitance by 1.12 for the slow corner and 0.88 for the fast one, as
-# sign-off does.
-ECO_CAP := slow:1.12 fast:0.88
+# Repair on sign-off's parasitics, one mode at one corner a session, as in
+# the clock tree stage: setup at the slow corner, then hold at both. Sign-off
+# times the routed database first (slack only), and each mode and corner that
+# the ECO repairs must read the same worst setup and hold within 50 ps before
+# any repair starts. The new cells are routed in a last session.
 ECO_STEPS := func:slow:setup bist:slow:setup tap:slow:setup \
   $(foreach mode,$(HOLD_MODES),$(mode):slow:hold $(mode):fast:hold)
 $(BUILD)/eco.sig: $(BUILD)/route.sig FORCE
-	$(call signature,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
-	  $(sort $(wildcard sdc/*.sdc)),$(ROUTE_THREADS) $(ECO_STEPS) $(ECO_CAP))
+	$(call signature,$< flow/setup.tcl flow/eco_start.tcl flow/eco_parasitics.tcl flow/eco_correlate.tcl \
+	  flow/eco.tcl flow/eco_route.tcl $(sort $(wildcard sdc/*.sdc)),$(ROUTE_THREADS) $(ECO_STEPS))
 $(BUILD)/eco.odb: $(BUILD)/eco.sig | $(BUILD)/route.odb
 	@set -e; rm -f $(BUILD)/eco.log; \
 	run() { script=$$1; shift; env NUM_CORES=$(ROUTE_THREADS) "$$@" /usr/bin/time -f "$$script $$*: %e s, %M kB" \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $$script 2>&1 | tee -a $(BUILD)/eco.log; }; \
-	for pair in $(ECO_CAP); do \
-	  run flow/extract.tcl STAGE=route CORNERS=$${pair%%:*} CAP_FACTOR=$${pair#*:}; \
-	  mv $(BUILD)/route.spef $(BUILD)/route_$${pair%%:*}.spef; \
+	run flow/eco_start.tcl CORNERS=slow; \
+	rm -rf $(BUILD)/eco_input; mkdir -p $(BUILD)/eco_input; \
+	cp $(BUILD)/eco_base.odb $(BUILD)/eco_input/6_final.odb; \
+	/usr/bin/time -f "sign-off slack: %e s" signoff run signoff/nacalar_cic.toml --only slack \
+	  -D layout=$(abspath $(BUILD))/eco_input --out $(abspath $(BUILD))/eco_signoff -j $(ROUTE_THREADS) \
+	  2>&1 | tail -3 | tee -a $(BUILD)/eco.log; \
+	export SIGNOFF_PARASITICS=$(abspath $(BUILD))/eco_signoff/parasitics \
+	  SIGNOFF_REPORT=$(abspath $(BUILD))/eco_signoff/report.json; \
+	test -f $$SIGNOFF_REPORT; \
+	failed=0; for corner in slow fast; do \
+	  for mode in $(HOLD_MODES); do \
+	    env NUM_CORES=2 STAGE=eco_base MODE=$$mode CORNERS=$$corner openroad -no_init -no_splash -exit -threads 2 \
+	      flow/eco_correlate.tcl > $(BUILD)/eco_correlate_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	done; \
-	cp $(BUILD)/route.odb $(BUILD)/eco.odb; \
+	grep -h "^CORRELATION\|^Error" $(BUILD)/eco_correlate_*.log | tee -a $(BUILD)/eco.log; \
+	test $$failed -eq 0; \
+	cp $(BUILD)/eco_base.odb $(BUILD)/eco.odb; \
 	for step in $(ECO_STEPS); do \
 	  IFS=: read mode corner repair <<< "$$step"; \
 	  run flow/eco.tcl MODE=$$mode CORNERS=$$corner REPAIR=$$repair; \
