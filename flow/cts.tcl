@@ -204,11 +204,29 @@ foreach net $forward_nets {
 # their driver, and the divider and its lockup latch sit 500 um from the
 # core_clk pad, with slews up to 340 ps at the slow corner. Each clock pin
 # still over 150 ps on placement estimates gets a buffer beside it.
+# Registers at the chip's ports are left on their leaves, since a buffer of
+# their own made them late against the other port registers of their clock
+# (0.78 ns of port skew in capture on run R5).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set port_registers {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  if {[get_property $pin lib_pin_name] in {D SCD}} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+puts "CTS: [dict size $port_registers] port registers keep their leaves"
 set slow_sinks {}
 foreach pin [concat [all_registers -clock_pins] [get_pins -quiet */GATE_N]] {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
   if {[get_property $pin slew_max] > 0.15 && ![$net isDoNotTouch]} {
     dict set slow_sinks [get_full_name $pin] $pin
   }
