@@ -9,8 +9,7 @@ BUILD := build/flow
 NUM_CORES ?= 8
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC ?= sdc/func.sdc
-CORE_SIDE ?=
-export BUILD NUM_CORES SDC CORE_SIDE
+export BUILD NUM_CORES SDC
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -42,7 +41,7 @@ endef
 $(BUILD)/synth.sig: FORCE
 	$(call signature,$(RTL) flow/config.mk flow/synth.sdc,$(RTL))
 $(BUILD)/floorplan.sig: $(BUILD)/synth.sig FORCE
-	$(call signature,$< flow/setup.tcl flow/floorplan.tcl,$(CORE_SIDE))
+	$(call signature,$< flow/setup.tcl flow/floorplan.tcl)
 $(BUILD)/scan.sig: $(BUILD)/floorplan.sig FORCE
 	$(call signature,$< flow/setup.tcl flow/scan.tcl)
 $(BUILD)/pdn.sig: $(BUILD)/scan.sig FORCE
@@ -164,3 +163,4 @@ clean-flow:
 -include flow/finish.mk
 -include flow/checks.mk
 -include flow/power.mk
+-include flow/views.mk

@@ -40,16 +40,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core side for 53% utilization of the routed design. Scan, the clock trees
-# and repair add 25 to 35% to the synthesized area, so we size for 30%.
-# CORE_SIDE fixes the side once the RTL is frozen.
+# Core side, fixed at RTL freeze for 53% utilization of the routed design.
+# Run R5 placed and routed 690,272 um2 of cells with 827,654 um2 of SRAM, and
+# the sorter's stage 3 and 4 split adds 468 scan flops (about 30,000 um2), so
+# about 720,000 um2 of cells need a side of 1,705 um. Cell areas from 684,000
+# to 742,000 um2 stay within one point of 53%.
 set site_width 0.48
 set row_height 3.78
-if {[info exists ::env(CORE_SIDE)] && $::env(CORE_SIDE) ne ""} {
-  set core_target $::env(CORE_SIDE)
-} else {
-  set core_target [expr {sqrt(($macro_area + 1.30 * $cell_area) / 0.53)}]
-}
+set core_target 1705.0
 set core_height [expr {round($core_target / $row_height) * $row_height}]
 set core_width [expr {round($core_height / $site_width) * $site_width}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \

@@ -52,7 +52,11 @@ proc relegalize {} {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
-repair_design
+
+# Antenna diodes come after this repair and load its nets further, so slew
+# and capacitance keep a margin here (R4: a buf_1 with 400 um of wire and
+# five diodes reached 1.745 ns at an SRAM's BIST address pins).
+repair_design -slew_margin 30 -cap_margin 20
 relegalize
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -verbose
 relegalize

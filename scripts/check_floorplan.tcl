@@ -96,14 +96,18 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {double($core_width) * $core_height}]
+# A routed database must be within one point of 53%; before routing, the
+# estimate from synthesis is allowed a point and a half.
 if {$routed} {
   set utilization [expr {100.0 * ($macro_area + $cell_area) / $core_area}]
   set basis "routed cells"
+  set tolerance 1.0
 } else {
   set utilization [expr {100.0 * ($macro_area + 1.30 * $basis_area) / $core_area}]
   set basis "synthesized cells x 1.30"
+  set tolerance 1.5
 }
-verdict utilization [expr {abs($utilization - 53.0) <= 1.5}] [format "%.1f%% from %s and macros (placed now: %.1f%%)" \
+verdict utilization [expr {abs($utilization - 53.0) <= $tolerance}] [format "%.1f%% from %s and macros (placed now: %.1f%%)" \
   $utilization $basis [expr {100.0 * ($macro_area + $cell_area) / $core_area}]]
 
 # Pads by side and in order along each side

@@ -114,3 +114,9 @@ max = 14
 [[goal]]
 figure = "bench_crossing_cycles"
 max = 3.0
+
+# Outline fixed at RTL freeze: the square core at 53% utilization sits in a
+# pad-limited die of 2,680 um square, and the south-east corner takes the rest
+[[goal]]
+figure = "die_area_um2"
+max = 7182400
