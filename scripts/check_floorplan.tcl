@@ -96,15 +96,16 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {double($core_width) * $core_height}]
-# A routed database must be within one point of 53%; before routing, the
-# estimate from synthesis is allowed a point and a half.
+# A routed database must be within one point of 53%. Before routing, the
+# synthesized area grows by R5's factor from synthesis to routing (690,272
+# against 508,076 um2), and the estimate is allowed a point and a half.
 if {$routed} {
   set utilization [expr {100.0 * ($macro_area + $cell_area) / $core_area}]
   set basis "routed cells"
   set tolerance 1.0
 } else {
-  set utilization [expr {100.0 * ($macro_area + 1.30 * $basis_area) / $core_area}]
-  set basis "synthesized cells x 1.30"
+  set utilization [expr {100.0 * ($macro_area + 1.36 * $basis_area) / $core_area}]
+  set basis "synthesized cells x 1.36"
   set tolerance 1.5
 }
 verdict utilization [expr {abs($utilization - 53.0) <= $tolerance}] [format "%.1f%% from %s and macros (placed now: %.1f%%)" \
