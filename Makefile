@@ -144,7 +144,7 @@ early: $(BUILD)/detail_place.odb
 
 # Continuous integration
 CI_STEPS := signoff-bench flow flow-rejects early check-floorplan check-floorplan-rejects \
-  hold-share-rejects power-loads-rejects
+  hold-share-rejects power-loads-rejects reports-rejects
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
@@ -164,3 +164,4 @@ clean-flow:
 -include flow/checks.mk
 -include flow/power.mk
 -include flow/views.mk
+-include flow/reports.mk

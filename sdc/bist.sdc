@@ -46,7 +46,7 @@ set_max_delay 15.0 -from [get_clocks core_clk] -to $held_outputs
 # mode_hold keeps the ring and both sides of each configuration port in
 # reset through bist mode, so none of their registers changes. Their logic is
 # built for ring_clk's 100 ns, and the paths among them carry no transition
-# at the core_clk period here.
+# at the core_clk period here. a_bist_held in nacalar_core checks the hold.
 set_false_path -from [get_pins {u_core/u_ring/*/CLK u_core/u_fe_port/*/CLK u_core/u_core_port/*/CLK}] \
   -to [get_pins {u_core/u_ring/*/D u_core/u_fe_port/*/D u_core/u_core_port/*/D}]
 
@@ -61,4 +61,5 @@ set_false_path -from [get_pins {u_core/u_clocks/u_fe_base_reset/stage2_q*/CLK u_
 # Every register of u_input and of the input counters takes one of those two
 # resets, so none of them loads anything in this mode, and no path into them
 # is timed. At the core_clk period the counters' adders missed by 1.6 ns.
+# a_bist_held in nacalar_core checks both resets.
 set_false_path -to [get_pins {u_core/u_input/*/D u_core/u_fe_counters*/*/D}]
