@@ -31,7 +31,9 @@ proc net_pins {block} {
 
 # Nets whose pins differ from the routed database are rerouted, and only
 # they. Incremental global routing keeps every other net's guides as they
-# are; a net is marked for it by taking one pin off and back on.
+# are. A changed net is marked for it by taking one pin off and back on. A
+# net that repair made is unknown to it, and was left without guides and
+# wires on R5 (90 nets), so such a net is made again here with its pins.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
@@ -44,23 +46,39 @@ set routed [odb::read_db [odb::dbDatabase_create] $build/eco_base.odb]
 set old [net_pins [[$routed getChip] getBlock]]
 set new [net_pins $block]
 set touched 0
+set created 0
 dict for {name pins} $new {
   if {[dict exists $old $name] && [dict get $old $name] eq $pins} {
     continue
   }
   set net [$block findNet $name]
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {[dict exists $old $name]} {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  } else {
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    incr created
+  }
   incr touched
 }
-puts "ECO route: $touched nets changed since routing"
+puts "ECO route: $touched nets changed since routing, $created of them new"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 lap "global route"
 
