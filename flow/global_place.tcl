@@ -54,10 +54,60 @@ foreach inst $root_cells {
   incr x [expr {[[$inst getMaster] getWidth] + $gap}]
 }
 
-# Timing-driven placement crashed in its rebuffering step once the clock
-# muxes were fixed in place, so placement is routability-driven only and the
-# detailed placement stage repairs setup.
-global_placement -density 0.55 -routability_driven
+# Scan enable gate
+# The gate is built here, ahead of placement, and the stitcher then uses it.
+# repair_design after stitching only visits drivers that existed when the
+# placer last kept its repairs, so a gate made by the stitcher left the scan
+# enable net unbuffered with 5,328 loads.
+if {[$block findNet scan_enable] eq "NULL"} {
+  set test_mode_net NULL
+  foreach inst [$block getInsts] {
+    if {[string match u_core/u_tap/test_mode_q* [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+      set test_mode_net [[$inst findITerm Q] getNet]
+    }
+  }
+  set enable_pad_net NULL
+  foreach iterm [[[$block findBTerm fe1_data\[1\]] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
+      set enable_pad_net [[$pad findITerm p2c] getNet]
+    }
+  }
+  if {$test_mode_net eq "NULL" || $enable_pad_net eq "NULL"} {
+    error "no test_mode register or fe1_data\[1\] pad for the scan enable gate"
+  }
+  set enable_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_2] scan_enable_gate]
+  [$enable_gate findITerm A] connect $test_mode_net
+  [$enable_gate findITerm B] connect $enable_pad_net
+  [$enable_gate findITerm X] connect [odb::dbNet_create $block scan_enable]
+}
+
+# Timing- and routability-driven placement
+# The divider's output net is data to the timer and also the source path of
+# half_clk and out_clk. The placer's rebuffering of that net aborts OpenSTA
+# (RequiredCmp::requiredsSave, signal 6), so the four root cells and the nets
+# they drive are held dont_touch while the placer runs. They are released
+# before stitching, which hangs lockup latches on the tree nets, and before
+# repair_design.
+set root_nets {}
+foreach inst $root_cells {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend root_nets [$iterm getNet]
+    }
+  }
+}
+foreach net $root_nets {
+  $net setDoNotTouch 1
+}
+global_placement -density 0.55 -routability_driven -timing_driven
+foreach inst $root_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $root_nets {
+  $net setDoNotTouch 0
+}
 
 # Scan chains by placement, once the flops have their places
 if {[file exists flow/stitch.tcl]} {
