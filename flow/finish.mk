@@ -108,8 +108,9 @@ density: $(BUILD)/6_final.gds
 $(BUILD)/layout.png: $(BUILD)/6_final.gds
 	klayout -zz -r flow/layout_image.py -rd gds=$< -rd png=$@ -rd size=800 2>&1 | grep -v "^Warning"
 
-# Everything from the sources to a filled GDS, then the whole sign-off and the
-# project's own checks side by side, with the time each took
+# Everything from the sources to a filled GDS and the hand-off views, then
+# the whole sign-off and the project's own checks side by side, with the
+# time each took
 .PHONY: signoff
 signoff:
 	@mkdir -p build/final; : > build/final/durations.txt; started=$$(date +%s); \
@@ -117,6 +118,7 @@ signoff:
 	  echo "$$* : $$(( $$(date +%s) - start )) s, exit $$result" | tee -a build/final/durations.txt; \
 	  return $$result; }; \
 	step $(MAKE) --no-print-directory gds image $(BUILD)/6_final.v || exit 1; \
+	step $(MAKE) --no-print-directory views || exit 1; \
 	step $(MAKE) --no-print-directory final-checks > build/final/final_checks.log 2>&1 & checks=$$!; \
 	status=0; step signoff run signoff/nacalar_cic.toml -j $(NUM_CORES) --record || status=1; \
 	wait $$checks || status=1; \
