@@ -1,13 +1,20 @@
-# Power of full load, scan shift and BIST, for the static drop limit
+# Power of full load, scan shift and BIST, for the static drop limit, and
+# power and static drop of every mode's own load
 
 # The loads are measured on whatever routed database is there. Routing is
 # not started from here, because it takes hours.
 POWER_LOADS_OUT ?= $(BUILD)/power_loads
 POWER_JOBS ?= 1
 
-.PHONY: power-loads power-loads-rejects
+.PHONY: power-loads power-loads-rejects power-modes
 power-loads:
 	scripts/power_loads --out $(POWER_LOADS_OUT) --jobs $(POWER_JOBS) --cores $(NUM_CORES)
+
+# One sign-off folder per load inside POWER_MODES_OUT
+POWER_MODES_OUT ?= $(BUILD)/power_modes
+power-modes:
+	scripts/power_loads --loads full,shift,capture,bist,tap --ir -D layout=$(BUILD) --out $(POWER_MODES_OUT) \
+	  --jobs $(POWER_JOBS) --cores $(NUM_CORES)
 
 # The two good reports of the case must read, one of them with a stale
 # pending row. The script must stop on the load without a figure and on a

@@ -2041,7 +2041,35 @@ module nacalar_tb;
     read_configuration();
     resynchronize();
     #(8000.0);
+    tap_load();
     settle();
+  endtask
+
+  // The power window of tap mode: full load in function while IDCODE and BIST_STATUS are read back to back
+  // at the full TCK rate. No BIST run has been started, so BIST_STATUS captures zeros.
+  localparam int TAP_ROUNDS = 4;
+
+  task automatic tap_load();
+    logic [63:0] captured;
+    logic [3:0] instruction;
+    realtime tap_start;
+    traffic = TRAFFIC_FULL;
+    #(5000.0);
+    tap_start = $realtime;
+    for (int round = 0; round < TAP_ROUNDS; round++) begin
+      tap_instruction(INSTRUCTION_IDCODE, instruction);
+      tap_data(32, 64'($urandom), captured);
+      if (captured[31:0] != IDCODE_VALUE)
+        fail($sformatf("IDCODE reads %08h under full load", captured[31:0]));
+      tap_instruction(INSTRUCTION_BIST_STATUS, instruction);
+      tap_data(16, 64'($urandom), captured);
+      if (captured[15:0] != 16'h0000)
+        fail($sformatf("BIST_STATUS reads %04h under full load with no BIST run", captured[15:0]));
+    end
+    $display("FIGURE tap_start_ns %0d", int'($ceil(tap_start)));
+    $display("FIGURE tap_end_ns %0d", int'($floor($realtime)));
+    tap_idle_tms = 1;
+    tap_idle(6);
   endtask
 
   // start a run through BIST_CTRL and read BIST_STATUS until it reports done
@@ -2184,10 +2212,56 @@ module nacalar_tb;
   // only the TAP, the mode change and the chip's return to function are judged.
   localparam real FUNCTION_PERIOD = 7.5;
   localparam real SHIFT_PERIOD = 40.0;
+  localparam real CAPTURE_PERIOD = 20.0;
 
   // The shift window holds most of the run's core_clk cycles, so that 40 ns is the usual period of the whole
-  // run, as the power check of shift mode wants, and not the 7.5 ns before and after it.
-  localparam int SHIFT_CYCLES = 12000;
+  // run, as the power check of shift mode wants, and not the 7.5 ns before and after it. The power check of
+  // capture mode wants 20 ns instead, so its load runs with +shift_cycles=0 and a capture window of more
+  // cycles than the rest of the run together (scripts/power_loads).
+  int shift_cycles = 12000;
+  int capture_cycles = 500;
+
+  // longer than any chain
+  localparam int LOAD_CYCLES = 1000;
+
+  task automatic shift_random(int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++)
+        fe_data[p][0] = 1'($urandom);
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Every port takes a new random word, as the primary inputs of a pattern set would, with scan_en
+  // (fe1_data[1]) held low.
+  function automatic void capture_inputs();
+    for (int p = 0; p < PORTS; p++)
+      fe_data[p] = 6'($urandom);
+    fe_data[0][1] = 0;
+  endfunction
+
+  // capture at the 20 ns of sdc/capture.sdc from the loaded chains
+  task automatic scan_capture();
+    realtime capture_start;
+    @(negedge core_clk);
+    capture_inputs();
+    core_period = CAPTURE_PERIOD;
+    @(posedge core_clk);
+    capture_start = $realtime;
+    for (int cycle = 0; cycle < capture_cycles; cycle++) begin
+      @(negedge core_clk);
+      capture_inputs();
+      @(posedge core_clk);
+    end
+    // the generator takes the new period at this edge, so the first shift edge comes 30 ns later
+    core_period = SHIFT_PERIOD;
+    $display("FIGURE capture_start_ns %0d", int'($ceil(capture_start)));
+    $display("FIGURE capture_end_ns %0d", int'($floor($realtime)));
+    @(negedge core_clk);
+    for (int p = 0; p < PORTS; p++)
+      fe_data[p] = 0;
+  endtask
 
   task automatic run_scan_shift();
     logic [63:0] captured;
@@ -2226,14 +2300,15 @@ module nacalar_tb;
     scan_loaded = 1;
     @(posedge core_clk);
 
+    // chain load, then the capture window
+    shift_random(LOAD_CYCLES);
+    scan_capture();
+    fe_data[0][1] = 1;
+    @(posedge core_clk);
+
     // shift window
     shift_start = $realtime;
-    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
-      @(negedge core_clk);
-      for (int p = 0; p < PORTS; p++)
-        fe_data[p][0] = 1'($urandom);
-      @(posedge core_clk);
-    end
+    shift_random(shift_cycles);
     $display("FIGURE shift_start_ns %0d", int'($ceil(shift_start)));
     $display("FIGURE shift_end_ns %0d", int'($floor($realtime)));
 
@@ -2480,6 +2555,8 @@ module nacalar_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("shift_cycles=%d", shift_cycles));
+    void'($value$plusargs("capture_cycles=%d", capture_cycles));
     // scan_shift keeps its own two periods, whatever +period_ns gives
     if (test_name == "scan_shift")
       core_period = FUNCTION_PERIOD;
