@@ -33,6 +33,28 @@ set before [footprint]
 if {$::env(REPAIR) eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+} elseif {$::env(REPAIR) eq "design"} {
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # Clock pins far down their leaf
+  # Sign-off limits clock slew to 150 ps at the typical corner, which was
+  # about 205 ps at slow on R6's routed database, so each clock pin over
+  # 190 ps at slow gets a buffer beside it. The nets to the out_clk pad stay
+  # closed to repair.
+  set slow_sinks {}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet */GATE_N]] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[get_property $pin slew_max] > 0.19 && ![$net isDoNotTouch]} {
+      dict set slow_sinks [get_full_name $pin] $pin
+    }
+  }
+  foreach pin [dict values $slow_sinks] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [lmap value [$inst getLocation] {expr {$value / 1000.0}}] \
+      -buffer_name clkbuf_eco -net_name clknet_eco
+  }
+  puts "ECO: [dict size $slow_sinks] clock pins over 190 ps at the slow corner buffered"
 } else {
   repair_timing -hold -hold_margin 0.03
 }

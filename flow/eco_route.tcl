@@ -42,7 +42,11 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 lap "guides"
 
-set routed [odb::read_db [odb::dbDatabase_create] $build/eco_base.odb]
+set base eco_base
+if {[info exists ::env(ECO_BASE)]} {
+  set base $::env(ECO_BASE)
+}
+set routed [odb::read_db [odb::dbDatabase_create] $build/$base.odb]
 set old [net_pins [[$routed getChip] getBlock]]
 set new [net_pins $block]
 set touched 0

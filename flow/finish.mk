@@ -29,7 +29,9 @@ $(BUILD)/route.odb: $(BUILD)/route.sig | $(BUILD)/$(ROUTE_FROM).odb
 # the clock tree stage: setup at the slow corner, then hold at both. Sign-off
 # times the routed database first (slack only), and each mode and corner that
 # the ECO repairs must read the same worst setup and hold within 50 ps before
-# any repair starts. The new cells are routed in a last session.
+# any repair starts. The new cells are routed in a last session. A second
+# round on the routed result repairs what routing and the antenna diodes
+# broke: design rules and clock pins far down their leaf, then hold again.
 ECO_STEPS := func:slow:setup bist:slow:setup tap:slow:setup \
   $(foreach mode,$(HOLD_MODES),$(mode):slow:hold $(mode):fast:hold)
 $(BUILD)/eco.sig: $(BUILD)/route.sig FORCE
@@ -62,7 +64,20 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig | $(BUILD)/route.odb
 	  IFS=: read mode corner repair <<< "$$step"; \
 	  run flow/eco.tcl MODE=$$mode CORNERS=$$corner REPAIR=$$repair; \
 	done; \
-	run flow/eco_route.tcl CORNERS=slow
+	run flow/eco_route.tcl CORNERS=slow; \
+	cp $(BUILD)/eco_routed.odb $(BUILD)/eco_round1.odb; \
+	rm -rf $(BUILD)/eco_input; mkdir -p $(BUILD)/eco_input; \
+	cp $(BUILD)/eco_round1.odb $(BUILD)/eco_input/6_final.odb; \
+	/usr/bin/time -f "sign-off slack, round 2: %e s" signoff run signoff/nacalar_cic.toml --only slack \
+	  -D layout=$(abspath $(BUILD))/eco_input --out $(abspath $(BUILD))/eco_signoff2 -j $(ROUTE_THREADS) \
+	  2>&1 | tail -3 | tee -a $(BUILD)/eco.log; \
+	export SIGNOFF_PARASITICS=$(abspath $(BUILD))/eco_signoff2/parasitics; \
+	cp $(BUILD)/eco_round1.odb $(BUILD)/eco.odb; \
+	run flow/eco.tcl MODE=func CORNERS=slow REPAIR=design; \
+	for mode in $(HOLD_MODES); do for corner in slow fast; do \
+	  run flow/eco.tcl MODE=$$mode CORNERS=$$corner REPAIR=hold; \
+	done; done; \
+	run flow/eco_route.tcl CORNERS=slow ECO_BASE=eco_round1
 	cp $(BUILD)/eco_routed.odb $(BUILD)/6_final.odb
 
 # Layouts merged into the stream: the kit's cells, pads and SRAMs, and the
