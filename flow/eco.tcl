@@ -36,6 +36,26 @@ if {$::env(REPAIR) eq "setup"} {
 } elseif {$::env(REPAIR) eq "design"} {
   repair_design -slew_margin 10 -cap_margin 10
 
+  # Buffers still over their capacitance limit
+  # repair_design can't split a net that it has no wire estimate for
+  # (RSZ-0075), and left buf_1 drivers at 348 fF against 300 on R6e. Such a
+  # buffer takes buf_4, whose limit is four times higher.
+  utl::redirectStringBegin
+  report_check_types -max_capacitance -violators
+  set report [utl::redirectStringEnd]
+  set resized 0
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)/X\s} $line -> name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
+      replace_cell [get_cells $name] sg13g2_buf_4
+      incr resized
+    }
+  }
+  puts "ECO: $resized buffers over their capacitance limit resized"
+
   # Clock pins far down their leaf
   # Sign-off limits clock slew to 150 ps at the typical corner, which was
   # about 205 ps at slow on R6's routed database, so each clock pin over
