@@ -31,7 +31,8 @@ $(BUILD)/route.odb: $(BUILD)/route.sig | $(BUILD)/$(ROUTE_FROM).odb
 # the ECO repairs must read the same worst setup and hold within 50 ps before
 # any repair starts. The new cells are routed in a last session. A second
 # round on the routed result repairs what routing and the antenna diodes
-# broke: design rules and clock pins far down their leaf, then hold again.
+# broke: design rules and clock pins far down their leaf, then setup and
+# hold again, since on R6 the new buffers cost 0.5 ns on a BIST enable.
 ECO_STEPS := func:slow:setup bist:slow:setup tap:slow:setup \
   $(foreach mode,$(HOLD_MODES),$(mode):slow:hold $(mode):fast:hold)
 $(BUILD)/eco.sig: $(BUILD)/route.sig FORCE
@@ -74,6 +75,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig | $(BUILD)/route.odb
 	export SIGNOFF_PARASITICS=$(abspath $(BUILD))/eco_signoff2/parasitics; \
 	cp $(BUILD)/eco_round1.odb $(BUILD)/eco.odb; \
 	run flow/eco.tcl MODE=func CORNERS=slow REPAIR=design; \
+	for mode in func bist tap; do run flow/eco.tcl MODE=$$mode CORNERS=slow REPAIR=setup; done; \
 	for mode in $(HOLD_MODES); do for corner in slow fast; do \
 	  run flow/eco.tcl MODE=$$mode CORNERS=$$corner REPAIR=hold; \
 	done; done; \
