@@ -30,9 +30,17 @@ proc footprint {} {
 remove_fillers
 set before [footprint]
 
+# A later round repairs setup with a margin, since the nets that earlier
+# rounds made are timed without wire until they are routed (R6f: +0.218 ns
+# in the session, -0.029 ns at sign-off).
+set setup_margin 0.0
+if {[info exists ::env(SETUP_MARGIN)]} {
+  set setup_margin $::env(SETUP_MARGIN)
+}
+
 if {$::env(REPAIR) eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 } elseif {$::env(REPAIR) eq "design"} {
   repair_design -slew_margin 10 -cap_margin 10
 
@@ -44,17 +52,30 @@ if {$::env(REPAIR) eq "setup"} {
   report_check_types -max_capacitance -violators
   set report [utl::redirectStringEnd]
   set resized 0
+  set isolated 0
   foreach line [split $report \n] {
-    if {![regexp {^\s*(\S+)/X\s} $line -> name]} {
+    if {![regexp {^\s*(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name pin]} {
       continue
     }
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {$pin eq "X" && [regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
       replace_cell [get_cells $name] sg13g2_buf_4
       incr resized
+    } elseif {[[$inst getMaster] isBlock]} {
+      # An SRAM output over its 64 fF drives the net through a buffer at the pin
+      set net [get_nets -of_objects [sta::find_pin $name/$pin]]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set box [[$inst findITerm $pin] getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+        -buffer_name macro_out_eco -net_name macro_out_eco_net
+      incr isolated
     }
   }
-  puts "ECO: $resized buffers over their capacitance limit resized"
+  puts "ECO: $resized buffers over their capacitance limit resized, $isolated SRAM outputs buffered"
 
   # Clock pins far down their leaf
   # Sign-off limits clock slew to 150 ps at the typical corner, which was
