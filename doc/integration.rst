@@ -6,10 +6,12 @@ of 90 pads, bond pads, seal ring and fill, so it is integrated on the module
 hybrid and its board. The pins and registers are specified in
 doc/interface.rst, and the test floor's procedures are in doc/test_notes.rst.
 
-Physical and timing figures come from run R4 (runs/route_r4.rst), the last
-whole build. flow/floorplan.tcl places the pad ring from the die size alone,
-so the pad positions hold while the die stays at 2,680 um. The next closing
-run's figures replace the others.
+Physical and timing figures come from run R6 (runs/route_r6.rst), a whole
+build from a clean checkout of commit 4e25e95, with a core of 1,705 um in a
+die of 2,680 um. The timing figures are those of R6's sign-off and the
+others those of the project's own checks on its final database. DRC and LVS
+of R6 are not quoted here. flow/floorplan.tcl places the pad ring from the
+die size alone, so the pad positions hold while the die stays at 2,680 um.
 
 Pads
 ----
@@ -112,22 +114,22 @@ Supplies
 
 Core supply reaches the grid only from the five VDD and five VSS pads on the
 south and east sides, through straps to a core ring on TopMetal1 and
-TopMetal2. Every one of them must be bonded. R4's static drop, 1.18% on VDD
-and 1.36% on VSS at the BIST load against the 1.6% allowed at that load,
-assumes all ten. The I/O supply pads feed the pad ring's own rails by
+TopMetal2. Every one of them must be bonded. R6's static drop, 1.06% on VDD
+(12.7 mV) and 1.18% on VSS (14.2 mV) at the BIST load against the 1.6%
+allowed at that load, assumes all ten. The I/O supply pads feed the pad ring's own rails by
 abutment, and no run has analysed the I/O supply, so all six should be bonded
 as well.
 
-Sign-off's power check on R4 gives these estimates at the typical corner
-(runs/power_loads.rst).
+Sign-off's power check on R6's final database (make power-loads) gives these
+estimates at the typical corner.
 
-=============================== ======= ======== ========
-Load                            Core    Pads     Total
-=============================== ======= ======== ========
-full load                       58.2 mW 49.7 mW  107.9 mW
-scan shift at 25 MHz            27.3 mW 16.9 mW  44.2 mW
-BIST on all nine SRAMs          91.9 mW 10.7 mW  102.6 mW
-=============================== ======= ======== ========
+=============================== ======== ======== ========
+Load                            Core     Pads     Total
+=============================== ======== ======== ========
+full load                       65.9 mW  49.7 mW  115.6 mW
+scan shift at 25 MHz            29.7 mW  16.9 mW  46.6 mW
+BIST on all nine SRAMs          100.8 mW 10.7 mW  111.5 mW
+=============================== ======== ======== ========
 
 Full load is a cluster on every port in every crossing. The pads' share of
 it is mostly the outputs driving 10 pF at 66.7 MHz.
@@ -154,29 +156,29 @@ runs, through every reset and every mode change. core_clk must stay at
 130 MHz the link cannot keep up with full blocks (doc/interface.rst).
 
 The timing budgets at the pins are those of the specification, written into
-sdc/functional.sdc and sdc/tck.sdc. The last column gives R4's worst slack
-over the slow, typical and fast corners on extracted parasitics.
+sdc/functional.sdc and sdc/tck.sdc. The last column gives R6's worst slack
+in func mode over the slow, typical and fast corners on extracted parasitics.
 
 =========== ========== ================================================ =====================
-Pins        Reference  Budget at the pins                               R4
+Pins        Reference  Budget at the pins                               R6
 =========== ========== ================================================ =====================
-fek_data    fe_clk     changes only 1.0 to 5.6 ns after a rising edge,  +4.90 ns setup,
-                       and is sampled at the next rising edge           +0.07 ns hold
-out_data    out_clk    valid 6.8 ns before the next rising edge, and    +2.30 ns setup,
-                       changes only after the rising edge that          +0.50 ns hold
+fek_data    fe_clk     changes only 1.0 to 5.6 ns after a rising edge,  +4.61 ns setup,
+                       and is sampled at the next rising edge           +0.12 ns hold
+out_data    out_clk    valid 6.8 ns before the next rising edge, and    +2.58 ns setup,
+                       changes only after the rising edge that          +0.46 ns hold
                        launches it
-ring_din    ring_clk   changes only in the first 45 ns after a rising   +48.4 ns setup
+ring_din    ring_clk   changes only in the first 45 ns after a rising   +48.7 ns setup
                        edge
-tms, tdi    ring_clk   as ring_din                                      +48.8 ns setup
-ring_dout   ring_clk   valid 45 ns before the next rising edge          +42.4 ns setup,
+tms, tdi    ring_clk   as ring_din                                      +48.6 ns setup
+ring_dout   ring_clk   valid 45 ns before the next rising edge          +42.9 ns setup,
                                                                         +3.0 ns hold
 tdo         ring_clk   as ring_dout                                     +45.3 ns setup,
-                                                                        +2.0 ns hold
-rst_n       none       asynchronous, path bounded by one core_clk       +2.63 ns recovery
+                                                                        +2.1 ns hold
+rst_n       none       asynchronous, path bounded by one core_clk       +2.87 ns recovery
                        period
 =========== ========== ================================================ =====================
 
-Hold is met at every pin in every mode and corner in R4. The tightest hold
+Hold is met at every pin in every mode and corner in R6. The tightest hold
 margins are those of the front-end inputs at the slow corner and of out_data
 at the fast corner, as listed.
 
@@ -295,10 +297,10 @@ The south-east corner of the core is kept free for the next revision's dose
 and temperature monitor. The keep-out is a square at the core's south-east
 corner, a fifth of the core side each way, together with the space from that
 square to the pad ring. It also takes any growth of the die that the pad ring
-forces. In R4, with the origin at the die's south-west corner, the core runs
-from (370.08, 638.82) to (2,040.96, 2,309.58) um, the square inside it is
-336.42 um on a side, and the keep-out covers x from 1,704.54 to 2,360 um and
-y from 320 to 975.24 um, out to the inner edge of the pad ring.
+forces. In R6, with the origin at the die's south-west corner, the core runs
+from (370.08, 604.80) to (2,075.04, 2,309.58) um, the square inside it is
+343.98 um on a side, and the keep-out covers x from 1,731.06 to 2,360 um and
+y from 320 to 948.78 um, out to the inner edge of the pad ring.
 
 =============================================== ===================================
 Item                                            In the keep-out
@@ -316,7 +318,7 @@ floating metal, GatPoly and Activ fill          present on every layer, because
 
 flow/floorplan.tcl places a placement blockage and routing obstructions on
 Metal1 to Metal5 over the whole keep-out, so no later stage or ECO can put a
-cell or a wire there. The project's floorplan check of R4 found no cell, row,
+cell or a wire there. The project's floorplan check of R6 found no cell, row,
 wire or via below TopMetal1 inside it. The east supply pads face its east
 edge, and their straps cross to the core ring on TopMetal1 and TopMetal2 only.
 Nothing of this revision connects to the monitor's area, and the monitor may
@@ -348,6 +350,10 @@ chain order         build/flow/scan_chains.txt                  flow/stitch.tcl 
                                                                 final-chains
 =================== =========================================== ==============================
 
-R4 built no LEF or Liberty view of the die. Its views come from commit
-f585589, and the sources have changed since (README.md), so the next closing
-run rebuilds them.
+Commit 4e25e95, from which R6 was built, has no make views, so R6's own
+build wrote no LEF or Liberty view of the die. make views (flow/views.mk)
+from a later checkout then wrote the GDS, the netlists, SPEF, SDC and chain
+order again from R6's final database, with an abstract LEF and a Liberty
+model for each corner, into the views folder beside R6's build folder. The
+sources have changed since 4e25e95, the ECO's second round among them, so
+the views are rebuilt from the run that is handed off.

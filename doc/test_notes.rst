@@ -9,11 +9,12 @@ fek_data[0] to out_data[k-1]. In BIST mode a March C- controller tests both
 ports of all nine SRAMs at core_clk and keeps the first failure for the TAP to
 read. doc/interface.rst describes the same registers as a host sees them.
 
-The figures here come from run R4 (runs/route_r4.rst), the last whole build
-from a clean checkout, at commit f585589. The RTL has changed since then
-(commit 0f08638 adds 388 flops to the sorter), so the chain lengths, lockup
-counts and instance names given here will be replaced by those of the next
-closing run.
+The figures here come from run R6 (runs/route_r6.rst), a whole build from a
+clean checkout of commit 4e25e95. Against R4 the design has 856 more scan
+flops, 388 from the sorter's registered positions (commit 0f08638) and 468
+from the split of its gather over stages 3 and 4. The project's own checks
+ran on a copy of R6's final database and netlist, before the second ECO
+round that the same run record describes.
 
 TAP
 ---
@@ -23,7 +24,7 @@ sampled on the rising edge of TCK, and there is no TRST pin. Five TCK cycles
 with tms high reach Test-Logic-Reset from any state. rst_n also resets the
 TAP, but only while test mode is off, so a reset pulse inside a scan pattern
 leaves the chip in test mode. The TAP runs on a clock tree of its own from the
-ring_clk pad in every mode, and its 69 flops (R4) are the only ones that are
+ring_clk pad in every mode, and its 69 flops (R6) are the only ones that are
 not on a scan chain.
 
 Instructions
@@ -119,7 +120,7 @@ bit sequence. A falling-edge tdo would be due 50 ns after the edge, with 45 ns
 of budget and 3 ns of uncertainty, which leaves 2 ns for the clock tree, the
 register and the pad into 10 pF. Those take about 5 ns, and the plan's review
 found about -2.6 ns of slack there. Launched from the rising edge, tdo has the
-whole period. R4 has +45.3 ns of setup at the slow corner and +2.0 ns of hold
+whole period. R6 has +45.3 ns of setup at the slow corner and +2.1 ns of hold
 at the fast corner on tdo.
 
 The budget leaves the tester the last 45 ns of each TCK period, so tdo is
@@ -127,8 +128,9 @@ guaranteed from 55 ns after a rising edge until the next rising edge, and the
 tester should strobe it in that window. scripts/scan_sim strobes
 10 ns before the next rising edge. scripts/bist_netlist strobes at the falling
 edge, 50 ns after the rising edge, which its simulation without delays allows
-but the budget does not guarantee. R4's tdo settles about 7 ns after the edge
-at the slow corner.
+but the budget does not guarantee. R6's tdo settles 6.7 ns after the edge at
+the slow corner (1.3 ns of clock tree, 0.7 ns in the register and 4.7 ns in
+the pad into 10 pF).
 
 There are two more departures from IEEE 1149.1. tdo is driven low outside
 Shift-IR and Shift-DR instead of being released, because its pad is an
@@ -187,24 +189,27 @@ by its own second stage, and no chain ends on a first stage.
 ===== ============ ============= ===== ===============
 Chain Scan input   Scan output   Flops Lockup latches
 ===== ============ ============= ===== ===============
-1     fe1_data[0]  out_data[0]   617   4
-2     fe2_data[0]  out_data[1]   617   6
-3     fe3_data[0]  out_data[2]   618   7
-4     fe4_data[0]  out_data[3]   617   7
-5     fe5_data[0]  out_data[4]   618   6
-6     fe6_data[0]  out_data[5]   617   2
-7     fe7_data[0]  out_data[6]   618   6
-8     fe8_data[0]  out_data[7]   618   4
-all                              4,940 42
+1     fe1_data[0]  out_data[0]   726   8
+2     fe2_data[0]  out_data[1]   725   5
+3     fe3_data[0]  out_data[2]   724   4
+4     fe4_data[0]  out_data[3]   723   4
+5     fe5_data[0]  out_data[4]   725   4
+6     fe6_data[0]  out_data[5]   725   6
+7     fe7_data[0]  out_data[6]   724   3
+8     fe8_data[0]  out_data[7]   724   4
+all                              5,796 38
 ===== ============ ============= ===== ===============
 
-These are R4's chains, 0.16% apart against the 2% allowed. Of the 4,940
-flops, 3,421 are on the core tree, 991 on the fe tree, 481 on the ring tree
-and 47 on the half tree. The flow writes the order, flop by flop, to
-build/flow/scan_chains.txt. Position 1 is the flop next to the scan input,
-which takes the first bit shifted in, and the highest position drives the
-scan output. make final-chains (scripts/check_chains) traces the chains in the
-final database and checks them against that file.
+These are R6's chains, 0.41% apart against the 2% allowed. Of the 5,796 flops,
+4,277 are on the core tree, 991 on the fe tree, 481 on the ring tree and 47 on
+the half tree. The flow writes the order, flop by flop, to
+build/flow/scan_chains.txt. The table counts the flop and lockup lines of each
+chain in R6's copy of that file, and the tree counts come from its tree
+column. Position 1 is the flop next to the scan input, which takes the first
+bit shifted in, and the highest position drives the scan output. make
+final-chains (scripts/check_chains) traces the chains in the final database
+and checks them against that file. On R6 it found the same lengths and 38
+latches.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -228,23 +233,29 @@ sdc/capture.sdc time the tester's pins against core_clk at its pad with the
 budgets of the front-end ports and the link.
 
 ============================ ========================== ================== ==================
-Pins                         Budget                     R4, shift          R4, capture
+Pins                         Budget                     R6, shift          R6, capture
 ============================ ========================== ================== ==================
-fe1_data to fe8_data         change 1.0 to 5.6 ns after +31.4 ns setup,    +12.0 ns setup,
-                             a rising edge              +0.27 ns hold      +0.27 ns hold
-out_data[7:0]                valid 6.8 ns before the    +21.5 ns setup,    +2.1 ns setup,
-                             next rising edge, no       +2.9 ns hold       +2.9 ns hold
+fe1_data to fe8_data         change 1.0 to 5.6 ns after +31.0 ns setup,    +11.6 ns setup,
+                             a rising edge              +0.085 ns hold     +0.085 ns hold
+out_data[7:0]                valid 6.8 ns before the    +23.2 ns setup,    +3.8 ns setup,
+                             next rising edge, no       +2.8 ns hold       +2.8 ns hold
                              change before the edge
 ============================ ========================== ================== ==================
 
-Each figure is the worst of the three corners. Inside the chip, R4 has
-+6.445 ns of setup in shift and +2.120 ns in capture at the slow corner, and
-+0.036 ns of hold in both at the fast corner. With 31.4 ns of setup slack, a
-scan input that changes at the falling edge, 20 ns after the rising edge as
-in scripts/scan_sim, still meets setup by about 17 ns at the slow corner.
+Each figure is the worst of the three corners in R6's sign-off, over the paths
+that start at those input pins or end at those output pins. Setup is worst at
+the slow corner, out_data hold at the fast corner, and input hold at the slow
+corner, on the scan input fe3_data[0] at the SCD pin of its first flop.
+Between registers, R6 has +6.396 ns of setup in shift and +5.256 ns in capture
+at the slow corner, and +0.032 ns of hold in both at the fast corner.
+Sign-off's worst capture setup, +2.668 ns, is the output budget of
+out_data[11], which the tester masks in test mode. The scan inputs alone have
++31.9 ns of setup in shift, so a scan input that changes at the falling edge,
+20 ns after the rising edge as in scripts/scan_sim, still meets setup by about
+17.5 ns at the slow corner.
 
 scan_en is held constant by case analysis in both modes, so sign-off never
-times its change through the buffer tree to the 4,940 SCE pins.
+times its change through the buffer tree to the 5,796 SCE pins.
 scripts/scan_sim changes it 10 ns before the capture edge and 20 ns before the
 next shift edge, in a simulation without delays. Until a run times it, a test
 program should give scan_en a whole shift period on either side of the
@@ -254,7 +265,7 @@ rst_n in test mode
 ~~~~~~~~~~~~~~~~~~
 
 In test mode rst_n drives the asynchronous reset of every scan flop that has
-one, 4,393 of the 4,940 in R4. The other 547, such as the SRAM read capture
+one, 5,249 of the 5,796 in R6. The other 547, such as the SRAM read capture
 registers and the half_clk divider, have no reset. rst_n does not reset the
 TAP, and the soft reset bits of the control register reach no flop even when
 a pattern loads them with 1. rst_n must stay high through shift, or the flops
@@ -327,9 +338,9 @@ from the edge that takes the start to the edge that sets done, 38.5 us at
 core_clk, and done reaches the TAP through another on TCK, which adds two or
 three cycles of each clock, about 0.3 us in all. Reading BIST_STATUS 38.8 us
 after Update-DR of BIST_CTRL therefore finds done set. The bench's test=bist
-measured 38.4 us from the first SRAM access to the last
-(runs/power_loads.rst), which is the 5,124 cycles between the first and the
-last operation.
+measured 38.4 us from the first SRAM access to the last (38,429 ns, the
+window of R6's power check of the BIST load), which is the 5,124 cycles
+between the first and the last operation.
 
 Results
 ~~~~~~~
@@ -361,7 +372,7 @@ other        1    1    fail, with the memory, port and address of the
                        first failing read in bits 14:2
 ============ ==== ==== ==================================================
 
-scripts/bist_netlist (make final-bist) ran these cases on R4's final netlist
+scripts/bist_netlist (make final-bist) ran these cases on R6's final netlist
 through the TAP, with stuck bits planted in the bench's SRAM models.
 
 ======================================== =========== ====== ==== =======
@@ -449,22 +460,24 @@ Time   Action
 40 ns  core_clk falls, and the next cycle starts
 ====== =====================================================================
 
-A pattern takes 618 shift cycles, the length of the longest chain. Loading
-and unloading overlap, so the strobe in cycle n reads the last capture
-while the input in cycle n loads the next pattern. The shorter chains get
-one leading padding bit.
+A pattern takes 726 shift cycles in R6, the length of the longest chain
+(chain 1). Loading and unloading overlap, so the strobe in cycle n reads the
+last capture while the input in cycle n loads the next pattern. A chain of L
+flops gets 726 - L leading padding bits of 0, so chain 4 (723 flops) gets
+three and chains 2, 5 and 6 (725 flops) get one. The table gives the longest
+and the shortest chain.
 
-===== ================== ================== ================== ==================
-Cycle Into a 618 chain   Into a 617 chain   Out of a 618 chain Out of a 617 chain
-===== ================== ================== ================== ==================
-1     position 618       padding bit 0      position 618       position 617
-2     position 617       position 617       position 617       position 616
-n     position 619 - n   position 619 - n   position 619 - n   position 618 - n
-617   position 2         position 2         position 2         position 1
-618   position 1         position 1         position 1         padding bit
-===== ================== ================== ================== ==================
+========== ================== ================== ================== ==================
+Cycle      Into chain 1 (726) Into chain 4 (723) Out of chain 1     Out of chain 4
+========== ================== ================== ================== ==================
+1 to 3     position 727 - n   padding bit 0      position 727 - n   position 724 - n
+4          position 723       position 723       position 723       position 720
+n          position 727 - n   position 727 - n   position 727 - n   position 724 - n
+723        position 4         position 4         position 4         position 1
+724 to 726 position 727 - n   position 727 - n   position 727 - n   padding bit
+========== ================== ================== ================== ==================
 
-After cycle 618 every flop holds the bit loaded for its position. The capture
+After cycle 726 every flop holds the bit loaded for its position. The capture
 cycle follows.
 
 ====== =====================================================================
@@ -477,10 +490,10 @@ Time   Action
 ====== =====================================================================
 
 In the pattern that pulses rst_n, rst_n is low from 5 to 15 ns, core_clk
-rises at 20 ns and falls at 30 ns, and fe1_data[1] rises at 40 ns. On R4's
-netlist the script shifted a flush of 682 cycles, four random patterns, an
-all-ones pattern with rst_n pulsed in its capture, and a final unload, and
-compared 25,216 bits at the pins without an error.
+rises at 20 ns and falls at 30 ns, and fe1_data[1] rises at 40 ns. On R6's
+netlist the script shifted a flush of 790 cycles (the longest chain and 64),
+four random patterns, an all-ones pattern with rst_n pulsed in its capture,
+and a final unload, and compared 29,504 bits at the pins without an error.
 
 BIST run
 ~~~~~~~~
@@ -524,10 +537,12 @@ beat phase and programs the regions again.
 What was run
 ------------
 
-On R4's final netlist, make final-checks ran scripts/check_chains,
-scripts/scan_sim and scripts/bist_netlist, which all passed, and each failed
-as it must on a damaged copy. Both simulations run without delays. Sign-off
-of R4 timed the shift, capture, bist and tap modes on extracted parasitics.
+On a copy of R6's final database and netlist, make final-chains,
+final-scan-sim, final-xcheck and final-bist ran one target at a time instead
+of make final-checks (runs/route_r6.rst gives the reason), and all passed. Each of their rejection targets saw
+its check fail as it must on a damaged copy. Both simulations run without
+delays. Sign-off of R6 timed the shift, capture, bist and tap modes on
+extracted parasitics.
 The bench's test=tap, test=bist and test=scan_shift runs cover the same
 sequences on the RTL.
 
@@ -539,7 +554,8 @@ These are not covered by any run:
 - No simulation starts with the TAP's test_mode register set. scripts/xcheck
   starts it at 0, and scripts/scan_sim starts it at one random value.
 - Neither sequence was simulated with delays from the extracted parasitics.
-- In bist mode R4 still misses setup by 3.180 ns in the sorter, which is held
-  in reset there, and misses the slew limit on the BIST address pins of
-  u_core/u_fifo_bank/g_port[2] (1.745 ns at the slow corner), so BIST at
-  133.3 MHz at the slow corner rests on a netlist with these items open.
+- R6 meets setup in bist mode (+0.552 ns at the slow corner), but bit 5 of
+  the BIST address on both ports of u_core/u_fifo_bank/g_port[5] and
+  g_port[7] misses the slew limit (0.602 ns against 0.595 ns at the slow
+  corner), so BIST at 133.3 MHz at the slow corner rests on a netlist with
+  these four pins open.

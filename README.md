@@ -9,43 +9,48 @@ forwarded clock. It is one flat block, `nacalar_cic`: a 133.3 MHz core of
 about 32,000 cells, nine two-port SRAMs, a 90-pad ring, full scan, memory
 BIST and a JTAG TAP.
 
-![Routed, sealed and filled layout, run R4](runs/layout.png)
+![Routed, sealed and filled layout, run R6](runs/layout.png)
 
-The design is **not signed off**. The RTL and its testbench are complete and
-pass, and one `make signoff` from a clean checkout builds everything from
-synthesis to a routed, filled GDS with seal ring, with an ECO stage for
-timing on extracted parasitics, then runs the whole sign-off in every mode
-at the slow, typical and fast corners and the project's own checks, in
-13,497 s (run R4, runs/route_r4.rst). DRC, LVS, routing, antennas, the
-grid and its static drop, power, hold in every mode and corner, crossings,
-equivalence with the RTL, the bench on the final netlist and the project's
-own netlist checks pass on it. Setup in the sorter misses by 3.18 ns at the
-slow corner, and clock slew and design rule items are open; signoff/pending
-lists each with its figure. The RTL and flow changes made for them since
-R4 (sorter crossbar in stage 3, clock tree buffering, false paths into the
-input domain held in reset in bist mode) are in the sources but have not
-yet been through a whole run.
+The design is **not signed off**. One `make signoff` from a clean checkout
+(run R6, commit 4e25e95, runs/route_r6.rst) builds everything from
+synthesis to a routed, filled GDS with seal ring, with an ECO stage that
+repairs on sign-off's own parasitics, then runs the whole sign-off in every
+mode at the slow, typical and fast corners, in 14,558 s. On R6 setup and
+hold are met in every mode and corner, and DRC, LVS, routing, antennas, the
+grid and its static drop, power, crossings, equivalence with the RTL, the
+bench on the final netlist and 20 more checks pass; the project's own
+netlist checks pass 12 of 12. Open on R6 are 10 clock pins over 150 ps, 4
+slew and 2 capacitance pins (signoff/pending). R6 ends SIGNOFF FAIL only on
+its own pending list, whose slack row nothing fails under any more. Two ECO
+rounds run by hand on R6's database (R6e, R6f) closed the clock pins and
+the slew pins; the ECO stage now does that itself, but no clean-checkout
+run has been through it yet. The 74 bond-pad nets that sign-off counts
+above Metal5 are a 'tool:' row: no routed wire is above Metal5, and the
+project's own layer rule (scripts/check_floorplan.tcl) stands in for that
+item.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload (`signoff run --only bench`) |
-| Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain |
-| Cells | about 32,000 (CANDIDATES 24 to 32) | 32,198 logic cells at CANDIDATES 32; 42,534 placed cells with scan, trees and repair | `signoff run --only size`; run R4 |
-| Bench | every run passes | 12 of 12, and the planted fault of tests/faults fails it | `signoff run --only bench,faults` |
-| RTL line and branch coverage | 90% each | 99.25% lines, 94.96% branches | `signoff run --only coverage` at commit 7d09539 (R4's RTL: 99.24% and 94.86%) |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` (runs/bench_mutants.rst) |
-| Setup, every mode, extracted parasitics | no negative slack | -3.180 ns at slow in func, bist and tap (sorter); recovery -0.308 ns in bist; every other mode and corner met | run R4 |
-| Hold, every mode and corner | no negative slack | met, +0.036 ns at worst | run R4 |
-| Scan chains | eight, within 2%, every flop outside the TAP | 617 or 618 flops each, 4,940 flops, 42 lockup latches | `make final-chains`, run R4 |
-| Scan shift through every chain, R7 | passes | passes, 25,216 bits at the pins, test mode held through a rst_n pulse | `make final-scan-sim`, run R4 |
-| Routing | no router marker, no antenna violation | 0 and 0 | run R4 |
-| DRC and LVS | clean | DRC: no marker; LVS passes | run R4 |
-| Static IR drop | 1.6% at the heaviest load (BIST) | 1.18% VDD, 1.36% VSS | run R4 |
-| Heaviest load | the larger of full load, scan shift and BIST | BIST, 91.9 mW in the core (full load 58.2, shift 27.3) | `make power-loads`, run R4 |
-| Hold buffers | under 8% of cell area | 1.01% | `make hold-share`, run R4 |
-| Utilization and outline | square core at 53% | 1,670.9 um core at 53.7%; 1,682.1 um gives 53% (doc/specification.rst) | run R4 |
+| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload (`signoff run --only bench`), R6 |
+| Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain, R6 |
+| Cells | about 32,000 (CANDIDATES 24 to 32) | 30,866 logic cells (34,132 with buffers and ties) and 5,913 registers at CANDIDATES 32; 42,457 placed cells with scan, trees and repair | sign-off size, run R6 |
+| Bench | every run passes | 12 of 12, and the planted fault of tests/faults fails it | run R6 |
+| RTL line and branch coverage | 90% each | 99.26% lines, 94.99% branches | `signoff run --only coverage` at commit 37e865e |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | run R6 (runs/bench_mutants.rst) |
+| Setup, every mode, extracted parasitics | no negative slack | met; +0.552 ns at slow in func, bist and tap, TNS 0 everywhere | run R6 |
+| Hold, every mode and corner | no negative slack | met, +0.032 ns at worst | run R6 |
+| Clock pin slew | 150 ps at typical | 10 of 5,903 pins over, worst 205 ps (R6); none over after the second ECO round (R6e, by hand) | runs R6, R6e |
+| Design rules | no slew or capacitance pin over | 4 slew and 2 capacitance pins over at slow (R6) | run R6 |
+| Scan chains | eight, within 2%, every flop outside the TAP | 723 to 726 flops, 5,796 flops, 38 lockup latches | own checks on R6 |
+| Scan shift through every chain, R7 | passes | passes, 29,504 bits at the pins, test mode held through a rst_n pulse | own checks on R6 |
+| Routing | no router marker, no antenna violation | 0 and 0 | run R6 |
+| DRC and LVS | clean | DRC: no marker; LVS passes | run R6 |
+| Static IR drop | 1.6% at the heaviest load (BIST) | 1.18% (14.2 mV) | run R6 |
+| Heaviest load | the larger of full load, scan shift and BIST | BIST, 100.8 mW in the core (full load 65.9, shift 29.7) | own checks on R6 |
+| Hold buffers | under 8% of cell area | 0.79% | own checks on R6 |
+| Utilization and outline | square core at 53%, die 2,680 um | 53.5% of the fixed 1,705.0 um core, die 2,680 um | run R6 |
 
 Each figure names the run that made it. runs/runs.rst keeps the run table
 and the records of runs that decided something.
@@ -59,11 +64,14 @@ everything that the project builds.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources, bench, coverage, mutants and the planted faults, the flow through placement with its checks (and damaged copies that they must reject), early sign-off on the placed design, the floorplan rules, and the rejects of the hold share and power load checks |
-| `make signoff` | everything from the sources to a filled GDS with seal ring, then the whole sign-off with `--record` and the project's own checks on the final database side by side; build/final/durations.txt keeps the time of each step and of the whole |
-| `make cts`, `make route`, `make eco`, `make gds` | clock trees, routing with repair at global route and antenna repair, the ECO stage (repair on extracted parasitics one mode and corner at a time, then routing of the changed nets), and the streamed GDS with seal ring and metal fill |
+| `make ci` | the test command: sign-off of the sources, bench, coverage, mutants and the planted faults, the flow through placement with its checks (and damaged copies that they must reject), early sign-off on the placed design, the floorplan rules, and the rejects of the hold share, power load and report checks |
+| `make signoff` | everything from the sources to a filled GDS with seal ring and the hand-off views, then the whole sign-off with `--record` and the project's own checks on the final database side by side; build/final/durations.txt keeps the time of each step and of the whole |
+| `make cts`, `make route`, `make eco`, `make gds` | clock trees, routing with repair at global route and antenna repair, the ECO stage (sign-off times the routed database, the flow must agree within 50 ps, then repair on sign-off's parasitics one mode and corner at a time and an incremental route of the changed nets, in two rounds), and the streamed GDS with seal ring and metal fill |
 | `make final-checks` | on the final database: chains, scan shift through every chain with a reset pulse in capture, the four-state simulation, BIST through the TAP, floorplan and layer rules with routed wires, hold buffer share and the power of the three loads |
 | `make power-loads`, `make hold-share` | the power of full load, scan shift and BIST, and the hold buffer share of the cell area |
+| `make power-modes` | power and static drop of each mode's own load (full load, scan shift, capture, BIST, TAP access), each in a folder of its own |
+| `make views` | the hand-off views from the final database into build/views: GDS, netlists with and without supply pins, abstract LEF, Liberty and SPEF at slow, typical and fast, the five modes' SDC and the scan chain order |
+| `make reports RUN=Rn` | runs/timing_modes.rst (WNS, TNS and the five worst paths of every mode and corner) and runs/exceptions.rst (every exception with its reason, proof and endpoints) from a whole sign-off |
 | `make synth`, `make floorplan`, ... | one stage of the flow; each stage saves a database in build/flow and reruns only when the content of its inputs changes |
 | `signoff run signoff/nacalar_cic.toml` | the whole sign-off; `-D layout=DIR` judges the routed database and GDS in another folder |
 
