@@ -75,7 +75,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig | $(BUILD)/route.odb
 	export SIGNOFF_PARASITICS=$(abspath $(BUILD))/eco_signoff2/parasitics; \
 	cp $(BUILD)/eco_round1.odb $(BUILD)/eco.odb; \
 	run flow/eco.tcl MODE=func CORNERS=slow REPAIR=design; \
-	for mode in func bist tap; do run flow/eco.tcl MODE=$$mode CORNERS=slow REPAIR=setup; done; \
+	for mode in func bist tap; do run flow/eco.tcl MODE=$$mode CORNERS=slow REPAIR=setup SETUP_MARGIN=0.1; done; \
 	for mode in $(HOLD_MODES); do for corner in slow fast; do \
 	  run flow/eco.tcl MODE=$$mode CORNERS=$$corner REPAIR=hold; \
 	done; done; \
