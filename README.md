@@ -88,3 +88,31 @@ everything that the project builds.
   that cover them
 - doc/test_notes.rst: scan, TAP and BIST on the test floor, with the
   sequences that the netlist simulations drive
+
+## Release 1.0
+
+Release 1.0 has not been cut. It needs one `make signoff` from a clean
+checkout of the release commit that ends with nothing open, and then
+`signoff run signoff/nacalar_cic.toml --release`; no run has done that yet.
+What is ready for it:
+
+- the flow from the sources to the sealed, filled GDS, with setup and hold
+  met in every mode and corner on a clean-checkout run (R6)
+- `make views`: GDS, netlists with and without supply pins, abstract LEF,
+  Liberty and SPEF at three corners, the five modes' SDC and the scan chain
+  order, rebuilt from the final database
+- doc/test_notes.rst for the test floor and doc/integration.rst for chip
+  integration, with R6's figures
+- runs/timing_modes.rst and runs/exceptions.rst from R6's sign-off, and the
+  power and drop of each mode's own load (`make power-modes`)
+
+Open, each with its reason:
+
+- clock slew and design rules: 10 clock pins and 6 slew and capacitance
+  pins in R6; the ECO stage's second round clears them on R6's database by
+  hand (R6e, R6f), but no clean-checkout run has been through it
+- routing:top_layer: a 'tool:' row, since sign-off counts the bond-pad
+  nets that no routing draws
+- the open findings of doc/design_review.rst (tdo is never high impedance,
+  the test_mode register has no reset, scan_en settling is not timed, the
+  BIST controller keeps its scan state, the ring has no chip address)
