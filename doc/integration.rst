@@ -327,33 +327,34 @@ take its supply from the TopMetal1 and TopMetal2 grid above it.
 Hand-off views
 --------------
 
-The views are built from one checkout by ``make signoff`` (or the targets
-named), into the build folder given by BUILD (build/flow by default).
+``make views`` writes the views from the final database into build/views,
+and ``make signoff`` builds them ahead of the sign-off. The small ones are
+also committed under views/, and sign-off's rebuilt check holds them equal
+to the ones just built. Each file says that it is generated and by what.
 
-=================== =========================================== ==============================
-View                File                                        Made by
-=================== =========================================== ==============================
-GDS                 build/flow/6_final.gds, streamed with the   make gds
-                    kit's seal ring, then filled
-DEF                 build/flow/6_final.def                      the ECO stage (make eco)
-netlist             build/flow/6_final.v, without fill cells,   make build/flow/6_final.v,
-                    pad fillers, corners and bond pads          from the final database
-SPEF                build/signoff/nacalar_cic/parasitics/, one  signoff run
-                    file each for slow_1p08V_125C,              signoff/nacalar_cic.toml
-                    typ_1p20V_25C and fast_1p32V_m40C
-SDC                 sdc/func.sdc, shift.sdc, capture.sdc,       committed
-                    bist.sdc and tap.sdc, which read
-                    board.sdc, tck.sdc and functional.sdc or
-                    test.sdc
-chain order         build/flow/scan_chains.txt                  flow/stitch.tcl at global
-                                                                placement, checked by make
-                                                                final-chains
-=================== =========================================== ==============================
+===================================== ==================================================
+File                                  Content
+===================================== ==================================================
+nacalar_cic.gds                       the GDS with the kit's seal ring and metal fill
+nacalar_cic.v, nacalar_cic.pg.v       the final netlist without and with supply pins,
+                                      fill cells, pad fillers, corners and bond pads left
+                                      out
+nacalar_cic.lef                       abstract of the die, pins on TopMetal2 at the bond
+                                      pads, obstructions over the rest
+nacalar_cic_{slow,typ,fast}.lib       timing models in functional mode (sdc/func.sdc),
+                                      one session a corner
+nacalar_cic_{slow,typ,fast}.spef      parasitics as sign-off extracts them, capacitance
+                                      x1.12 at slow and x0.88 at fast; read back onto the
+                                      netlist with no SPEF warning
+sdc/{func,shift,capture,bist,tap}.sdc each mode's constraints with the files they source
+                                      in place, as sign-off reads them
+nacalar_cic_scan_chains.txt           the scan chain order, checked against the database
+===================================== ==================================================
 
-Commit 4e25e95, from which R6 was built, has no make views, so R6's own
-build wrote no LEF or Liberty view of the die. make views (flow/views.mk)
-from a later checkout then wrote the GDS, the netlists, SPEF, SDC and chain
-order again from R6's final database, with an abstract LEF and a Liberty
-model for each corner, into the views folder beside R6's build folder. The
-sources have changed since 4e25e95, the ECO's second round among them, so
-the views are rebuilt from the run that is handed off.
+The timing models have limits that an integrator must know. out_data has no
+arcs, because half_clk is defined on the half mux's output and not on a
+port, so the link is timed by the budget of doc/interface.rst. out_clk is
+timed from core_clk. The board's driving cell is not in the input arcs,
+the 5% on-chip variation of board.sdc is, and the supply pins appear as
+plain inputs. The GDS, the SPEF and the netlists are too large to commit;
+the run record of the build gives their size and SHA-256.
