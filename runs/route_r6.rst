@@ -188,11 +188,42 @@ electrical     no slew pin; 2 capacitance pins at slow, 321.6 fF on a buffer
                g_port[2]'s SRAM output ``B_DOUT[4]`` (against 64)
 ============== ====================================================================
 
-Each round gained, and each left a little, because what a round adds is
-timed without wire until it is routed. The ECO's design session now also
-buffers an SRAM output over its limit at the pin, and a later round can
-repair setup with a margin (SETUP_MARGIN); a fourth round with both was
-running when this record was written.
+A fourth round by hand (R6g) buffered the SRAM output at its pin, repaired
+setup with 0.1 ns in hand (SETUP_MARGIN) and rerouted 5 nets. It made the
+BIST enable worse, not better::
+
+   fail setup/bist/slow_1p08V_125C: -0.86738 ns (at least 0), u_core/u_bist/bist_memory_enable$_DFFE_PN0P_/Q
+        to u_core/u_fifo_bank/g_port[1].u_ram/u_macro/A_BIST_MEN; 5 of 6123 endpoints miss
+
+That net runs from the BIST controller to eighteen SRAM pins across the
+core. Every round rebuffers or resizes it while the cells it has just made
+are timed with no wire, since sign-off's SPEF and placement estimates
+can't be mixed in one session (EST-0104), and the routed result then
+differs by up to 0.9 ns from what the round saw. More rounds of this kind
+don't converge on such a net. The repair has to see its wire: either
+estimate the new nets (a session on global-route estimates for the nets
+that changed) or keep the net out of post-route repair and size it at
+global route with the margins of the first repair. Neither has been tried
+yet. R6f is the best of the hand rounds and R6 the last clean run; none of
+the hand rounds has a DRC, LVS or whole sign-off.
+
+Hand-off views of R6
+--------------------
+
+``make views`` (flow/views.mk, commit 6a76be3) wrote the views from R6's
+final database; the small ones are committed under views/ and sign-off's
+rebuilt check passes 10 of 10 on them. The large ones:
+
+====================== ============ ================================================================
+File                   Bytes        SHA-256
+====================== ============ ================================================================
+nacalar_cic.gds        171,538,782  3c23bdd5f94df55a20e76a5b5dad6afd6fbae2f54e31d69b8ff10d8f6d58443c
+nacalar_cic.v          8,878,629    ce05a53219bf2a6c4d33b0e601f80d454a3f064f7040f4c04c736a2b1fe18158
+nacalar_cic.pg.v       10,158,986   7b5def84d66d514b18608870332007c024cb2211135cbf9d2a167097f657567a
+nacalar_cic_slow.spef  47,262,139   f89842f9c5f6f391aac67b6d08f62f5d8098e118f9c55f7a4fc2a436f315f0e5
+nacalar_cic_typ.spef   47,272,586   0135e5431ae1f5a72eb04802b7bdaf38b25e98ceb3e069a5e173f6f4a780eb1d
+nacalar_cic_fast.spef  47,290,906   63025de976b7aa33b76c4d74e1106b743781e54c65b6ace5d84bcdb8b1dd996d
+====================== ============ ================================================================
 
 Run R7: timing-driven placement
 -------------------------------
@@ -237,4 +268,4 @@ Not run
 
 The ECO stage's second round as a make stage, and ``make signoff`` from a
 clean checkout of a commit that holds it. No run of this record shows a
-whole sign-off with nothing open.
+whole sign-off with nothing open, and release 1.0 has not been cut.

@@ -49,6 +49,8 @@ R6e   eco, by hand -0.287   -0.377   +0.033   0        --    --          --     
                                                                                 buffers cost setup on a BIST enable
 R6f   eco, by hand +0.128   0.000    +0.033   0        --    --          --     third round: clocks met, bist -0.029 ns on
                                                                                 a BIST enable, 2 capacitance pins left
+R6g   eco, by hand -0.688   -1.179   +0.032   0        --    --          --     fourth round: the BIST enable net rebuffered
+                                                                                blind again, -0.867 ns in bist; rounds stop
 R7    make signoff +0.066   0.000    +0.030   0        --    --          --     timing-driven placement, ECO as R6; sign-off
                                                                                 stopped in DRC
 ===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================

@@ -264,3 +264,21 @@ reason = "in bist mode mode_hold keeps the input and ring domains in reset, so t
 [[fault]]
 patch = "tests/faults/bist_hold_released.patch"
 fails = "bench:run/test=bist"
+
+# Hand-off views, committed under views/ and rebuilt by make views beside
+# the build folder
+[[rebuilt]]
+committed = "views/nacalar_cic.lef"
+built = "$layout/../views/nacalar_cic.lef"
+
+[[rebuilt]]
+committed = "views/nacalar_cic_*.lib"
+built = "$layout/../views/nacalar_cic_*.lib"
+
+[[rebuilt]]
+committed = "views/nacalar_cic_scan_chains.txt"
+built = "$layout/../views/nacalar_cic_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "$layout/../views/sdc/*.sdc"
