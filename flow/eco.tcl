@@ -41,13 +41,49 @@ if {[info exists ::env(SETUP_MARGIN)]} {
 if {$::env(REPAIR) eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+} elseif {$::env(REPAIR) eq "timing"} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 } elseif {$::env(REPAIR) eq "design"} {
-  repair_design -slew_margin 10 -cap_margin 10
+  # Local fixes only
+  # This round runs on a routed database, and what it makes is timed with no
+  # wire until it is routed. repair_design rebuffered the BIST enable net to
+  # eighteen SRAM pins blind in each round by hand and cost up to 0.9 ns
+  # there (R6e to R6g), so the round only resizes drivers and puts buffers
+  # beside the pins that are over.
+
+  # Drivers of nets over their slew limit take the next buffer size
+  set next_size {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+    sg13g2_buf_8 sg13g2_buf_16}
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::redirectStringEnd]
+  set upsized {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin_name]} {
+      continue
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $next_size $master] && [lsearch $upsized [$inst getName]] < 0} {
+        replace_cell $cell [dict get $next_size $master]
+        lappend upsized [$inst getName]
+      }
+    }
+  }
+  puts "ECO: [llength $upsized] drivers of nets over their slew limit upsized"
 
   # Buffers still over their capacitance limit
-  # repair_design can't split a net that it has no wire estimate for
-  # (RSZ-0075), and left buf_1 drivers at 348 fF against 300 on R6e. Such a
-  # buffer takes buf_4, whose limit is four times higher.
+  # A buf_1 or buf_2 takes buf_4, whose limit is four times higher.
   utl::redirectStringBegin
   report_check_types -max_capacitance -violators
   set report [utl::redirectStringEnd]

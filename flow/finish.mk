@@ -31,8 +31,8 @@ $(BUILD)/route.odb: $(BUILD)/route.sig | $(BUILD)/$(ROUTE_FROM).odb
 # the ECO repairs must read the same worst setup and hold within 50 ps before
 # any repair starts. The new cells are routed in a last session. A second
 # round on the routed result repairs what routing and the antenna diodes
-# broke: design rules and clock pins far down their leaf, then setup and
-# hold again, since on R6 the new buffers cost 0.5 ns on a BIST enable.
+# broke, by local fixes only (driver sizes, buffers beside clock pins and
+# SRAM outputs), then setup with 0.1 ns in hand and hold again.
 ECO_STEPS := func:slow:setup bist:slow:setup tap:slow:setup \
   $(foreach mode,$(HOLD_MODES),$(mode):slow:hold $(mode):fast:hold)
 $(BUILD)/eco.sig: $(BUILD)/route.sig FORCE
@@ -75,7 +75,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig | $(BUILD)/route.odb
 	export SIGNOFF_PARASITICS=$(abspath $(BUILD))/eco_signoff2/parasitics; \
 	cp $(BUILD)/eco_round1.odb $(BUILD)/eco.odb; \
 	run flow/eco.tcl MODE=func CORNERS=slow REPAIR=design; \
-	for mode in func bist tap; do run flow/eco.tcl MODE=$$mode CORNERS=slow REPAIR=setup SETUP_MARGIN=0.1; done; \
+	for mode in func bist tap; do run flow/eco.tcl MODE=$$mode CORNERS=slow REPAIR=timing SETUP_MARGIN=0.1; done; \
 	for mode in $(HOLD_MODES); do for corner in slow fast; do \
 	  run flow/eco.tcl MODE=$$mode CORNERS=$$corner REPAIR=hold; \
 	done; done; \
