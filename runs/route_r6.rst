@@ -207,6 +207,38 @@ global route with the margins of the first repair. Neither has been tried
 yet. R6f is the best of the hand rounds and R6 the last clean run; none of
 the hand rounds has a DRC, LVS or whole sign-off.
 
+The second round by local fixes (R6h)
+-------------------------------------
+
+The ECO stage's second round now makes only local changes (commit
+74f88ec): the driver of a net over its slew limit takes the next buffer
+size, a buf_1 or buf_2 over its capacitance limit takes buf_4, an SRAM
+output over its 64 fF gets a buffer at the pin, each clock pin over 190 ps
+at slow gets a buffer beside it, and then repair_timing alone repairs
+setup with 0.1 ns in hand, with hold after it. R6h ran that round by hand
+from those scripts on R6's final database, with sign-off's parasitics of
+it: 1 driver upsized, 1 buffer resized, 1 SRAM output and 17 clock pins
+buffered, no setup or hold repair needed, 34 nets rerouted in 452 s with
+no marker and no antenna round.
+
+Sign-off's ``--only slack,clocks,electrical`` on R6h passed every item
+but the pending rows of clocks and electrical, which nothing failed under
+any more. Worst slack in ns (setup, then hold), TNS 0 everywhere:
+
+======= ================ ================ ================
+Mode    slow             typical          fast
+======= ================ ================ ================
+func    +0.551 / +0.120  +3.233 / +0.122  +3.398 / +0.048
+shift   +6.396 / +0.090  +6.825 / +0.093  +7.071 / +0.032
+capture +2.671 / +0.090  +6.592 / +0.093  +7.071 / +0.032
+bist    +0.551 / +0.245  +3.177 / +0.122  +3.352 / +0.048
+tap     +0.551 / +0.120  +3.233 / +0.122  +3.398 / +0.048
+======= ================ ================ ================
+
+The worst clock pin is 147.5 ps at typical (R6: 205 ps), no slew or
+capacitance pin is over, and capture's core_clk port skew is 0.266 ns
+against 0.6. A whole sign-off of R6h was running when this section was written.
+
 Hand-off views of R6
 --------------------
 

@@ -51,6 +51,8 @@ R6f   eco, by hand +0.128   0.000    +0.033   0        --    --          --     
                                                                                 a BIST enable, 2 capacitance pins left
 R6g   eco, by hand -0.688   -1.179   +0.032   0        --    --          --     fourth round: the BIST enable net rebuffered
                                                                                 blind again, -0.867 ns in bist; rounds stop
+R6h   eco, by hand +0.551   0.000    +0.032   0        --    --          --     second round by local fixes only, on R6:
+                                                                                slack, clocks, electrical pass
 R7    make signoff +0.066   0.000    +0.030   0        --    --          --     timing-driven placement, ECO as R6; sign-off
                                                                                 stopped in DRC
 ===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
