@@ -19,15 +19,14 @@ mode at the slow, typical and fast corners, in 14,558 s. On R6 setup and
 hold are met in every mode and corner, and DRC, LVS, routing, antennas, the
 grid and its static drop, power, crossings, equivalence with the RTL, the
 bench on the final netlist and 20 more checks pass; the project's own
-netlist checks pass 12 of 12. Open on R6 are 10 clock pins over 150 ps, 4
-slew and 2 capacitance pins (signoff/pending). R6 ends SIGNOFF FAIL only on
-its own pending list, whose slack row nothing fails under any more. Two ECO
-rounds run by hand on R6's database (R6e, R6f) closed the clock pins and
-the slew pins; the ECO stage now does that itself, but no clean-checkout
-run has been through it yet. The 74 bond-pad nets that sign-off counts
-above Metal5 are a 'tool:' row: no routed wire is above Metal5, and the
-project's own layer rule (scripts/check_floorplan.tcl) stands in for that
-item.
+netlist checks pass 12 of 12. R6 left 10 clock pins over 150 ps and 4 slew
+and 2 capacitance pins. The ECO stage's second round, local fixes only,
+run by hand on R6's final database (R6h), clears them: sign-off's slack,
+clocks and electrical pass on R6h, and signoff/pending keeps only the
+'tool:' row. No clean-checkout run has been through that round yet. The
+74 bond-pad nets that sign-off counts above Metal5 are that 'tool:' row:
+no routed wire is above Metal5, and the project's own layer rule
+(scripts/check_floorplan.tcl) stands in for that item.
 
 ## Targets and results
 
@@ -41,8 +40,8 @@ item.
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | run R6 (runs/bench_mutants.rst) |
 | Setup, every mode, extracted parasitics | no negative slack | met; +0.552 ns at slow in func, bist and tap, TNS 0 everywhere | run R6 |
 | Hold, every mode and corner | no negative slack | met, +0.032 ns at worst | run R6 |
-| Clock pin slew | 150 ps at typical | 10 of 5,903 pins over, worst 205 ps (R6); none over after the second ECO round (R6e, by hand) | runs R6, R6e |
-| Design rules | no slew or capacitance pin over | 4 slew and 2 capacitance pins over at slow (R6) | run R6 |
+| Clock pin slew | 150 ps at typical | 10 of 5,903 pins over, worst 205 ps (R6); none over, worst 147.5 ps, after the ECO's second round by hand (R6h) | runs R6, R6h |
+| Design rules | no slew or capacitance pin over | 4 slew and 2 capacitance pins over at slow (R6); none (R6h) | runs R6, R6h |
 | Scan chains | eight, within 2%, every flop outside the TAP | 723 to 726 flops, 5,796 flops, 38 lockup latches | own checks on R6 |
 | Scan shift through every chain, R7 | passes | passes, 29,504 bits at the pins, test mode held through a rst_n pulse | own checks on R6 |
 | Routing | no router marker, no antenna violation | 0 and 0 | run R6 |
@@ -110,7 +109,7 @@ Open, each with its reason:
 
 - clock slew and design rules: 10 clock pins and 6 slew and capacitance
   pins in R6; the ECO stage's second round clears them on R6's database by
-  hand (R6e, R6f), but no clean-checkout run has been through it
+  hand (R6h), but no clean-checkout run has been through it
 - routing:top_layer: a 'tool:' row, since sign-off counts the bond-pad
   nets that no routing draws
 - the open findings of doc/design_review.rst (tdo is never high impedance,
