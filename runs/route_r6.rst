@@ -237,14 +237,37 @@ tap     +0.551 / +0.120  +3.233 / +0.122  +3.398 / +0.048
 
 The worst clock pin is 147.5 ps at typical (R6: 205 ps), no slew or
 capacitance pin is over, and capture's core_clk port skew is 0.266 ns
-against 0.6. A whole sign-off of R6h was running when this section was written.
+against 0.6.
+
+The whole sign-off of R6h (``signoff run signoff/nacalar_cic.toml -j 14
+--record`` from the checkout of commit 3e83c00, about 4,150 s) ends::
+
+   SIGNOFF OPEN nacalar_cic (not signed off): 30 passed; open: routing;
+   not applicable: frozen, levels, record
+
+The one open item is routing:top_layer, the 'tool:' row. DRC has no marker
+(1,034 Pad.fR markers inside the pads not counted), LVS passes, the static
+drop is 1.18% (14.2 mV) at the BIST load of 111.6 mW, and the rebuilt
+views, lock, equivalence, RTL comparison, gatesim, mutants, bench,
+coverage and faults pass. runs/signoff.csv is now R6h's record, and
+runs/timing_modes.rst and runs/exceptions.rst are written from it. The
+project's own checks pass 12 of 12 on R6h's final database and netlist,
+each rejection failing as it must: chains of 723 to 726 flops with 38
+lockup latches, scan shift of 29,504 bits, BIST through the TAP, floorplan
+and layer rules at 53.5% on the 1,705.0 um core, hold buffers 0.79% of
+728,834 um2, and BIST the heaviest load at 100.9 mW in the core.
+
+R6h is R6's clean-checkout build with the second ECO round run by hand from
+the committed scripts, not one ``make signoff``. A clean run of a commit
+that holds the round (74f88ec or later) is the step left for closure.
 
 Hand-off views of R6
 --------------------
 
 ``make views`` (flow/views.mk, commit 6a76be3) wrote the views from R6's
-final database; the small ones are committed under views/ and sign-off's
-rebuilt check passes 10 of 10 on them. The large ones:
+final database, and later from R6h's; R6h's small ones are committed under
+views/, and sign-off's rebuilt check passes 10 of 10 on them in R6h's
+sign-off. The large ones of R6:
 
 ====================== ============ ================================================================
 File                   Bytes        SHA-256
@@ -300,4 +323,5 @@ Not run
 
 The ECO stage's second round as a make stage, and ``make signoff`` from a
 clean checkout of a commit that holds it. No run of this record shows a
-whole sign-off with nothing open, and release 1.0 has not been cut.
+whole sign-off with nothing open: R6h's has only the 'tool:' row open, on
+a database finished by hand. Release 1.0 has not been cut.

@@ -9,24 +9,23 @@ forwarded clock. It is one flat block, `nacalar_cic`: a 133.3 MHz core of
 about 32,000 cells, nine two-port SRAMs, a 90-pad ring, full scan, memory
 BIST and a JTAG TAP.
 
-![Routed, sealed and filled layout, run R6](runs/layout.png)
+![Routed, sealed and filled layout, run R6h](runs/layout.png)
 
 The design is **not signed off**. One `make signoff` from a clean checkout
 (run R6, commit 4e25e95, runs/route_r6.rst) builds everything from
 synthesis to a routed, filled GDS with seal ring, with an ECO stage that
 repairs on sign-off's own parasitics, then runs the whole sign-off in every
-mode at the slow, typical and fast corners, in 14,558 s. On R6 setup and
-hold are met in every mode and corner, and DRC, LVS, routing, antennas, the
-grid and its static drop, power, crossings, equivalence with the RTL, the
-bench on the final netlist and 20 more checks pass; the project's own
-netlist checks pass 12 of 12. R6 left 10 clock pins over 150 ps and 4 slew
-and 2 capacitance pins. The ECO stage's second round, local fixes only,
-run by hand on R6's final database (R6h), clears them: sign-off's slack,
-clocks and electrical pass on R6h, and signoff/pending keeps only the
-'tool:' row. No clean-checkout run has been through that round yet. The
-74 bond-pad nets that sign-off counts above Metal5 are that 'tool:' row:
-no routed wire is above Metal5, and the project's own layer rule
-(scripts/check_floorplan.tcl) stands in for that item.
+mode at the slow, typical and fast corners, in 14,558 s. R6 met setup and
+hold in every mode and corner and passed DRC, LVS and the static drop, and
+left 10 clock pins over 150 ps and 4 slew and 2 capacitance pins. The ECO
+stage's second round, local fixes only, run by hand on R6's final database
+(R6h), clears them: the whole sign-off of R6h ends SIGNOFF OPEN with 30
+checks passed and only the 'tool:' row open, and the project's own checks
+pass 12 of 12. No clean-checkout `make signoff` has been through that round
+yet, so R6h is not a one-command result. The 'tool:' row is the 74
+bond-pad nets that sign-off counts above Metal5: no routed wire is above
+Metal5, and the project's own layer rule (scripts/check_floorplan.tcl)
+stands in for that item.
 
 ## Targets and results
 
