@@ -51,15 +51,23 @@ if {$::env(REPAIR) eq "setup"} {
   # there (R6e to R6g), so the round only resizes drivers and puts buffers
   # beside the pins that are over.
 
-  # Drivers of nets over their slew limit take the next buffer size
+  # Drivers of nets over their slew limit take the next buffer size. A logic
+  # cell, which has no larger size in the library (R7: an o21ai_1 drove 222 fF
+  # of routed wire to a boundary flop at 3.33 ns against 2.51), drives the
+  # net through a buf_4 placed beside it.
   set next_size {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
     sg13g2_buf_8 sg13g2_buf_16}
   utl::redirectStringBegin
   report_check_types -max_slew -violators
   set report [utl::redirectStringEnd]
   set upsized {}
+  set buffered {}
+  set seen {}
   foreach line [split $report \n] {
     if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin_name]} {
+      continue
+    }
+    if {[dict exists $seen $pin_name]} {
       continue
     }
     set pin [sta::find_pin $pin_name]
@@ -70,6 +78,9 @@ if {$::env(REPAIR) eq "setup"} {
     if {$net eq ""} {
       continue
     }
+    foreach other [get_pins -quiet -of_objects $net] {
+      dict set seen [get_full_name $other] 1
+    }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set cell [get_cells -of_objects $driver]
       set inst [sta::sta_to_db_inst $cell]
@@ -77,10 +88,20 @@ if {$::env(REPAIR) eq "setup"} {
       if {[dict exists $next_size $master] && [lsearch $upsized [$inst getName]] < 0} {
         replace_cell $cell [dict get $next_size $master]
         lappend upsized [$inst getName]
+      } elseif {![dict exists $next_size $master] && [lsearch $upsized [$inst getName]] < 0
+                && [[$inst getMaster] getType] eq "CORE"
+                && ![[sta::sta_to_db_net $net] isDoNotTouch]} {
+        # Without -load_pins the net keeps its name and sign-off's parasitics
+        # on the buffer's side, and the logic cell gets a new, short net.
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+          -location [lmap value [$inst getLocation] {expr {$value / 1000.0}}] \
+          -buffer_name slew_eco -net_name slew_eco_net
+        lappend upsized [$inst getName]
+        lappend buffered [$inst getName]
       }
     }
   }
-  puts "ECO: [llength $upsized] drivers of nets over their slew limit upsized"
+  puts "ECO: [expr {[llength $upsized] - [llength $buffered]}] buffers driving nets over their slew limit upsized, [llength $buffered] logic cells buffered"
 
   # Buffers still over their capacitance limit
   # A buf_1 or buf_2 takes buf_4, whose limit is four times higher.
