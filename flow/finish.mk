@@ -32,7 +32,10 @@ $(BUILD)/route.odb: $(BUILD)/route.sig | $(BUILD)/$(ROUTE_FROM).odb
 # any repair starts. The new cells are routed in a last session. A second
 # round on the routed result repairs what routing and the antenna diodes
 # broke, by local fixes only (driver sizes, buffers beside clock pins and
-# SRAM outputs), then setup with 0.1 ns in hand and hold again.
+# SRAM outputs), then setup with 0.1 ns in hand and hold again. A slack run
+# that fails is what the ECO is for, so its exit 1 goes on, but only with a
+# verdict that names no other failed check, its report and the SPEF of the
+# slow and fast corners; anything else stops the stage.
 ECO_STEPS := func:slow:setup bist:slow:setup tap:slow:setup \
   $(foreach mode,$(HOLD_MODES),$(mode):slow:hold $(mode):fast:hold)
 $(BUILD)/eco.sig: $(BUILD)/route.sig FORCE
@@ -42,12 +45,19 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig | $(BUILD)/route.odb
 	@set -e; rm -f $(BUILD)/eco.log; \
 	run() { script=$$1; shift; env NUM_CORES=$(ROUTE_THREADS) "$$@" /usr/bin/time -f "$$script $$*: %e s, %M kB" \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $$script 2>&1 | tee -a $(BUILD)/eco.log; }; \
+	slack() { out=$(abspath $(BUILD))/$$1; status=0; \
+	  /usr/bin/time -f "sign-off slack$$2: %e s" signoff run signoff/nacalar_cic.toml --only slack \
+	    -D layout=$(abspath $(BUILD))/eco_input --out $$out -j $(ROUTE_THREADS) > $$out.log 2>&1 || status=$$?; \
+	  tail -3 $$out.log | tee -a $(BUILD)/eco.log; \
+	  if [ $$status -le 1 ] && grep -Eq "^SIGNOFF (PARTIAL|FAIL) nacalar_cic .*: [0-9]+ passed(; failed: slack)?; not run" $$out.log \
+	    && [ -s $$out/report.json ] && [ -s $$out/parasitics/slow_1p08V_125C.spef ] \
+	    && [ -s $$out/parasitics/fast_1p32V_m40C.spef ]; then return 0; fi; \
+	  echo "ECO: sign-off did not time the routed database (exit $$status), see $$out.log" | tee -a $(BUILD)/eco.log; \
+	  return 1; }; \
 	run flow/eco_start.tcl CORNERS=slow; \
 	rm -rf $(BUILD)/eco_input; mkdir -p $(BUILD)/eco_input; \
 	cp $(BUILD)/eco_base.odb $(BUILD)/eco_input/6_final.odb; \
-	/usr/bin/time -f "sign-off slack: %e s" signoff run signoff/nacalar_cic.toml --only slack \
-	  -D layout=$(abspath $(BUILD))/eco_input --out $(abspath $(BUILD))/eco_signoff -j $(ROUTE_THREADS) \
-	  2>&1 | tail -3 | tee -a $(BUILD)/eco.log; \
+	slack eco_signoff ""; \
 	export SIGNOFF_PARASITICS=$(abspath $(BUILD))/eco_signoff/parasitics \
 	  SIGNOFF_REPORT=$(abspath $(BUILD))/eco_signoff/report.json; \
 	test -f $$SIGNOFF_REPORT; \
@@ -69,9 +79,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig | $(BUILD)/route.odb
 	cp $(BUILD)/eco_routed.odb $(BUILD)/eco_round1.odb; \
 	rm -rf $(BUILD)/eco_input; mkdir -p $(BUILD)/eco_input; \
 	cp $(BUILD)/eco_round1.odb $(BUILD)/eco_input/6_final.odb; \
-	/usr/bin/time -f "sign-off slack, round 2: %e s" signoff run signoff/nacalar_cic.toml --only slack \
-	  -D layout=$(abspath $(BUILD))/eco_input --out $(abspath $(BUILD))/eco_signoff2 -j $(ROUTE_THREADS) \
-	  2>&1 | tail -3 | tee -a $(BUILD)/eco.log; \
+	slack eco_signoff2 ", round 2"; \
 	export SIGNOFF_PARASITICS=$(abspath $(BUILD))/eco_signoff2/parasitics; \
 	cp $(BUILD)/eco_round1.odb $(BUILD)/eco.odb; \
 	run flow/eco.tcl MODE=func CORNERS=slow REPAIR=design; \
