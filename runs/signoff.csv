@@ -11,16 +11,16 @@ nacalar_cic,bench_shift_end_ns,549595
 nacalar_cic,bench_shift_start_ns,69595
 nacalar_cic,bench_tap_end_ns,147091
 nacalar_cic,bench_tap_start_ns,114192
-nacalar_cic,cell_area_um2,728834
+nacalar_cic,cell_area_um2,713825
 nacalar_cic,core_area_um2,2.90658e+06
 nacalar_cic,die_area_um2,7.1824e+06
-nacalar_cic,excepted_endpoints,16312
+nacalar_cic,excepted_endpoints,16280
 nacalar_cic,exceptions,56
-nacalar_cic,hold_slack_ns,0.032474
+nacalar_cic,hold_slack_ns,0.030291
 nacalar_cic,max_delays_ns,82.5
 nacalar_cic,period_ns,7.5
-nacalar_cic,power_mw,111.574
-nacalar_cic,setup_slack_ns,0.551488
+nacalar_cic,power_mw,109.658
+nacalar_cic,setup_slack_ns,0.48228
 nacalar_cic,synth_cells,34132
-nacalar_cic,timed_endpoints,71664
-nacalar_cic,wire_length_um,2.88051e+06
+nacalar_cic,timed_endpoints,71688
+nacalar_cic,wire_length_um,2.64702e+06
