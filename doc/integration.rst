@@ -6,11 +6,13 @@ of 90 pads, bond pads, seal ring and fill, so it is integrated on the module
 hybrid and its board. The pins and registers are specified in
 doc/interface.rst, and the test floor's procedures are in doc/test_notes.rst.
 
-Physical and timing figures come from run R6 (runs/route_r6.rst), a whole
-build from a clean checkout of commit 4e25e95, with a core of 1,705 um in a
-die of 2,680 um. The timing figures are those of R6's sign-off and the
-others those of the project's own checks on its final database. DRC and LVS
-of R6 are not quoted here. flow/floorplan.tcl places the pad ring from the
+The physical, power and drop figures come from run R8 (runs/route_r8.rst),
+the build of release 1.0 (doc/release_notes.rst), with a core of 1,705 um in
+a die of 2,680 um; its sign-off ends with DRC and LVS clean and setup and
+hold met in every mode and corner. The pin budget table under Clocks gives
+the worst slack by pin group of run R6 (runs/route_r6.rst), the same RTL,
+constraints and floorplan; it was not extracted again from R8, whose worst
+slack by mode and corner is in runs/timing_modes.rst. flow/floorplan.tcl places the pad ring from the
 die size alone, so the pad positions hold while the die stays at 2,680 um.
 
 Pads
@@ -114,21 +116,22 @@ Supplies
 
 Core supply reaches the grid only from the five VDD and five VSS pads on the
 south and east sides, through straps to a core ring on TopMetal1 and
-TopMetal2. Every one of them must be bonded. R6's static drop, 1.06% on VDD
-(12.7 mV) and 1.18% on VSS (14.2 mV) at the BIST load against the 1.6%
-allowed at that load, assumes all ten. The I/O supply pads feed the pad ring's own rails by
+TopMetal2. Every one of them must be bonded. R8's static drop, 1.07% on VDD
+(12.9 mV) and 1.18% on VSS (14.2 mV) at the BIST load against the 1.6%
+allowed at that load (0.84% at full load; doc/release_notes.rst gives every
+mode's load), assumes all ten. The I/O supply pads feed the pad ring's own rails by
 abutment, and no run has analysed the I/O supply, so all six should be bonded
 as well.
 
-Sign-off's power check on R6's final database (make power-loads) gives these
-estimates at the typical corner.
+Sign-off's power check on R8's final database (make power-loads, inside
+R8's make signoff) gives these estimates at the typical corner.
 
 =============================== ======== ======== ========
 Load                            Core     Pads     Total
 =============================== ======== ======== ========
-full load                       65.9 mW  49.7 mW  115.6 mW
-scan shift at 25 MHz            29.7 mW  16.9 mW  46.6 mW
-BIST on all nine SRAMs          100.8 mW 10.7 mW  111.5 mW
+full load                       65.3 mW  49.7 mW  115.0 mW
+scan shift at 25 MHz            29.2 mW  17.2 mW  46.5 mW
+BIST on all nine SRAMs          99.0 mW  10.7 mW  109.7 mW
 =============================== ======== ======== ========
 
 Full load is a cluster on every port in every crossing. The pads' share of
@@ -178,7 +181,7 @@ rst_n       none       asynchronous, path bounded by one core_clk       +2.87 ns
                        period
 =========== ========== ================================================ =====================
 
-Hold is met at every pin in every mode and corner in R6. The tightest hold
+Hold is met at every pin in every mode and corner in R6, and in R8. The tightest hold
 margins are those of the front-end inputs at the slow corner and of out_data
 at the fast corner, as listed.
 
@@ -297,7 +300,7 @@ The south-east corner of the core is kept free for the next revision's dose
 and temperature monitor. The keep-out is a square at the core's south-east
 corner, a fifth of the core side each way, together with the space from that
 square to the pad ring. It also takes any growth of the die that the pad ring
-forces. In R6, with the origin at the die's south-west corner, the core runs
+forces. In R8, as in R6, with the origin at the die's south-west corner, the core runs
 from (370.08, 604.80) to (2,075.04, 2,309.58) um, the square inside it is
 343.98 um on a side, and the keep-out covers x from 1,731.06 to 2,360 um and
 y from 320 to 948.78 um, out to the inner edge of the pad ring.
@@ -318,7 +321,7 @@ floating metal, GatPoly and Activ fill          present on every layer, because
 
 flow/floorplan.tcl places a placement blockage and routing obstructions on
 Metal1 to Metal5 over the whole keep-out, so no later stage or ECO can put a
-cell or a wire there. The project's floorplan check of R6 found no cell, row,
+cell or a wire there. The project's floorplan check of R8 found no cell, row,
 wire or via below TopMetal1 inside it. The east supply pads face its east
 edge, and their straps cross to the core ring on TopMetal1 and TopMetal2 only.
 Nothing of this revision connects to the monitor's area, and the monitor may

@@ -9,12 +9,14 @@ fek_data[0] to out_data[k-1]. In BIST mode a March C- controller tests both
 ports of all nine SRAMs at core_clk and keeps the first failure for the TAP to
 read. doc/interface.rst describes the same registers as a host sees them.
 
-The figures here come from run R6 (runs/route_r6.rst), a whole build from a
-clean checkout of commit 4e25e95. Against R4 the design has 856 more scan
-flops, 388 from the sorter's registered positions (commit 0f08638) and 468
-from the split of its gather over stages 3 and 4. The project's own checks
-ran on a copy of R6's final database and netlist, before the second ECO
-round that the same run record describes.
+The chains, the netlist simulations, the power and the release timing come
+from run R8 (runs/route_r8.rst), the build of release 1.0 at commit 7c25749:
+its make signoff ran the project's own checks on its final database and
+netlist beside the whole sign-off. Figures marked R6 come from run R6
+(runs/route_r6.rst), whose RTL, constraints and chain structure are the
+same; they were not measured again on R8. Against R4 the design has 856 more
+scan flops, 388 from the sorter's registered positions (commit 0f08638) and
+468 from the split of its gather over stages 3 and 4.
 
 TAP
 ---
@@ -189,26 +191,27 @@ by its own second stage, and no chain ends on a first stage.
 ===== ============ ============= ===== ===============
 Chain Scan input   Scan output   Flops Lockup latches
 ===== ============ ============= ===== ===============
-1     fe1_data[0]  out_data[0]   726   8
+1     fe1_data[0]  out_data[0]   725   7
 2     fe2_data[0]  out_data[1]   725   5
-3     fe3_data[0]  out_data[2]   724   4
-4     fe4_data[0]  out_data[3]   723   4
-5     fe5_data[0]  out_data[4]   725   4
-6     fe6_data[0]  out_data[5]   725   6
-7     fe7_data[0]  out_data[6]   724   3
-8     fe8_data[0]  out_data[7]   724   4
-all                              5,796 38
+3     fe3_data[0]  out_data[2]   724   8
+4     fe4_data[0]  out_data[3]   724   4
+5     fe5_data[0]  out_data[4]   725   6
+6     fe6_data[0]  out_data[5]   724   7
+7     fe7_data[0]  out_data[6]   725   6
+8     fe8_data[0]  out_data[7]   724   7
+all                              5,796 50
 ===== ============ ============= ===== ===============
 
-These are R6's chains, 0.41% apart against the 2% allowed. Of the 5,796 flops,
+These are R8's chains, 0.14% apart against the 2% allowed. Of the 5,796 flops,
 4,277 are on the core tree, 991 on the fe tree, 481 on the ring tree and 47 on
 the half tree. The flow writes the order, flop by flop, to
 build/flow/scan_chains.txt. The table counts the flop and lockup lines of each
-chain in R6's copy of that file, and the tree counts come from its tree
+chain in R8's copy of that file, which is committed as
+views/nacalar_cic_scan_chains.txt, and the tree counts come from its tree
 column. Position 1 is the flop next to the scan input, which takes the first
 bit shifted in, and the highest position drives the scan output. make
 final-chains (scripts/check_chains) traces the chains in the final database
-and checks them against that file. On R6 it found the same lengths and 38
+and checks them against that file. On R8 it found the same lengths and 50
 latches.
 
 Lockup latches
@@ -339,7 +342,7 @@ core_clk, and done reaches the TAP through another on TCK, which adds two or
 three cycles of each clock, about 0.3 us in all. Reading BIST_STATUS 38.8 us
 after Update-DR of BIST_CTRL therefore finds done set. The bench's test=bist
 measured 38.4 us from the first SRAM access to the last (38,429 ns, the
-window of R6's power check of the BIST load), which is the 5,124 cycles
+window of R8's power check of the BIST load), which is the 5,124 cycles
 between the first and the last operation.
 
 Results
@@ -372,8 +375,15 @@ other        1    1    fail, with the memory, port and address of the
                        first failing read in bits 14:2
 ============ ==== ==== ==================================================
 
-scripts/bist_netlist (make final-bist) ran these cases on R6's final netlist
-through the TAP, with stuck bits planted in the bench's SRAM models.
+scripts/bist_netlist (make final-bist) ran these cases on R8's final netlist
+through the TAP, with stuck bits planted in the bench's SRAM models::
+
+   clean: BIST_STATUS 0001
+   FIFO 6 bit 17 stuck at 0 at 5C: BIST_STATUS 2e17
+   output buffer port B bit 12 stuck at 1 at E1: BIST_STATUS 70e3
+   BIST NETLIST PASS
+
+
 
 ======================================== =========== ====== ==== =======
 Case                                     BIST_STATUS Memory Port Address
@@ -460,24 +470,22 @@ Time   Action
 40 ns  core_clk falls, and the next cycle starts
 ====== =====================================================================
 
-A pattern takes 726 shift cycles in R6, the length of the longest chain
-(chain 1). Loading and unloading overlap, so the strobe in cycle n reads the
-last capture while the input in cycle n loads the next pattern. A chain of L
-flops gets 726 - L leading padding bits of 0, so chain 4 (723 flops) gets
-three and chains 2, 5 and 6 (725 flops) get one. The table gives the longest
-and the shortest chain.
+A pattern takes 725 shift cycles in R8, the length of the longest chains
+(chains 1, 2, 5 and 7). Loading and unloading overlap, so the strobe in cycle
+n reads the last capture while the input in cycle n loads the next pattern. A
+chain of L flops gets 725 - L leading padding bits of 0, so chains 3, 4, 6
+and 8 (724 flops) get one. The table gives a longest and a shortest chain.
 
 ========== ================== ================== ================== ==================
-Cycle      Into chain 1 (726) Into chain 4 (723) Out of chain 1     Out of chain 4
+Cycle      Into chain 1 (725) Into chain 3 (724) Out of chain 1     Out of chain 3
 ========== ================== ================== ================== ==================
-1 to 3     position 727 - n   padding bit 0      position 727 - n   position 724 - n
-4          position 723       position 723       position 723       position 720
-n          position 727 - n   position 727 - n   position 727 - n   position 724 - n
-723        position 4         position 4         position 4         position 1
-724 to 726 position 727 - n   position 727 - n   position 727 - n   padding bit
+1          position 725       padding bit 0      position 725       position 724
+n          position 726 - n   position 726 - n   position 726 - n   position 725 - n
+724        position 2         position 2         position 2         position 1
+725        position 1         position 1         position 1         padding bit
 ========== ================== ================== ================== ==================
 
-After cycle 726 every flop holds the bit loaded for its position. The capture
+After cycle 725 every flop holds the bit loaded for its position. The capture
 cycle follows.
 
 ====== =====================================================================
@@ -490,10 +498,18 @@ Time   Action
 ====== =====================================================================
 
 In the pattern that pulses rst_n, rst_n is low from 5 to 15 ns, core_clk
-rises at 20 ns and falls at 30 ns, and fe1_data[1] rises at 40 ns. On R6's
-netlist the script shifted a flush of 790 cycles (the longest chain and 64),
-four random patterns, an all-ones pattern with rst_n pulsed in its capture,
-and a final unload, and compared 29,504 bits at the pins without an error.
+rises at 20 ns and falls at 30 ns, and fe1_data[1] rises at 40 ns. On R8's
+final netlist the script shifted a flush of 789 cycles (the longest chain and
+64), four random patterns, an all-ones pattern with rst_n pulsed in its
+capture, and a final unload, and compared 29,496 bits at the pins without an
+error::
+
+   scan_sim: chain 1, 725 flops, 0 wrong bits in flush, loads and unloads
+   ...
+   scan_sim: chain 8, 724 flops, 0 wrong bits in flush, loads and unloads
+   scan_sim: no scan flop saw a reset in 5139 shift cycles with rst_n high, both soft reset bits 1 in the all-ones load
+   scan_sim: 5 patterns, 8 chains of 724 to 725 flops, 29496 bits compared at the pins
+   SCAN SIM PASS
 
 BIST run
 ~~~~~~~~
@@ -537,12 +553,12 @@ beat phase and programs the regions again.
 What was run
 ------------
 
-On a copy of R6's final database and netlist, make final-chains,
-final-scan-sim, final-xcheck and final-bist ran one target at a time instead
-of make final-checks (runs/route_r6.rst gives the reason), and all passed. Each of their rejection targets saw
-its check fail as it must on a damaged copy. Both simulations run without
-delays. Sign-off of R6 timed the shift, capture, bist and tap modes on
-extracted parasitics.
+On R8's final database and netlist, make final-checks, inside R8's make
+signoff, ran final-chains, final-scan-sim, final-xcheck and final-bist with
+the floorplan, hold share and power checks, and all passed (12 of 12 with
+the rejections). Each rejection target saw its check fail as it must on a
+damaged copy. Both simulations run without delays. Sign-off of R8 timed the
+shift, capture, bist and tap modes on extracted parasitics.
 The bench's test=tap, test=bist and test=scan_shift runs cover the same
 sequences on the RTL.
 
@@ -554,8 +570,6 @@ These are not covered by any run:
 - No simulation starts with the TAP's test_mode register set. scripts/xcheck
   starts it at 0, and scripts/scan_sim starts it at one random value.
 - Neither sequence was simulated with delays from the extracted parasitics.
-- R6 meets setup in bist mode (+0.552 ns at the slow corner), but bit 5 of
-  the BIST address on both ports of u_core/u_fifo_bank/g_port[5] and
-  g_port[7] misses the slew limit (0.602 ns against 0.595 ns at the slow
-  corner), so BIST at 133.3 MHz at the slow corner rests on a netlist with
-  these four pins open.
+- BIST at 133.3 MHz rests on sign-off's timing of R8 (bist mode +0.482 ns
+  of setup at the slow corner, no pin over its slew or capacitance limit),
+  not on a simulation with delays.
