@@ -20,8 +20,9 @@ of rst_n in another order than the committed ones (fixed in 4cc51df and
 7c25749). Each time the clone was brought to the fixed commit and the same
 ``make signoff`` was started again, and each time it found the stages
 already built up to date. Run R9, a fresh clone started at 3a36505 and
-brought to 7c25749 before its views, repeats the build in one go
-(runs/route_r8.rst says how far it got).
+brought to 7c25749 before its views, built the same layout in one
+invocation: its final DEF and netlists equal R8's, and its views equal the
+committed ones (runs/route_r8.rst says how far its sign-off got).
 
 =================================================== ============================================ ==========
 Step                                                Verdict                                      Time
@@ -79,7 +80,11 @@ sdc/{func,shift,capture,bist,tap}.sdc     yes       each mode's constraints as s
 nacalar_cic_scan_chains.txt               yes       scan chain order
 ========================================= ========= ==================================================
 
-The built files of R8 that are not committed:
+The built files of R8 that are not committed. The GDS and the SPEF carry
+the date of the build, so a rebuild of the same layout has other SHA-256
+sums: R9's GDS differs from R8's only in the dates of its library and
+structure headers, and its SPEF only in the ``*DATE`` line; its netlists equal
+R8's.
 
 ====================== ============ ================================================================
 File                   Bytes        SHA-256

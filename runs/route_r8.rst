@@ -268,10 +268,18 @@ Run R9
 
 R9 is ``make signoff NUM_CORES=6`` in a fresh clone of 3a36505 with an
 empty build folder, started at 14:51 beside R8 at a lower priority, and
-brought to 7c25749 during its routing, before its views. Its routing and
-the first ECO round repeated R8's (sign-off's slack run of the routed
-database read the same -0.072 ns). It had reached the second ECO round's
-incremental route when this record was written.
+brought to 7c25749 during its routing, before its views. Its build went
+through in one invocation: 10,632 s to the GDS, final netlist and picture,
+then ``make views`` in 298 s. It repeats R8 exactly. Sign-off's slack run
+of its routed database read the same -0.072 ns, its final DEF, netlists
+and scan chain order equal R8's byte for byte, its SPEF at slow equals
+R8's but for the ``*DATE`` line, and its GDS differs from R8's only in the
+date fields of 372 BGNLIB and BGNSTR records of 14,196,651. Its committed
+views are equal to the rebuilt ones (LEF, three Liberty files, five SDC,
+chain order). So the SHA-256 of the GDS and the SPEF in the release notes
+hold for R8's files only; a rebuild of the same layout gives the same
+content with other dates. R9's sign-off (``-j 6``) and own checks were
+still running when this record was written.
 
 The preview R7p: the second round on R7's database
 --------------------------------------------------
