@@ -29,8 +29,8 @@ Step                                                Verdict                     
 =================================================== ============================================ ==========
 ``make signoff NUM_CORES=12``, R8, three parts      SIGNOFF OPEN: 30 passed; open: routing;      15,313 s
                                                     not applicable: frozen, levels, record
-``signoff run --release -j 12``, R8's clone at      started at 17:31; see runs/route_r8.rst      --
-c1748c4
+``signoff run --release -j 12``, R8's clone at      SIGNOFF FAIL: 31 passed; failed: routing;    2,771 s
+c1748c4                                             not applicable: frozen, levels
 =================================================== ============================================ ==========
 
 The three parts of R8 took 6,139 s (synthesis to routing, then the stop),
@@ -56,7 +56,12 @@ routing:top_layer   tool: the check counts the 74 signal pads' bond-pad connecti
 =================== ==========================================================================
 
 This row keeps R8 at SIGNOFF OPEN rather than PASS, and makes ``--release``,
-which allows nothing open, fail. Nothing else is open or pending.
+which allows nothing open, fail: under --release the same top_layer item
+(74 nets above Metal5) is the only failed item, and the record, which
+compares runs/signoff.csv of c1748c4 with the run's figures, passes 27 of
+27. Under --release sign-off's DRC ran without the kit's extra rules (its
+note: a release of over 10,000 cells); R8's own sign-off ran them and
+passed. Nothing else is open or pending.
 
 What is delivered
 -----------------

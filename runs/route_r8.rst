@@ -261,7 +261,15 @@ The record it compared was R6h's, since R8's was not committed yet, and
 under --release the open routing row counts as failed. Its DRC ran without
 the kit's extra rules (sign-off's note: a release of over 10,000 cells).
 Commit c1748c4 holds R8's record, and the release run was started again in
-the clone at c1748c4 with ``-j 12``.
+the clone at c1748c4 with ``-j 12``, beside R9. It ended in 2,771 s::
+
+   FAIL  routing      5 of 6 items passed, 1092 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF FAIL nacalar_cic (not signed off): 31 passed; failed: routing;
+   not applicable: frozen, levels
+
+The one failed item is the 'tool:' row's top_layer count, which --release
+does not let stand open.
 
 Run R9
 ------

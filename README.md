@@ -105,8 +105,11 @@ everything that the project builds.
 
 ## Release 1.0
 
-Release 1.0 is commit c1748c4; doc/release_notes.rst records it. What was
-delivered, from run R8:
+Release 1.0 is commit c1748c4; doc/release_notes.rst records it. R8's
+`make signoff` ends SIGNOFF OPEN in 15,313 s over its three parts, and
+`signoff run signoff/nacalar_cic.toml --release` in the same clone at
+c1748c4 ends SIGNOFF FAIL with 31 checks passed and routing failed, on the
+'tool:' row alone, in 2,771 s. What was delivered, from run R8:
 
 - the flow from the sources to the sealed, filled GDS with one command,
   `make signoff`, with setup and hold met in every mode and corner, no clock,
