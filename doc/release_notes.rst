@@ -21,8 +21,10 @@ of rst_n in another order than the committed ones (fixed in 4cc51df and
 ``make signoff`` was started again, and each time it found the stages
 already built up to date. Run R9, a fresh clone started at 3a36505 and
 brought to 7c25749 before its views, built the same layout in one
-invocation: its final DEF and netlists equal R8's, and its views equal the
-committed ones (runs/route_r8.rst says how far its sign-off got).
+invocation: its final DEF and netlists equal R8's, its views equal the
+committed ones, and its whole sign-off ends SIGNOFF OPEN with 30 checks
+passed, only routing open and a record equal to R8's, in 16,406 s
+(runs/route_r8.rst).
 
 =================================================== ============================================ ==========
 Step                                                Verdict                                      Time

@@ -286,8 +286,18 @@ date fields of 372 BGNLIB and BGNSTR records of 14,196,651. Its committed
 views are equal to the rebuilt ones (LEF, three Liberty files, five SDC,
 chain order). So the SHA-256 of the GDS and the SPEF in the release notes
 hold for R8's files only; a rebuild of the same layout gives the same
-content with other dates. R9's sign-off (``-j 6``) and own checks were
-still running when this record was written.
+content with other dates. R9's whole sign-off (``-j 6 --record``, 5,476 s)
+ends like R8's, with the same figures (its runs/signoff.csv equals R8's
+line for line) and the own checks 12 of 12 (2,198 s)::
+
+   SIGNOFF OPEN nacalar_cic (not signed off): 30 passed; open: routing;
+   not applicable: frozen, levels, record
+   make signoff : 16406 s, exit 0
+
+So one ``make signoff`` invocation in a fresh clone, with only the views'
+Liberty writer and views/ changed under it before its views step, built
+release 1.0's layout and ended SIGNOFF OPEN with only the 'tool:' row, in
+16,406 s at NUM_CORES=6 beside other runs.
 
 The preview R7p: the second round on R7's database
 --------------------------------------------------

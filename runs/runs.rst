@@ -62,6 +62,8 @@ R7p   eco, by hand +0.482   0.000    +0.030   0        --    --          --     
 R8    make signoff +0.482   0.000    +0.030   0        0     713,825     53.0%  fresh clone, resumed twice in place after the
                                                                                 ECO and Liberty order fixes: SIGNOFF OPEN,
                                                                                 only the 'tool:' row; release 1.0
+R9    make signoff +0.482   0.000    +0.030   0        0     713,825     53.0%  fresh clone, one invocation (16,406 s): the
+                                                                                same layout and figures as R8, SIGNOFF OPEN
 ===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
 
 C2 built the trees from the pad roots without balancing and was measured

@@ -36,9 +36,9 @@ and 7c25749). Each time the same clone was brought to the fixed commit and
 `make signoff` started again; the stages already built were found up to
 date. runs/route_r8.rst gives the details. Run R9, a fresh clone at
 3a36505 brought to 7c25749 before its views, built the same layout in one
-invocation: its final DEF, netlists and views equal R8's, and its GDS and
-SPEF differ only in their dates. runs/route_r8.rst says how far its
-sign-off got.
+invocation: its final DEF, netlists and views equal R8's, its GDS and
+SPEF differ only in their dates, and its whole sign-off ends SIGNOFF OPEN
+with the same 30 checks passed and the same figures (16,406 s).
 
 ## Targets and results
 
@@ -136,8 +136,8 @@ Open, each with its reason:
   OPEN and makes `signoff run --release`, which allows nothing open, fail.
 - R8 was not one uninterrupted command: the same clone was brought twice to
   a fixed commit and `make signoff` started again (runs/route_r8.rst). Run
-  R9 built the same layout from a fresh clone in one invocation; its
-  sign-off is in runs/route_r8.rst as far as it got.
+  R9 built the same layout from a fresh clone in one invocation and ended
+  SIGNOFF OPEN with the same figures.
 - the open findings of doc/design_review.rst (tdo is never high impedance,
   the test_mode register has no reset, scan_en settling is not timed, the
   BIST controller keeps its scan state, the ring has no chip address, the
