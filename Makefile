@@ -137,10 +137,10 @@ timing-%: $(BUILD)/%.odb
 
 # Sign-off
 .PHONY: signoff-bench early
-signoff-bench:
+signoff-bench: eco-sources
 	signoff run signoff/nacalar_cic.toml --only lock,design,bench,coverage,mutants,faults -j $(NUM_CORES)
 early: $(BUILD)/detail_place.odb
-	signoff run signoff/nacalar_cic.toml --early $<
+	signoff run signoff/release_1.0.toml --early $<
 
 # Continuous integration
 CI_STEPS := signoff-bench flow flow-rejects early check-floorplan check-floorplan-rejects \
@@ -165,3 +165,4 @@ clean-flow:
 -include flow/power.mk
 -include flow/views.mk
 -include flow/reports.mk
+-include eco/eco.mk

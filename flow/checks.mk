@@ -23,10 +23,11 @@ $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 # The final database by default. HOLD_STAGE=cts gives the figure after the
 # clock trees.
 HOLD_STAGE ?= 6_final
+HOLD_DB ?= $(BUILD)/$(HOLD_STAGE).odb
 HOLD_FAULTS := share naming
 
 .PHONY: hold-share hold-share-rejects
-hold-share: $(BUILD)/$(HOLD_STAGE).odb
+hold-share: $(HOLD_DB)
 	@mkdir -p $(FINAL)
 	ODB=$< scripts/hold_share 2>&1 | tee $(FINAL)/hold_share_$(HOLD_STAGE).log
 

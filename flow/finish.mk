@@ -46,7 +46,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig | $(BUILD)/route.odb
 	run() { script=$$1; shift; env NUM_CORES=$(ROUTE_THREADS) "$$@" /usr/bin/time -f "$$script $$*: %e s, %M kB" \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $$script 2>&1 | tee -a $(BUILD)/eco.log; }; \
 	slack() { out=$(abspath $(BUILD))/$$1; status=0; \
-	  /usr/bin/time -f "sign-off slack$$2: %e s" signoff run signoff/nacalar_cic.toml --only slack \
+	  /usr/bin/time -f "sign-off slack$$2: %e s" signoff run signoff/release_1.0.toml --only slack \
 	    -D layout=$(abspath $(BUILD))/eco_input --out $$out -j $(ROUTE_THREADS) > $$out.log 2>&1 || status=$$?; \
 	  tail -3 $$out.log | tee -a $(BUILD)/eco.log; \
 	  if [ $$status -le 1 ] && grep -Eq "^SIGNOFF (PARTIAL|FAIL) nacalar_cic .*: [0-9]+ passed(; failed: slack)?; not run" $$out.log \
@@ -133,11 +133,11 @@ density: $(BUILD)/6_final.gds
 $(BUILD)/layout.png: $(BUILD)/6_final.gds
 	klayout -zz -r flow/layout_image.py -rd gds=$< -rd png=$@ -rd size=800 2>&1 | grep -v "^Warning"
 
-# Everything from the sources to a filled GDS and the hand-off views, then
-# the whole sign-off and the project's own checks side by side, with the
-# time each took
-.PHONY: signoff
-signoff:
+# Release 1.0: everything from the sources to a filled GDS and the hand-off
+# views, then the whole sign-off and the project's own checks side by side,
+# with the time each took. make signoff builds release 1.1 (eco/eco.mk).
+.PHONY: signoff-1.0
+signoff-1.0:
 	@mkdir -p build/final; : > build/final/durations.txt; started=$$(date +%s); \
 	step() { start=$$(date +%s); "$$@"; result=$$?; \
 	  echo "$$* : $$(( $$(date +%s) - start )) s, exit $$result" | tee -a build/final/durations.txt; \
@@ -145,7 +145,7 @@ signoff:
 	step $(MAKE) --no-print-directory gds image $(BUILD)/6_final.v || exit 1; \
 	step $(MAKE) --no-print-directory views || exit 1; \
 	step $(MAKE) --no-print-directory final-checks > build/final/final_checks.log 2>&1 & checks=$$!; \
-	status=0; step signoff run signoff/nacalar_cic.toml -j $(NUM_CORES) --record || status=1; \
+	status=0; step signoff run signoff/release_1.0.toml -j $(NUM_CORES) || status=1; \
 	wait $$checks || status=1; \
 	echo "make signoff : $$(( $$(date +%s) - started )) s, exit $$status" | tee -a build/final/durations.txt; \
 	exit $$status

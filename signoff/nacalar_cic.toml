@@ -1,9 +1,10 @@
+# Release 1.1: release 1.0 with the functional ECO of eco/, built in build/eco
 include = "signoff/nacalar_cic.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 patience = 4
 
 [vars]
-layout = "build/flow"
+layout = "build/eco/flow"
 # Load of the power and drop checks, with its window named by FIGUREs of the
 # run. scripts/power_loads sets each of the three loads with -D and names the
 # heaviest by core power, pads left out as in the drop. BIST on all SRAMs
@@ -20,7 +21,7 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "build/eco/synth/synth.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
@@ -52,23 +53,23 @@ model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["sdc/func.sdc"]
+sdc = ["eco/sdc/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/shift.sdc"]
+sdc = ["eco/sdc/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["sdc/capture.sdc"]
+sdc = ["eco/sdc/capture.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["sdc/bist.sdc"]
+sdc = ["eco/sdc/bist.sdc"]
 
 [[mode]]
 name = "tap"
-sdc = ["sdc/tap.sdc"]
+sdc = ["eco/sdc/tap.sdc"]
 
 # tap mode times the TAP with every other clock as in func.
 [[timing.clock]]
@@ -263,6 +264,7 @@ reason = "in bist mode mode_hold keeps the input and ring domains in reset, so t
 # their resets, the BIST run must fail.
 [[fault]]
 patch = "tests/faults/bist_hold_released.patch"
+build = "make eco-sources"
 fails = "bench:run/test=bist"
 
 # Hand-off views, committed under views/ and rebuilt by make views beside
@@ -282,3 +284,10 @@ built = "$layout/../views/nacalar_cic_scan_chains.txt"
 [[rebuilt]]
 committed = "views/sdc/*.sdc"
 built = "$layout/../views/sdc/*.sdc"
+
+# The ECO keeps release 1.0's pins, outline and placement. It takes out the
+# fillers where new cells go, changes the tdo pad's master in place, and
+# removes the tie cell that held test_mode's reset pin high.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["pins", "outline", "placement"]
