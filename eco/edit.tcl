@@ -419,12 +419,14 @@ for {set row 0} {$row < $regions} {incr row} {
           continue
         }
 
-        # The nearest host flop of a chain with the fewest spares but one
+        # The nearest host flop, on a chain no more than eight spares ahead
+        # of the shortest. The spare sits beside it, so that its clock, scan
+        # enable and scan nets stay short.
         set fewest [tcl::mathfunc::min {*}[dict values $spares_per_chain]]
         set host {}
         foreach candidate $hosts {
           lassign $candidate chain name next_name tree host_x host_y
-          if {[dict get $spares_per_chain $chain] > $fewest || [dict exists $used_hosts $name]} {
+          if {[dict get $spares_per_chain $chain] >= $fewest + 8 || [dict exists $used_hosts $name]} {
             continue
           }
           set distance [expr {hypot($host_x - $x, $host_y - $y)}]
@@ -441,6 +443,7 @@ for {set row 0} {$row < $regions} {incr row} {
         dict incr spares_per_chain $chain
         set host_inst [dict get $plain_names $name]
         set next_inst [dict get $plain_names $next_name]
+        $cell setLocation {*}[$host_inst getLocation]
         connect $cell CLK [net_of $host_inst CLK]
         connect $cell SCE [net_of $host_inst SCE]
         connect $cell RESET_B $high_net

@@ -201,6 +201,13 @@ to = ["u_core/u_bist/u_mode_sync*"]
 modes = ["tap"]
 reason = "bist_mode from the TAP's sequencer into core_clk; held by case analysis in the other modes"
 
+# BIST port select of the TAP, live in tap mode only
+[[crossing]]
+scheme = "static"
+from = ["u_core/u_tap/bist_select_q*"]
+modes = ["tap"]
+reason = "bist_select changes only in the mode sequencer's steps, while the BIST controller is idle with its port enables and compare strobe low: it rises with bist_mode before any start and falls two TCK cycles after bist_mode, once the controller has switched the ports back, so no SRAM pin or mismatch flag that it gates changes with it"
+
 # BIST pins of the FIFOs' write ports outside bist mode
 [[crossing]]
 scheme = "static"
