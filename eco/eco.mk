@@ -51,20 +51,37 @@ $(ECO)/release_1.0.ok: $(BUILD)/6_final.odb eco/release_1.0.sha256
 # antennas. Sessions that read constraints get eco/sdc in place of sdc/.
 ECO_FLOW := $(ECO)/flow
 ECO_THREADS := $(ROUTE_THREADS)
-ECO_SCRIPTS := eco/edit.tcl eco/spares.tcl eco/session.tcl flow/setup.tcl flow/eco_parasitics.tcl flow/eco_correlate.tcl \
-  flow/eco.tcl flow/eco_route.tcl $(sort $(wildcard sdc/*.sdc eco/sdc/*.sdc))
+ECO_EDIT_SCRIPTS := eco/edit.tcl eco/spares.tcl eco/session.tcl flow/setup.tcl flow/eco_route.tcl
+ECO_SCRIPTS := eco/session.tcl flow/setup.tcl flow/eco_parasitics.tcl flow/eco_correlate.tcl flow/eco.tcl \
+  flow/eco_route.tcl $(sort $(wildcard sdc/*.sdc eco/sdc/*.sdc))
 
-$(ECO)/eco.sig: $(ECO)/release_1.0.ok FORCE
+# Session to run an ECO script of release 1.1
+define eco_run
+run() { script=$$1; shift; env BUILD=$(ECO_FLOW) NUM_CORES=$(ECO_THREADS) SCRIPT=$$script "$$@" \
+  /usr/bin/time -f "$$script $$*: %e s, %M kB" \
+  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/session.tcl 2>&1 | tee -a $(ECO_FLOW)/$(1); }
+endef
+
+# Edits and their routing, which read no constraints
+$(ECO)/edit.sig: $(ECO)/release_1.0.ok FORCE
 	@mkdir -p $(ECO)
-	@{ sha256sum $(ECO_SCRIPTS) $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt; \
-	  echo '$(ECO_THREADS) $(ECO_STEPS)'; } | sha256sum > $@.new
+	@{ sha256sum $(ECO_EDIT_SCRIPTS) $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt; \
+	  echo '$(ECO_THREADS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_FLOW)/edit_routed.odb: $(ECO)/edit.sig
+	@set -e; mkdir -p $(ECO_FLOW); rm -f $(ECO_FLOW)/eco_edit.log; $(call eco_run,eco_edit.log); \
+	cp $(BUILD)/6_final.odb $(ECO_FLOW)/start.odb; \
+	run eco/edit.tcl CORNERS=slow CHAINS=$(BUILD)/scan_chains.txt; \
+	run flow/eco_route.tcl CORNERS=slow ECO_BASE=start; \
+	run eco/spares.tcl
+	cp $(ECO_FLOW)/eco_routed.odb $@
 
-$(ECO_FLOW)/6_final.odb: $(ECO)/eco.sig
-	@set -e; mkdir -p $(ECO_FLOW); rm -f $(ECO_FLOW)/eco.log; \
-	run() { script=$$1; shift; env BUILD=$(ECO_FLOW) NUM_CORES=$(ECO_THREADS) SCRIPT=$$script "$$@" \
-	  /usr/bin/time -f "$$script $$*: %e s, %M kB" \
-	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/session.tcl 2>&1 | tee -a $(ECO_FLOW)/eco.log; }; \
+# Repair rounds on sign-off's parasitics
+$(ECO)/eco.sig: $(ECO)/edit.sig FORCE
+	@{ sha256sum $< $(ECO_SCRIPTS); echo '$(ECO_THREADS) $(ECO_STEPS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_FLOW)/6_final.odb: $(ECO)/eco.sig | $(ECO_FLOW)/edit_routed.odb
+	@set -e; rm -f $(ECO_FLOW)/eco.log; $(call eco_run,eco.log); \
 	slack() { out=$(abspath $(ECO_FLOW))/$$1; status=0; \
 	  /usr/bin/time -f "sign-off slack$$2: %e s" signoff run signoff/nacalar_cic.toml --only slack \
 	    -D layout=$(abspath $(ECO_FLOW))/eco_input --out $$out -j $(ECO_THREADS) > $$out.log 2>&1 || status=$$?; \
@@ -74,11 +91,7 @@ $(ECO_FLOW)/6_final.odb: $(ECO)/eco.sig
 	    && [ -s $$out/parasitics/fast_1p32V_m40C.spef ]; then return 0; fi; \
 	  echo "ECO: sign-off did not time the routed database (exit $$status), see $$out.log" | tee -a $(ECO_FLOW)/eco.log; \
 	  return 1; }; \
-	cp $(BUILD)/6_final.odb $(ECO_FLOW)/start.odb; \
-	run eco/edit.tcl CORNERS=slow CHAINS=$(BUILD)/scan_chains.txt; \
-	run flow/eco_route.tcl CORNERS=slow ECO_BASE=start; \
-	run eco/spares.tcl; \
-	cp $(ECO_FLOW)/eco_routed.odb $(ECO_FLOW)/eco_base.odb; \
+	cp $(ECO_FLOW)/edit_routed.odb $(ECO_FLOW)/eco_base.odb; \
 	rm -rf $(ECO_FLOW)/eco_input; mkdir -p $(ECO_FLOW)/eco_input; \
 	cp $(ECO_FLOW)/eco_base.odb $(ECO_FLOW)/eco_input/6_final.odb; \
 	slack eco_signoff ""; \
