@@ -37,15 +37,16 @@ proc net_of {inst pin} {
 }
 
 proc new_net {name} {
-  if {[$::block findNet $name] ne "NULL"} {
-    error "ECO: net $name exists"
+  if {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {
+    error "ECO: $name exists"
   }
   return [odb::dbNet_create $::block $name]
 }
 
+# A cell and a net of one name make the SPEF's node names ambiguous
 proc new_cell {master name near} {
-  if {[$::block findInst $name] ne "NULL"} {
-    error "ECO: cell $name exists"
+  if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
+    error "ECO: $name exists"
   }
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   if {$inst eq "NULL"} {
@@ -171,7 +172,7 @@ foreach net $held_nets {
 set tdo_flop [find_one {u_core/u_tap/tdo_q*} sg13g2_dfrbpq*]
 set shift_dr [find_one {u_core/u_tap/state_q\[2\]*} sg13g2_dfrbpq*]
 set shift_ir [find_one {u_core/u_tap/state_q\[13\]*} sg13g2_dfrbpq*]
-set enable_next [new_cell sg13g2_or2_1 u_core/u_tap/tdo_enable_next [beside $tdo_flop]]
+set enable_next [new_cell sg13g2_or2_1 u_core/u_tap/tdo_enable_gate [beside $tdo_flop]]
 connect $enable_next A [net_of $shift_dr D]
 connect $enable_next B [net_of $shift_ir D]
 set enable_next_net [new_net u_core/u_tap/tdo_enable_next]
@@ -200,7 +201,7 @@ connect $hold_gate B $select_net
 connect $hold_gate C [net_of $clock_select Q]
 set hold_net [new_net u_core/u_tap/bist_select_hold_n]
 connect $hold_gate Y $hold_net
-set next_gate [new_cell sg13g2_nand2b_1 u_core/u_tap/bist_select_next [beside $bist_mode]]
+set next_gate [new_cell sg13g2_nand2b_1 u_core/u_tap/bist_select_gate [beside $bist_mode]]
 connect $next_gate A_N [net_of $bist_mode Q]
 connect $next_gate B $hold_net
 set next_net [new_net u_core/u_tap/bist_select_next]
@@ -236,7 +237,7 @@ proc sort_loads {net stay move} {
 foreach port {a b} {
   set flop [find_one u_core/u_bist/bist_enable_${port}* sg13g2_sdf*]
   set flop_net [net_of $flop Q]
-  set gate [new_cell sg13g2_and2_2 u_core/port_enable_$port [beside $flop]]
+  set gate [new_cell sg13g2_and2_2 u_core/port_enable_${port}_gate [beside $flop]]
   set port_net [new_net u_core/port_enable_$port]
   set stay {}
   set move {}
