@@ -82,17 +82,39 @@ final-scan-sim-rejects: $(REJECTS)/scan_damaged.v
 	! scripts/scan_sim $< $(CHAIN_FILE) $(REJECTS)/scan_sim 2>&1 | tee $(REJECTS)/scan_sim.log
 	grep -q "^ERROR: flush of chain" $(REJECTS)/scan_sim.log
 	grep -q "^SCAN SIM FAIL: [0-9]* errors" $(REJECTS)/scan_sim.log
+
+# The copy without test_mode_q's power-up clear must pass the run that starts it at 0 and fail the
+# two that start it unknown or at 1.
 final-xcheck-rejects: $(FINAL_NETLIST)
 	@mkdir -p $(REJECTS)
 	tests/cases/xcheck_unreset_flop.py $< $(REJECTS)/xcheck_unreset.v
 	! BUILD=$(abspath $(REJECTS))/xcheck scripts/xcheck $(REJECTS)/xcheck_unreset.v 2>&1 | tee $(REJECTS)/xcheck.log
 	grep -q "^XCHECK FAIL: [0-9]* samples with an unknown control output" $(REJECTS)/xcheck.log
+	tests/cases/xcheck_clear_cut.py $< $(REJECTS)/xcheck_clear_cut.v
+	! BUILD=$(abspath $(REJECTS))/xcheck_clear scripts/xcheck $(REJECTS)/xcheck_clear_cut.v 2>&1 \
+	  | tee $(REJECTS)/xcheck_clear.log
+	grep -q "^XCHECK PASS" $(REJECTS)/xcheck_clear/xcheck_test_mode_0.log
+	@for start in x 1; do \
+	  grep -q "^XCHECK FAIL: [0-9]* TAP registers unknown and [0-9]* mode registers not 0" \
+	    $(REJECTS)/xcheck_clear/xcheck_test_mode_$$start.log || { echo "the run from $$start passed"; exit 1; }; \
+	done
+
+# The output-only tdo pad must fail the TAP walk, and a tdo strobe at 50 ns, where the latest board
+# timing still shows the previous bit, the BIST run.
 final-bist-rejects: $(FINAL_NETLIST)
 	@mkdir -p $(REJECTS)
 	tests/cases/bist_fail_cut.py $< $(REJECTS)/bist_fail_cut.v
 	! BUILD=$(abspath $(REJECTS))/bist_netlist scripts/bist_netlist $(REJECTS)/bist_fail_cut.v 2>&1 \
 	  | tee $(REJECTS)/bist.log
 	grep -q "^BIST NETLIST FAIL (" $(REJECTS)/bist.log
+	tests/cases/tdo_output_only.py $< $(REJECTS)/tdo_output_only.v
+	! BUILD=$(abspath $(REJECTS))/tdo_walk scripts/bist_netlist $(REJECTS)/tdo_output_only.v 2>&1 \
+	  | tee $(REJECTS)/tdo_walk.log
+	grep -q "^TAP WALK FAIL: tdo wrong in [0-9]* cycles" $(REJECTS)/tdo_walk.log
+	! TDO_STROBE_NS=50 BUILD=$(abspath $(REJECTS))/tdo_strobe scripts/bist_netlist $< 2>&1 \
+	  | tee $(REJECTS)/tdo_strobe.log
+	grep -q "^ERROR [0-9.]* ns: tdo strobed at 50.0 ns reads" $(REJECTS)/tdo_strobe.log
+	grep -q "^BIST NETLIST FAIL" $(REJECTS)/tdo_strobe.log
 
 # Every check, then every rejection, with the time each took
 final-checks final-rejects:

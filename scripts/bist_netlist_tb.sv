@@ -68,12 +68,37 @@ module bist_netlist_tb;
         accesses[item.memory][item.port_b]++;
     end
 
-  // TAP, driven on the falling edge of TCK; tdo changes after the rising edge
+  // Board-side tdo
+  // tdo_late changes at the latest time that the pin budget allows, 55 ns after the rising edge of TCK
+  // (45 ns of output delay in a 100 ns period), and tdo itself just after the edge. A strobe from 55 ns
+  // until the next rising edge reads the same bit on both.
+  wire tdo_late;
+  real strobe_ns = 90.0;
+  int strobe_errors = 0;
+
+  assign #55.0 tdo_late = tdo;
+
+  initial begin
+    void'($value$plusargs("tdo_strobe_ns=%f", strobe_ns));
+    if (strobe_ns < 50.0 || strobe_ns >= 100.0)
+      fail($sformatf("tdo strobe at %0.1f ns is outside this bench's range of 50 to 100 ns", strobe_ns));
+  end
+
+  // TAP, driven on the falling edge of TCK; tdo changes after the rising edge and is strobed at strobe_ns
   task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
     @(negedge ring_clk);
-    tdo_value = tdo;
     tms = tms_value;
     tdi = tdi_value;
+    #(strobe_ns - 50.0);
+    if (tdo_late !== tdo) begin
+      strobe_errors++;
+      if (strobe_errors <= 5)
+        fail($sformatf("tdo strobed at %0.1f ns reads %b with the earliest board timing and %b with the latest",
+                       strobe_ns, tdo, tdo_late));
+      else
+        errors++;
+    end
+    tdo_value = tdo_late;
   endtask
 
   task automatic tap_shift(bit instruction, int length, logic [31:0] value, output logic [31:0] captured);
@@ -155,6 +180,8 @@ module bist_netlist_tb;
     fault_value = 1;
     bist_run({1'b0, 8'hE1, 1'b1, 4'd8, 1'b1, 1'b1}, "output buffer port B bit 12 stuck at 1 at E1");
 
+    $display("BIST: tdo strobed %0.1f ns after the rising edge of TCK, %0d bits differing between the earliest and the latest board timing",
+             strobe_ns, strobe_errors);
     if (errors == 0)
       $display("BIST NETLIST PASS");
     else

@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Four-state run of a netlist: from 100 ns into reset on, no control output may be unknown
+// Four-state run of a netlist: from 100 ns into reset on, no control output may be unknown, and every TAP
+// register is known, its mode registers 0, when rst_n rises
 module xcheck_tb;
 
   reg fe_clk = 0;
@@ -8,7 +9,7 @@ module xcheck_tb;
   reg rst_n = 0;
   reg [47:0] fe_data = 0;
   reg ring_din = 0;
-  reg tms = 1;
+  reg tms = 0;
   reg tdi = 0;
   wire [15:0] out_data;
   wire out_clk;
@@ -37,8 +38,31 @@ module xcheck_tb;
     .tdo(tdo)
   );
 
-  // starting values of the two flops without reset, written by scripts/xcheck
-  `include "xcheck_start.vh"
+  // register names, written by scripts/xcheck
+  `include "xcheck_registers.vh"
+
+  // Starting values
+  // test_mode_q starts at 0, x or 1 (+test_mode_start). tms rises 10 ns in, after the starting values are
+  // set, because the cell models clear a register on an edge only and at time 0 that edge would race them.
+  string test_mode_start;
+  reg tck_stopped;
+
+  initial begin
+    if (!$value$plusargs("test_mode_start=%s", test_mode_start))
+      test_mode_start = "0";
+    tck_stopped = $test$plusargs("tck_stopped");
+    `HALF_DIVIDER = 1'b0;
+    if (test_mode_start == "0")
+      `TEST_MODE = 1'b0;
+    else if (test_mode_start == "1")
+      `TEST_MODE = 1'b1;
+    else
+      `TEST_MODE = 1'bx;
+    $display("xcheck: test_mode_q starts at %s, TCK %s while rst_n is low", test_mode_start,
+             tck_stopped ? "stopped" : "running");
+    #10.0;
+    tms = 1;
+  end
 
   always #3.75 core_clk = !core_clk;
 
@@ -48,7 +72,10 @@ module xcheck_tb;
   end
 
   initial begin
-    #41.1;
+    #1.0;
+    if (tck_stopped)
+      wait (rst_n);
+    #40.1;
     forever #50.0 ring_clk = !ring_clk;
   end
 
@@ -73,7 +100,34 @@ module xcheck_tb;
     end
   end
 
-  // checks
+  // TAP registers when rst_n rises
+  integer tap_unknown = 0;
+  integer mode_wrong = 0;
+  reg tap_checked = 0;
+  string mode_values;
+  integer m;
+
+  always @(posedge rst_n) begin
+    #0.5;
+    mode_values = "";
+    for (m = 0; m < MODE_REGISTERS; m = m + 1) begin
+      if (mode_register[m] !== 1'b0)
+        mode_wrong = mode_wrong + 1;
+      if (m == 0)
+        mode_values = $sformatf("%s %b", mode_name[m], mode_register[m]);
+      else
+        mode_values = $sformatf("%s, %s %b", mode_values, mode_name[m], mode_register[m]);
+    end
+    for (m = 0; m < TAP_REGISTERS; m = m + 1)
+      if (tap_register[m] !== 1'b0 && tap_register[m] !== 1'b1)
+        tap_unknown = tap_unknown + 1;
+    $display("xcheck: when rst_n rose, %0d of %0d TAP registers unknown, %0s", tap_unknown, TAP_REGISTERS,
+             mode_values);
+    tap_checked = 1;
+  end
+
+  // Outputs
+  // tdo is released to high impedance outside Shift-IR and Shift-DR on a tri-state pad, so only x counts there.
   integer unknown = 0;
   integer out_clk_edges = 0;
 
@@ -89,7 +143,7 @@ module xcheck_tb;
 
   task check_outputs;
     begin
-      if (checking && ^{out_data, out_clk, ring_dout, tdo} === 1'bx) begin
+      if (checking && (^{out_data, out_clk, ring_dout} === 1'bx || tdo === 1'bx)) begin
         unknown = unknown + 1;
         if (unknown <= 10)
           $display("XCHECK %0.3f ns: out_data %h, out_clk %b, ring_dout %b, tdo %b", $realtime, out_data, out_clk,
@@ -152,14 +206,20 @@ module xcheck_tb;
     tap_step(1, 0);
     repeat (5) tap_step(1, 0);
     #5000.0;
-    if (idcode !== 32'h1C1C0001 || out_clk_edges < 500 || link_words == 0) begin
+    if (!tap_checked)
+      $display("XCHECK FAIL: the TAP registers were not checked");
+    if (tap_unknown != 0 || mode_wrong != 0)
+      $display("XCHECK FAIL: %0d TAP registers unknown and %0d mode registers not 0 when rst_n rose", tap_unknown,
+               mode_wrong);
+    if (idcode !== 32'h1C1C0001 || out_clk_edges < 500 || link_words == 0)
       $display("XCHECK FAIL: IDCODE %h, %0d out_clk edges and %0d link words other than idle, so the netlist did not run",
                idcode, out_clk_edges, link_words);
-    end else if (unknown == 0)
+    if (unknown != 0)
+      $display("XCHECK FAIL: %0d samples with an unknown control output", unknown);
+    if (tap_checked && tap_unknown == 0 && mode_wrong == 0 && idcode === 32'h1C1C0001 && out_clk_edges >= 500
+        && link_words != 0 && unknown == 0)
       $display("XCHECK PASS: IDCODE %h, %0d out_clk edges, %0d link words other than idle", idcode, out_clk_edges,
                link_words);
-    else
-      $display("XCHECK FAIL: %0d samples with an unknown control output", unknown);
     $finish;
   end
 
