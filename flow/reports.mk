@@ -5,13 +5,15 @@
 SIGNOFF_OUT ?= build/signoff/nacalar_cic
 RUN ?=
 REPORTS_OUT ?= runs
+# Release 1.1 times scan_en in shift and capture, and its tables must show it
+PIN_TIMING_OPTIONS ?= --scan-enable-timed
 
 .PHONY: reports reports-rejects pin-timing-rejects
 reports:
 	@test -n "$(RUN)" || { echo "reports: name the run with RUN, as in make reports RUN=R10"; exit 1; }
 	scripts/timing_report $(SIGNOFF_OUT) $(REPORTS_OUT)/timing_modes.rst --run $(RUN)
 	scripts/exceptions_table $(SIGNOFF_OUT) $(REPORTS_OUT)/exceptions.rst --run $(RUN)
-	scripts/pin_timing $(SIGNOFF_OUT) $(REPORTS_OUT)/pin_timing.rst --run $(RUN)
+	scripts/pin_timing $(SIGNOFF_OUT) $(REPORTS_OUT)/pin_timing.rst --run $(RUN) $(PIN_TIMING_OPTIONS)
 
 # The damaged case has the last line of tap's sta.tsv at the fast corner cut
 # off and no audit.tsv for bist. Each script must stop on its own fault and
