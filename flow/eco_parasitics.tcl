@@ -44,15 +44,17 @@ proc read_signoff_parasitics {corners {strict 1}} {
     error "cannot read report_parasitic_annotation"
   }
 
-  # Chip ports, the pads' board side and the tree builder's dummy loads have
-  # no routed wire on their nets, in sign-off's extraction as well.
+  # Chip ports, the pads' board side, the tree builder's dummy loads and the
+  # open outputs of spare cells have no routed wire on their nets, in
+  # sign-off's extraction as well.
   set missing {}
   foreach line [lrange [split $annotation \n] 1 end] {
     set pin [string trim $line]
     if {$pin eq "" || [string match "Found *" $pin]} {
       continue
     }
-    if {[get_ports -quiet $pin] ne "" || [string match */pad $pin] || [string match clkload* $pin]} {
+    if {[get_ports -quiet $pin] ne "" || [string match */pad $pin] || [string match clkload* $pin]
+        || [string match spare_* $pin]} {
       continue
     }
     lappend missing $pin
