@@ -92,62 +92,48 @@ S5   serious  The segment of a merged cluster was      A cluster belongs to the 
               whether a stub was sent.                 one; the other slot becomes empty.
 ==== ======== ======================================== ======================================== ==============================
 
-Open findings
--------------
+Findings of release 1.0
+-----------------------
 
-These weaknesses were found while the test and integration notes were
-written, and each was checked against the RTL, the constraints and the
-scripts. None of them is fixed yet. The last column gives what a board,
-tester or host must do until then.
+These weaknesses were found in release 1.0 while the test and integration
+notes were written. Release 1.1 fixes F1 to F4 and F6 by an ECO on release
+1.0's layout (eco/, runs/route_r10.rst). Each test named here fails on release
+1.0 and passes on 1.1. F5 stays open, and the last column gives what a board
+or host must do instead.
 
-==== ======== ======================================== ====== ========================================
-Id   Severity Failing case                             Status Until it is fixed
-==== ======== ======================================== ====== ========================================
-F1   minor    tdo is driven low outside Shift-IR and   open   Chain the TAPs from tdo to tdi, or give
-              Shift-DR instead of being released to           each chip's tdo a line of its own.
-              high impedance, because its pad is an
-              output-only cell. The tdo pins of
-              several chips therefore cannot share one
-              line. This is a second departure from
-              IEEE 1149.1 besides the early tdo.
-F2   serious  The TAP's test_mode register has no      open   At power-up the board runs ring_clk with
-              reset, since the TAP's own reset is             tms high for at least 12 cycles while
-              rst_n gated by it. A chip that powers up        rst_n is low.
-              with it set stays in test mode until
-              Test-Logic-Reset clears it. No
-              simulation is known to start with it
-              set: scripts/xcheck starts it at 0, and
-              scripts/scan_sim at one pseudo-random
-              value that it does not report.
-F3   minor    scan_en is held constant by case         open   The test program gives scan_en a whole
-              analysis in sdc/shift.sdc and in                shift period (40 ns) on either side of
-              sdc/capture.sdc, so its change through          the capture edge.
-              the buffer tree to every scan flop is
-              timed in neither mode.
-F4   serious  The BIST controller is reset by rst_n    open   Every scan session ends with rst_n
-              alone, so after a scan session it keeps         pulsed low while test mode is still on,
-              whatever the last pattern loaded. Its           before TEST_MODE is cleared, as
-              clock gate closes when test mode ends           doc/test_notes.rst describes.
-              unless busy is set, which freezes a
-              loaded BIST enable, memory enable or
-              write bit. A busy bit loaded in the idle
-              state keeps the gate open, but the
-              controller then stays idle with its
-              outputs unchanged. Either way the SRAMs'
-              BIST pins can take the ports from the
-              functional logic in normal operation.
-              The bench's test=scan_shift ends with an
-              rst_n pulse, but doc/interface.rst does
-              not require one.
-F5   minor    The ring has no chip address. On a ring  open   Give each chip a ring of its own, or
-              through several chips a write reaches           program every chip on a shared ring
-              every chip, and a read returns the              alike and read only the last chip's
-              registers of the last chip, because each        counters.
+==== ======== ======================================== ======================================== ==============================
+Id   Severity Failing case in release 1.0              Fix in release 1.1                       Covered by
+==== ======== ======================================== ======================================== ==============================
+F1   minor    tdo is driven low outside Shift-IR and   tdo's pad is the tri-state               test=tap; make final-bist (TAP
+              Shift-DR instead of being released to    sg13g2_IOPadTriOut30mA. Its enable is a  walk on the final netlist),
+              high impedance, because its pad is an    register beside tdo, loaded on the same  with a damaged copy that has
+              output-only cell. The tdo pins of        rising edge with whether the next state  the output-only pad
+              several chips therefore cannot share one is Shift-IR or Shift-DR.
+              line.
+F2   serious  The TAP's test_mode register has no      rst_n low with tms high clears test_mode gatesim of every bench run
+              reset, since the TAP's own reset is      at once, with TCK stopped, and through   (power-up with TCK stopped,
+              rst_n gated by it. A chip that powers up it every other TAP register. A scan      from all ones);
+              with it set stays in test mode until     session holds tms low, so its rst_n      test=chip_reset; make final-
+              Test-Logic-Reset clears it.              pulses keep test mode.                   xcheck (test_mode_q at x and
+                                                                                                at 1); test=scan_shift
+F3   minor    scan_en is held constant by case         The shift and capture constraints of 1.1 timing, modes shift and
+              analysis in sdc/shift.sdc and in         (eco/sdc) leave scan_en free, so its     capture; make reports
+              sdc/capture.sdc, so its change through   path from fe1_data[1] to every scan      (pin_timing --scan-enable-
+              the buffer tree to every scan flop is    enable pin is timed against the tester's timed)
+              timed in neither mode.                   budget in doc/test_notes.rst.
+F4   serious  The BIST controller is reset by rst_n    A TAP register, bist_select, gates the   test=scan_shift on the final
+              alone, so after a scan session it keeps  controller's port enables into the SRAM  netlist (gatesim): chains
+              whatever the last pattern loaded, and    wrappers. It rises one TCK cycle after   loaded with ones, test mode
+              the SRAMs' BIST pins can take the ports  bist_mode and falls three TCK cycles     left without an rst_n pulse,
+              from the functional logic in normal      after it, so it is low in operation and  then traffic through every
+              operation.                               in test mode whatever the chains left.   FIFO and the output buffer
+F5   minor    The ring has no chip address. On a ring  Open. A chip address changes the ring    Give each chip a ring of its
+              through several chips a write reaches    protocol, which this release keeps.      own, or program every chip on
+              every chip, and a read returns the                                                a shared ring alike and read
+              registers of the last chip, because each                                          only the last chip's counters.
               chip replaces the data field in turn.
-F6   minor    scripts/bist_netlist samples tdo at the  open   A tester strobes tdo between 55 ns after
-              falling edge of TCK, 50 ns after the            the rising edge and the next rising
-              rising edge, before the 55 ns from which        edge, as scripts/scan_sim does 10 ns
-              the timing budget guarantees it. Its            before that edge.
-              simulation has no delays, so it passes
-              all the same.
-==== ======== ======================================== ====== ========================================
+F6   minor    scripts/bist_netlist samples tdo at the  It strobes tdo 90 ns after the rising    make final-bist, with a
+              falling edge of TCK, 50 ns after the     edge, inside the window from 55 ns that  damaged run that strobes at 50
+              rising edge, before the 55 ns from which the budget guarantees, and a copy of tdo ns
+              the timing budget guarantees it.         delayed to 55 ns must read the same bit.
+==== ======== ======================================== ======================================== ==============================

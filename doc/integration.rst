@@ -6,14 +6,15 @@ of 90 pads, bond pads, seal ring and fill, so it is integrated on the module
 hybrid and its board. The pins and registers are specified in
 doc/interface.rst, and the test floor's procedures are in doc/test_notes.rst.
 
-The physical, power and drop figures come from run R8 (runs/route_r8.rst),
-the build of release 1.0 (doc/release_notes.rst), with a core of 1,705 um in
-a die of 2,680 um; its sign-off ends with DRC and LVS clean and setup and
-hold met in every mode and corner. The pin budget table under Clocks gives
-the worst slack by pin group of run R6 (runs/route_r6.rst), the same RTL,
-constraints and floorplan; it was not extracted again from R8, whose worst
-slack by mode and corner is in runs/timing_modes.rst. flow/floorplan.tcl places the pad ring from the
-die size alone, so the pad positions hold while the die stays at 2,680 um.
+Release 1.1 is an ECO on the routed database of release 1.0 (eco/). It keeps
+release 1.0's pins, outline and placement, and adds its cells beside them.
+Run R10 is its release build, and the pin timing under Clocks is included
+from runs/pin_timing.rst, which scripts/pin_timing writes from run R10's
+sign-off. The physical, power and drop figures are still release 1.0's, from
+run R8 (runs/route_r8.rst, doc/release_notes.rst), with a core of 1,705 um in
+a die of 2,680 um, and they stand until run R10's replace them.
+flow/floorplan.tcl places the pad ring from the die size alone, so the pad
+positions hold while the die stays at 2,680 um.
 
 Pads
 ----
@@ -23,22 +24,24 @@ runs from IOVDD, 3.3 V nominal (3.0 to 3.6 V over the corners that sign-off
 uses), and the core side from VDD, 1.2 V nominal (1.08 to 1.32 V). The
 signal levels at the bond pads are therefore IOVDD levels, not core levels.
 
-=================== ============================================= ======================
-Cell                Pads                                          Drive
-=================== ============================================= ======================
-sg13g2_IOPadIn      fe_clk, fe1_data to fe8_data, core_clk,       input
-                    rst_n, ring_clk, ring_din, tms, tdi
-sg13g2_IOPadOut30mA out_data[15:0], out_clk, ring_dout, tdo       30 mA, always driven
-sg13g2_IOPadVdd     5 pads                                        core supply VDD
-sg13g2_IOPadVss     5 pads                                        core ground VSS
-sg13g2_IOPadIOVdd   3 pads                                        I/O supply IOVDD
-sg13g2_IOPadIOVss   3 pads                                        I/O ground IOVSS
-=================== ============================================= ======================
+====================== ========================================== ======================
+Cell                   Pads                                       Drive
+====================== ========================================== ======================
+sg13g2_IOPadIn         fe_clk, fe1_data to fe8_data, core_clk,    input
+                       rst_n, ring_clk, ring_din, tms, tdi
+sg13g2_IOPadOut30mA    out_data[15:0], out_clk, ring_dout         30 mA, always driven
+sg13g2_IOPadTriOut30mA tdo                                        30 mA in Shift-IR and
+                                                                  Shift-DR, high
+                                                                  impedance otherwise
+sg13g2_IOPadVdd        5 pads                                     core supply VDD
+sg13g2_IOPadVss        5 pads                                     core ground VSS
+sg13g2_IOPadIOVdd      3 pads                                     I/O supply IOVDD
+sg13g2_IOPadIOVss      3 pads                                     I/O ground IOVSS
+====================== ========================================== ======================
 
 Every output is timed into 10 pF and every input from a board driver modelled
 as a sg13g2_buf_4 (sdc/board.sdc). out_clk uses the same cell as out_data, so
-that their delays track. No output has an enable, so tdo cannot share a line
-with another device's tdo.
+that their delays track. No pad has a pull-up or pull-down.
 
 The bond pads are 70 x 70 um and are centred on their pad cells, 105 um in
 from the die edge. The tables give the bond pad centres in um from the die's
@@ -116,15 +119,16 @@ Supplies
 
 Core supply reaches the grid only from the five VDD and five VSS pads on the
 south and east sides, through straps to a core ring on TopMetal1 and
-TopMetal2. Every one of them must be bonded. R8's static drop, 1.07% on VDD
-(12.9 mV) and 1.18% on VSS (14.2 mV) at the BIST load against the 1.6%
-allowed at that load (0.84% at full load; doc/release_notes.rst gives every
-mode's load), assumes all ten. The I/O supply pads feed the pad ring's own rails by
-abutment, and no run has analysed the I/O supply, so all six should be bonded
-as well.
+TopMetal2. Every one of them must be bonded. Release 1.0's static drop in
+R8, 1.07% on VDD (12.9 mV) and 1.18% on VSS (14.2 mV) at the BIST load
+against the 1.6% allowed at that load (0.84% at full load;
+doc/release_notes.rst gives every mode's load), assumes all ten. The I/O
+supply pads feed the pad ring's own rails by abutment, and no run has
+analysed the I/O supply, so all six should be bonded as well.
 
 Sign-off's power check on R8's final database (make power-loads, inside
-R8's make signoff) gives these estimates at the typical corner.
+R8's make signoff) gives these estimates of release 1.0 at the typical
+corner.
 
 =============================== ======== ======== ========
 Load                            Core     Pads     Total
@@ -159,31 +163,35 @@ runs, through every reset and every mode change. core_clk must stay at
 130 MHz the link cannot keep up with full blocks (doc/interface.rst).
 
 The timing budgets at the pins are those of the specification, written into
-sdc/functional.sdc and sdc/tck.sdc. The last column gives R6's worst slack
-in func mode over the slow, typical and fast corners on extracted parasitics.
+sdc/functional.sdc and sdc/tck.sdc.
 
-=========== ========== ================================================ =====================
-Pins        Reference  Budget at the pins                               R6
-=========== ========== ================================================ =====================
-fek_data    fe_clk     changes only 1.0 to 5.6 ns after a rising edge,  +4.61 ns setup,
-                       and is sampled at the next rising edge           +0.12 ns hold
-out_data    out_clk    valid 6.8 ns before the next rising edge, and    +2.58 ns setup,
-                       changes only after the rising edge that          +0.46 ns hold
+=========== ========== ================================================
+Pins        Reference  Budget at the pins
+=========== ========== ================================================
+fek_data    fe_clk     changes only 1.0 to 5.6 ns after a rising edge,
+                       and is sampled at the next rising edge
+out_data    out_clk    valid 6.8 ns before the next rising edge, and
+                       changes only after the rising edge that
                        launches it
-ring_din    ring_clk   changes only in the first 45 ns after a rising   +48.7 ns setup
+ring_din    ring_clk   changes only in the first 45 ns after a rising
                        edge
-tms, tdi    ring_clk   as ring_din                                      +48.6 ns setup
-ring_dout   ring_clk   valid 45 ns before the next rising edge          +42.9 ns setup,
-                                                                        +3.0 ns hold
-tdo         ring_clk   as ring_dout                                     +45.3 ns setup,
-                                                                        +2.1 ns hold
-rst_n       none       asynchronous, path bounded by one core_clk       +2.87 ns recovery
+tms, tdi    ring_clk   as ring_din
+ring_dout   ring_clk   valid 45 ns before the next rising edge
+tdo         ring_clk   as ring_dout, and driven or released in the same
+                       window
+rst_n       none       asynchronous, path bounded by one core_clk
                        period
-=========== ========== ================================================ =====================
+=========== ========== ================================================
 
-Hold is met at every pin in every mode and corner in R6, and in R8. The tightest hold
-margins are those of the front-end inputs at the slow corner and of out_data
-at the fast corner, as listed.
+The next table gives run R10's worst slack in func mode for each group of
+pins, over the slow, typical and fast corners on extracted parasitics, with
+the corner of each figure and the pin that sets it. runs/pin_timing.rst
+lists the path behind each figure, and runs/timing_modes.rst the worst slack
+by mode and corner.
+
+.. include:: ../runs/pin_timing.rst
+   :start-after: .. begin func pin table
+   :end-before: .. end func pin table
 
 Output link
 -----------
@@ -247,6 +255,22 @@ the host can read one chip's counters only over a ring of its own. In BIST
 mode the ring is held in reset and ring_dout stays at 0, and in test mode it
 runs as part of the scan chains, so frames sent in either mode are lost.
 
+TAP
+---
+
+The TAP runs on ring_clk as TCK, with tms, tdi and tdo, and it is used only
+for test and BIST. In operation the board holds tms high, the level of IEEE
+1149.1's pull-up. With ring_clk running this keeps the TAP in
+Test-Logic-Reset, and with rst_n low at power-up it clears test mode, whether
+ring_clk runs or not.
+
+tdo drives only in Shift-IR and Shift-DR and is at high impedance otherwise,
+so the tdo pins of several chips may share one line. The chips on a shared
+line must never be in a shift state together, so each needs a tms of its
+own, and those not in use keep tms high. A line that every chip has released
+floats unless the board pulls it. Chips can also be chained from tdo to tdi
+on a common tms.
+
 Reset and bring-up
 ------------------
 
@@ -266,14 +290,12 @@ a soft reset. The bring-up below follows doc/interface.rst, and the bench's
 test=beat_phase runs its calibration.
 
 1. Power the chip with rst_n low, tms high and ring_din at 0, and start
-   core_clk, fe_clk and ring_clk.
-2. Keep rst_n low for at least 12 ring_clk cycles (1.2 us). The TAP's
-   test_mode register has no reset, and a chip that powers up with it set
-   leaves test mode only through Test-Logic-Reset, which tms high gives within
-   12 TCK cycles.
-3. Release rst_n and keep ring_din at 0 for two more ring_clk cycles. out_clk
-   runs from the start, out_data shows idle words, and the TAP stays in
-   Test-Logic-Reset while tms is high.
+   core_clk and fe_clk. rst_n low with tms high clears test mode and every
+   TAP register, so ring_clk may start now or later.
+2. Release rst_n. out_clk runs from the start, out_data shows idle words,
+   and the TAP stays in Test-Logic-Reset while tms is high.
+3. Start ring_clk if it is stopped, and keep ring_din at 0 at its first two
+   rising edges after rst_n has risen.
 4. Have every front-end chip send a valid cluster with address[2] = 0 in
    every crossing. Empty crossings cannot be used, because both beats are
    zero and no phase shows a framing error.
@@ -291,7 +313,9 @@ test=beat_phase runs its calibration.
 After a BIST run or a scan session the configuration is back at its reset
 values and the beat toggle has restarted, so the host repeats steps 4 to 7.
 The bench waits 1.5 us after the mode exit before its first ring frame, with
-ring_din at 0. A soft reset needs none of this.
+ring_din at 0. A scan session needs no rst_n pulse at its end. A session
+that ends with rst_n low and tms high leaves the chip as after power-up, and
+the host goes on from step 2. A soft reset needs none of this.
 
 South-east keep-out
 -------------------
@@ -300,10 +324,11 @@ The south-east corner of the core is kept free for the next revision's dose
 and temperature monitor. The keep-out is a square at the core's south-east
 corner, a fifth of the core side each way, together with the space from that
 square to the pad ring. It also takes any growth of the die that the pad ring
-forces. In R8, as in R6, with the origin at the die's south-west corner, the core runs
-from (370.08, 604.80) to (2,075.04, 2,309.58) um, the square inside it is
-343.98 um on a side, and the keep-out covers x from 1,731.06 to 2,360 um and
-y from 320 to 948.78 um, out to the inner edge of the pad ring.
+forces. With the origin at the die's south-west corner, the core of release
+1.0 (R8, as in R6) runs from (370.08, 604.80) to (2,075.04, 2,309.58) um,
+and release 1.1 keeps that outline. The square inside it is 343.98 um on a
+side, and the keep-out covers x from 1,731.06 to 2,360 um and y from 320 to
+948.78 um, out to the inner edge of the pad ring.
 
 =============================================== ===================================
 Item                                            In the keep-out
@@ -322,18 +347,67 @@ floating metal, GatPoly and Activ fill          present on every layer, because
 flow/floorplan.tcl places a placement blockage and routing obstructions on
 Metal1 to Metal5 over the whole keep-out, so no later stage or ECO can put a
 cell or a wire there. The project's floorplan check of R8 found no cell, row,
-wire or via below TopMetal1 inside it. The east supply pads face its east
-edge, and their straps cross to the core ring on TopMetal1 and TopMetal2 only.
+wire or via of release 1.0 below TopMetal1 inside it, and make signoff runs
+the same check on release 1.1's final database. The east supply pads face
+its east edge, and their straps cross to the core ring on TopMetal1 and
+TopMetal2 only.
 Nothing of this revision connects to the monitor's area, and the monitor may
 take its supply from the TopMetal1 and TopMetal2 grid above it.
+
+Spare cells
+-----------
+
+Release 1.1 carries spare cells for later metal-only changes, in 16 groups,
+one for each region of a 4 x 4 grid over the core. Row 0 is the southern row
+of regions and column 0 the western column. A cell is named
+spare_ROW_COLUMN_KIND_INDEX, where KIND is the kit's cell name without its
+sg13g2\_ prefix and INDEX counts from 0 within the group. For example,
+spare_2_1_nand2_1_3 is the fourth NAND2 of the group in the third row from
+the south and the second column from the west. Each group holds these cells.
+
+================ ========= ==================================================
+Cell             Per group Connections
+================ ========= ==================================================
+sg13g2_sdfrbpq_1 4         on a scan chain after a host flop, with the host's
+                           clock and scan enable, D tied low, RESET_B tied
+                           high
+sg13g2_nand2_1   4         inputs tied low, output open
+sg13g2_nor2_1    4         inputs tied low, output open
+sg13g2_inv_1     4         input tied low, output open
+sg13g2_mux2_1    2         inputs tied low, output open
+sg13g2_a21oi_1   2         inputs tied low, output open
+sg13g2_o21ai_1   2         inputs tied low, output open
+sg13g2_buf_4     2         input tied low, output open
+sg13g2_buf_2     2         input tied low, output open
+sg13g2_tielo     7         spare_ROW_COLUMN_tielo_N, at most 7 inputs each,
+                           on nets spare_ROW_COLUMN_low_N
+sg13g2_tiehi     1         spare_ROW_COLUMN_tiehi_0, on net
+                           spare_ROW_COLUMN_high to RESET_B of the four flops
+================ ========= ==================================================
+
+That makes 26 spare cells in a group and 416 in all, with 7,258 um2 without
+the ties, 1.01% of the cell area (eco/edit.tcl's count in
+build/eco/flow/eco_edit.log). The gates and the ties are dont_touch, so no
+repair step resizes or removes them. A spare flop drives a net named after
+it with _q appended, into the scan input of the flop that followed its host.
+
+The gates and ties of a group stand as close to the centre of their region as
+the SRAMs and the south-east keep-out allow. Each spare flop stands beside its
+host flop, which can lie in a neighbouring region. The exact places are those
+of the final database (build/eco/flow/6_final.odb and 6_final.def), where the
+name finds a group. Every cell whose name begins with spare_0_3\_, for
+example, belongs to the south-east group.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database into build/views,
-and ``make signoff`` builds them ahead of the sign-off. The small ones are
-also committed under views/, and sign-off's rebuilt check holds them equal
-to the ones just built. Each file says that it is generated and by what.
+``make eco-views`` writes release 1.1's views from the ECO's final database
+into build/eco/views, and ``make signoff`` builds them ahead of the sign-off.
+``make views`` still builds release 1.0's into build/views. The small ones
+are also committed under views/, and sign-off's rebuilt check holds them
+equal to the ones just built. The committed files are release 1.0's, from
+R8, until run R10's replace them. Each file says that it is generated and by
+what.
 
 ===================================== ==================================================
 File                                  Content
@@ -344,14 +418,16 @@ nacalar_cic.v, nacalar_cic.pg.v       the final netlist without and with supply 
                                       out
 nacalar_cic.lef                       abstract of the die, pins on TopMetal2 at the bond
                                       pads, obstructions over the rest
-nacalar_cic_{slow,typ,fast}.lib       timing models in functional mode (sdc/func.sdc),
-                                      one session a corner
+nacalar_cic_{slow,typ,fast}.lib       timing models in functional mode
+                                      (eco/sdc/func.sdc), one session a corner
 nacalar_cic_{slow,typ,fast}.spef      parasitics as sign-off extracts them, capacitance
                                       x1.12 at slow and x0.88 at fast; read back onto the
                                       netlist with no SPEF warning
-sdc/{func,shift,capture,bist,tap}.sdc each mode's constraints with the files they source
-                                      in place, as sign-off reads them
-nacalar_cic_scan_chains.txt           the scan chain order, checked against the database
+sdc/{func,shift,capture,bist,tap}.sdc each mode's constraints of eco/sdc with the files
+                                      they source from eco/sdc and sdc/ in place, as
+                                      sign-off reads them
+nacalar_cic_scan_chains.txt           the scan chain order with the spare flops, checked
+                                      against the database
 ===================================== ==================================================
 
 The timing models have limits that an integrator must know. out_data has no

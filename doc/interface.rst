@@ -37,7 +37,8 @@ ring_din        in        1      register ring serial input
 ring_dout       out       1      register ring serial output
 tms             in        1      TAP mode select
 tdi             in        1      TAP data input
-tdo             out       1      TAP data output
+tdo             out       1      TAP data output, at high impedance outside
+                                 Shift-IR and Shift-DR
 =============== ========= ====== ==================================================
 
 The clocks core_clk, fe_clk and ring_clk are mutually asynchronous. Every input
@@ -267,7 +268,7 @@ register, passes unchanged and changes nothing.
 The ring looks for a start bit only between frames. After a start bit it takes
 the next 25 bits as the rest of the frame, so frames may follow each other
 with no idle bit between them. ring_din must stay 0 while rst_n is low and
-for two ring_clk cycles after it rises.
+at the first two rising edges of ring_clk after it rises.
 
 Register map
 ~~~~~~~~~~~~
@@ -327,7 +328,9 @@ Reset               What it does
 rst_n               Resets every domain: registers to their reset values, counters to
                     zero, FIFOs and output buffer empty, link sending idles, beat
                     toggle and crossing counter to zero. Also resets the TAP while
-                    test mode is off, which clears test and BIST mode.
+                    test mode is off, which clears test and BIST mode. With tms
+                    high it also clears test mode at once, and so resets the TAP
+                    in every mode.
 input soft reset    Holds the input domain. Inputs are ignored, FIFO writes stop and
                     both FIFO pointers return to zero. The framing error and busy
                     violation counters return to zero. The block that the core has
@@ -349,9 +352,10 @@ BIST or test mode   Entry and exit reset the input, core, output and ring domain
                     throughout. They come back as after rst_n, beat toggle and
                     crossing counter included. The TAP and the BIST controller are
                     not reset.
-TAP reset           Test-Logic-Reset (five TCK cycles with tms high, or rst_n while
-                    test mode is off) sets the instruction to IDCODE and clears test
-                    and BIST mode. It touches no other logic.
+TAP reset           Test-Logic-Reset (five TCK cycles with tms high, rst_n while
+                    test mode is off, or rst_n with tms high) sets the instruction
+                    to IDCODE and clears test and BIST mode. It touches no other
+                    logic.
 =================== ==================================================================
 
 Assertion of each reset is asynchronous, except in the output domain. Each
@@ -364,6 +368,11 @@ three out_clk edges after the cause ends. After
 any reset of the input or core side, FIFO writes start again at the first
 crossing whose tag is a multiple of eight after both sides of the FIFOs run,
 so the core only ever sees whole blocks.
+
+At power-up tms must be high for some time while rst_n is low, which a board
+gives by holding tms high. This clears test mode and every TAP register,
+whether ring_clk runs or is stopped, so ring_clk may stay stopped until it
+is needed.
 
 While a domain is in reset its port accepts nothing. Front-end words are
 ignored, the link sends idle words with out_clk running, and a counter read
@@ -381,7 +390,14 @@ boundary-scan device. One departure is deliberate: tdo changes after the
 rising edge of TCK, half a cycle before the falling edge on which the
 standard changes it, and carries the same bit sequence. A host that samples
 tdo on the rising edge of TCK sees exactly what a standard TAP would give.
-Outside Shift-IR and Shift-DR tdo is 0.
+
+tdo is driven in Shift-IR and Shift-DR and is at high impedance in the other
+14 states. Its enable changes on the same rising edges as its data and in
+the same window of the pin table, so tdo starts to drive after the rising
+edge that enters a shift state and is released after the rising edge that
+leaves it. Several chips can therefore
+share one tdo line, provided that only one of them is in a shift state at a
+time.
 
 The instruction register has 4 bits and captures 0001. Registers shift least
 significant bit first.
@@ -408,11 +424,11 @@ Test and BIST mode
 ~~~~~~~~~~~~~~~~~~
 
 A change of mode takes effect within 8 TCK cycles of Update-DR (5 in this
-design). The chip
-first holds the input, core, output and ring domains and the configuration
-copies in reset, then switches their clocks, and only then releases them, so
-no live register sees a clock switch. Setting both bits is test mode, and
-bist_mode then has no effect.
+design), and TCK must run until it has. The chip first holds the input,
+core, output and ring domains and the configuration copies in reset, then
+switches their clocks, and only then releases them, so no live register sees
+a clock switch. Setting both bits is test mode, and bist_mode then has no
+effect.
 
 bist_mode holds those domains in reset for as long as it is set and runs
 the FIFO write side, the output buffer read side and the ring from core_clk.
@@ -423,14 +439,23 @@ chip.
 
 test_mode selects core_clk for every clock tree, lets rst_n reach every
 register directly past the reset synchronizers, ignores the soft reset bits
-and enables every clock gate. rst_n then no longer resets the TAP, so a reset
-pulse in a scan pattern keeps the chip in test mode. In test mode the scan
-chains use the port pads. On the way out of test mode the chip holds the
-same domains in reset before it switches their clocks back, as at the end of
-BIST, so a scan session is also followed by a beat phase calibration and
-reprogramming. The BIST controller is reset by rst_n alone, so a scan session
-must end with an rst_n pulse while test mode is still on, before TEST_MODE is
-cleared (doc/design_review.rst, F4).
+and enables every clock gate. In test mode the scan chains use the port
+pads. TEST_MODE = 01 enters test mode. rst_n with tms low then leaves the
+TAP alone, so a reset pulse in a scan pattern keeps the chip in test mode,
+and tms must be low whenever rst_n is low in a scan session. Test mode ends
+with TEST_MODE = 00 or Test-Logic-Reset, or at once with rst_n low and tms
+high. On the way out through the TAP the chip holds the same domains in
+reset before it switches their clocks back, as at the end of BIST, and
+through rst_n the clocks switch back while rst_n holds every domain in
+reset. Either way a scan session is followed by a beat phase calibration and
+reprogramming.
+
+The BIST controller is reset by rst_n alone and keeps what the last scan
+pattern loaded. Its port enables reach the SRAMs only while the TAP's
+bist_select is high, from one TCK cycle after bist_mode rises until three
+cycles after it falls, so the functional logic keeps the SRAM ports after a
+scan session without an rst_n pulse. BIST_STATUS shows what the last pattern
+left until the next BIST start.
 
 =============== ===================================
 Signal          Pad
@@ -480,6 +505,9 @@ block arrives while the output buffer lacks      The whole block is dropped and
 room                                             counted as an output abort.
 BIST start while busy or outside bist_mode       Ignored.
 bist_mode cleared during a run                   The run stops with done clear.
-rst_n while test mode is on                      Resets every domain; the TAP and
+rst_n while test mode is on and tms is low       Resets every domain; the TAP and
                                                  its modes are kept.
+rst_n while test mode is on and tms is high      Test mode ends at once, the TAP is
+                                                 reset, and the chip starts as after
+                                                 power-up.
 ================================================ ==================================

@@ -9,25 +9,27 @@ fek_data[0] to out_data[k-1]. In BIST mode a March C- controller tests both
 ports of all nine SRAMs at core_clk and keeps the first failure for the TAP to
 read. doc/interface.rst describes the same registers as a host sees them.
 
-The chains, the netlist simulations, the power and the release timing come
-from run R8 (runs/route_r8.rst), the build of release 1.0 at commit 7c25749:
-its make signoff ran the project's own checks on its final database and
-netlist beside the whole sign-off. Figures marked R6 come from run R6
-(runs/route_r6.rst), whose RTL, constraints and chain structure are the
-same; they were not measured again on R8. Against R4 the design has 856 more
-scan flops, 388 from the sorter's registered positions (commit 0f08638) and
-468 from the split of its gather over stages 3 and 4.
+Release 1.1 is an ECO on the routed database of release 1.0 (eco/), and run
+R10 is its release build. The timing figures of shift, capture and tdo are
+included from runs/pin_timing.rst, which scripts/pin_timing writes from the
+sign-off of run R10. Every other figure here is still
+release 1.0's and names the run that made it: R8 (runs/route_r8.rst), the
+build of release 1.0 at commit 7c25749, or R6 (runs/route_r6.rst), whose
+RTL, constraints and chain structure are those of R8 and which was not
+measured again. These release 1.0 figures stand until run R10's replace them.
 
 TAP
 ---
 
 The TAP has the IEEE 1149.1 controller, with ring_clk as TCK. tms and tdi are
 sampled on the rising edge of TCK, and there is no TRST pin. Five TCK cycles
-with tms high reach Test-Logic-Reset from any state. rst_n also resets the
-TAP, but only while test mode is off, so a reset pulse inside a scan pattern
-leaves the chip in test mode. The TAP runs on a clock tree of its own from the
-ring_clk pad in every mode, and its 69 flops (R6) are the only ones that are
-not on a scan chain.
+with tms high reach Test-Logic-Reset from any state. rst_n resets the TAP
+while test mode is off, and rst_n low with tms high clears test mode itself,
+which resets the TAP in any mode. A scan session holds tms low whenever rst_n
+is low, so a reset pulse inside a scan pattern leaves the chip in test mode.
+The TAP runs on a clock tree of its own from the ring_clk pad in every mode.
+Its flops are the only ones that are not on a scan chain: 69 in release 1.0
+(R6), and tdo_enable_q and bist_select_q, which release 1.1 adds.
 
 Instructions
 ~~~~~~~~~~~~
@@ -98,19 +100,27 @@ Edge Entry to test mode or BIST mode
      domains in reset
 4    clock_select switches the fe, half and ring trees to core_clk
 6    test_mode or bist_mode rises
+7    in BIST mode, bist_select rises and lets the BIST controller's
+     port enables reach the SRAM wrappers
 ==== ================================================================
 
 On exit the mode falls at edge 2, clock_select at edge 4 and mode_hold at
-edge 6. A change from test mode straight to BIST mode drops test_mode at
-edge 2 and raises bist_mode at edge 4. TCK must keep running for these six
-edges in any state except Test-Logic-Reset. Both netlist simulations wait in
-Run-Test/Idle.
+edge 6. After BIST mode, bist_select falls at edge 5, once the controller
+has switched the SRAM ports back. A change from test mode straight to BIST
+mode drops test_mode at edge 2 and raises bist_mode at edge 4 and
+bist_select at edge 5. A change from BIST mode to test mode drops bist_mode
+at edge 2, raises test_mode at edge 4 and drops bist_select at edge 5.
+bist_select is therefore low in operation and in test mode. TCK must keep
+running until the last of these edges in any state except Test-Logic-Reset.
+Both netlist simulations wait in Run-Test/Idle.
 
-The test_mode register has no reset, because the TAP's own reset is rst_n
-gated by that register. A chip that powers up with it set leaves test mode
-through Test-Logic-Reset, which tms held high gives within 12 TCK cycles. The
-power-up sequence therefore keeps rst_n low for at least 12 TCK cycles with
-tms high (doc/integration.rst).
+test_mode_q is cleared asynchronously while rst_n is low and tms is high,
+whether TCK runs or is stopped. The TAP's own reset is rst_n gated by
+test_mode_q, so the clear also resets every other TAP register before rst_n
+rises, the sequencer, tdo_enable_q and bist_select_q included. The board
+holds tms high at power-up, the level of IEEE 1149.1's pull-up, so the chip
+always leaves power-up with test mode off and the TAP in Test-Logic-Reset,
+and TCK may stay stopped until it is needed.
 
 tdo
 ~~~
@@ -118,27 +128,30 @@ tdo
 tdo comes from a register loaded on the rising edge of TCK. It carries the bit
 that a standard TAP would drive after the following falling edge, so it
 changes half a cycle earlier than IEEE 1149.1 describes and gives the same
-bit sequence. A falling-edge tdo would be due 50 ns after the edge, with 45 ns
-of budget and 3 ns of uncertainty, which leaves 2 ns for the clock tree, the
-register and the pad into 10 pF. Those take about 5 ns, and the plan's review
-found about -2.6 ns of slack there. Launched from the rising edge, tdo has the
-whole period. R6 has +45.3 ns of setup at the slow corner and +2.1 ns of hold
-at the fast corner on tdo.
+bit sequence. Its pad is the tri-state sg13g2_IOPadTriOut30mA. The pad's
+enable, tdo_enable_q, is loaded on the same rising edge with whether the next
+state is Shift-IR or Shift-DR. tdo therefore drives in those two states only
+and is at high impedance in the other 14, and it starts and stops driving
+half a cycle early as well. A falling-edge tdo or enable would be due 50 ns
+after the edge, with 45 ns of budget and 3 ns of uncertainty, which leaves
+2 ns for the clock tree, the register and the pad into 10 pF. Those take
+about 5 ns, and the plan's review found about -2.6 ns of slack there.
+Launched from the rising edge, tdo has the whole period. Run R10 has
+|func tdo setup| of setup (|func tdo setup corner| corner) and
+|func tdo hold| of hold (|func tdo hold corner| corner) on tdo.
 
 The budget leaves the tester the last 45 ns of each TCK period, so tdo is
 guaranteed from 55 ns after a rising edge until the next rising edge, and the
-tester should strobe it in that window. scripts/scan_sim strobes
-10 ns before the next rising edge. scripts/bist_netlist strobes at the falling
-edge, 50 ns after the rising edge, which its simulation without delays allows
-but the budget does not guarantee. R6's tdo settles 6.7 ns after the edge at
-the slow corner (1.3 ns of clock tree, 0.7 ns in the register and 4.7 ns in
-the pad into 10 pF).
+tester should strobe it in that window. scripts/scan_sim strobes 10 ns before
+the next rising edge. scripts/bist_netlist strobes 90 ns after the rising
+edge, and a copy of tdo delayed to 55 ns must read the same bit there. In
+release 1.0, with the output-only pad, R6's tdo settled 6.7 ns after the edge
+at the slow corner (1.3 ns of clock tree, 0.7 ns in the register and 4.7 ns
+in the pad into 10 pF).
 
-There are two more departures from IEEE 1149.1. tdo is driven low outside
-Shift-IR and Shift-DR instead of being released, because its pad is an
-output-only cell (sg13g2_IOPadOut30mA). Several TAPs can therefore be chained
-from tdo to tdi, but they cannot share one tdo line. The chip also has no
-boundary-scan register, so it is not a compliant boundary-scan device.
+Because tdo is released outside the shift states, several TAPs can share one
+tdo line (doc/integration.rst) as well as be chained from tdo to tdi. The chip has no boundary-scan
+register, so it is not a compliant boundary-scan device.
 
 Scan
 ----
@@ -167,10 +180,11 @@ scan_en        fe1_data[1]    1 to shift, 0 to capture
 chain k input  fek_data[0]    k = 1 to 8
 chain k output out_data[k-1]  k = 1 to 8
 reset          rst_n          reset of the scan flops, held high in shift
+tms            tms            held low whenever rst_n is low
 ============== ============== ===============================================
 
 fe_clk reaches no register in test mode. The remaining inputs (fek_data[5:1]
-other than fe1_data[1], ring_din, tms and tdi) feed functional registers, so
+other than fe1_data[1], ring_din and tdi) feed functional registers, so
 they should be held steady for repeatable captures. scripts/scan_sim holds
 them at 0. out_data[15:8], out_clk and ring_dout show the state of scan flops
 (the link registers, the half_clk divider and the ring's last stage) but are
@@ -202,17 +216,26 @@ Chain Scan input   Scan output   Flops Lockup latches
 all                              5,796 50
 ===== ============ ============= ===== ===============
 
-These are R8's chains, 0.14% apart against the 2% allowed. Of the 5,796 flops,
-4,277 are on the core tree, 991 on the fe tree, 481 on the ring tree and 47 on
-the half tree. The flow writes the order, flop by flop, to
-build/flow/scan_chains.txt. The table counts the flop and lockup lines of each
-chain in R8's copy of that file, which is committed as
-views/nacalar_cic_scan_chains.txt, and the tree counts come from its tree
-column. Position 1 is the flop next to the scan input, which takes the first
-bit shifted in, and the highest position drives the scan output. make
-final-chains (scripts/check_chains) traces the chains in the final database
-and checks them against that file. On R8 it found the same lengths and 50
-latches.
+These are release 1.0's chains from R8, 0.14% apart against the 2% allowed,
+and they stand until run R10's replace them. Of the 5,796 flops, 4,277 are on
+the core tree, 991 on the fe tree, 481 on the ring tree and 47 on the half
+tree. The flow writes the order, flop by flop, to build/flow/scan_chains.txt.
+The table counts the flop and lockup lines of each chain in R8's copy of that
+file, which is committed as views/nacalar_cic_scan_chains.txt, and the tree
+counts come from its tree column. Position 1 is the flop next to the scan
+input, which takes the first bit shifted in, and the highest position drives
+the scan output. make final-chains (scripts/check_chains) traces the chains
+in the final database and checks them against that file. On R8 it found the
+same lengths and 50 latches.
+
+Release 1.1 adds the 64 spare flops of doc/integration.rst to the chains.
+eco/edit.tcl puts each one on the chain right after a host flop whose
+successor is on the same tree, takes the host's clock and scan enable, and
+keeps every chain within eight spares of the chain with the fewest. It
+writes release 1.1's order to build/eco/flow/scan_chains.txt, which make
+final-chains then checks against the ECO's final database. A spare flop
+(spare_ROW_COLUMN_sdfrbpq_1_INDEX) has its D tied low and its RESET_B tied
+high, so it shifts like any scan flop and captures 0.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -223,7 +246,8 @@ two flops. Its enable is the clock of the flop before it, and it is open while
 that clock is low, so the flop after it still takes the old bit when its own
 tree runs up to half a shift period late. A latch adds no bit to the chain,
 so the lengths above count flops only. The chain file lists each latch after
-the flop whose clock it takes.
+the flop whose clock it takes. The spare flops add no latch, because each
+sits between two flops of one tree and takes the clock of the first.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -231,67 +255,85 @@ Shift and capture
 Shift runs at 25 MHz (40 ns) and capture at 50 MHz (20 ns), both on the
 core_clk pad. The three tree muxes sit together near that pad and their trees
 are balanced against each other, because the scan inputs land on the fe tree
-and the scan outputs leave from the half tree. sdc/shift.sdc and
-sdc/capture.sdc time the tester's pins against core_clk at its pad with the
-budgets of the front-end ports and the link.
+and the scan outputs leave from the half tree. eco/sdc/shift.sdc and
+eco/sdc/capture.sdc time the tester's pins against core_clk at its pad.
 
-============================ ========================== ================== ==================
-Pins                         Budget                     R6, shift          R6, capture
-============================ ========================== ================== ==================
-fe1_data to fe8_data         change 1.0 to 5.6 ns after +31.0 ns setup,    +11.6 ns setup,
-                             a rising edge              +0.085 ns hold     +0.085 ns hold
-out_data[7:0]                valid 6.8 ns before the    +23.2 ns setup,    +3.8 ns setup,
-                             next rising edge, no       +2.8 ns hold       +2.8 ns hold
+============================ ===================================================
+Pins                         Budget
+============================ ===================================================
+fe1_data to fe8_data,        change 1.0 to 5.6 ns after a rising edge
+scan_en (fe1_data[1])
+out_data[7:0]                valid 6.8 ns before the next rising edge, no
                              change before the edge
-============================ ========================== ================== ==================
+============================ ===================================================
 
-Each figure is the worst of the three corners in R6's sign-off, over the paths
-that start at those input pins or end at those output pins. Setup is worst at
-the slow corner, out_data hold at the fast corner, and input hold at the slow
-corner, on the scan input fe3_data[0] at the SCD pin of its first flop.
-Between registers, R6 has +6.396 ns of setup in shift and +5.256 ns in capture
-at the slow corner, and +0.032 ns of hold in both at the fast corner.
-Sign-off's worst capture setup, +2.668 ns, is the output budget of
-out_data[11], which the tester masks in test mode. The scan inputs alone have
-+31.9 ns of setup in shift, so a scan input that changes at the falling edge,
-20 ns after the rising edge as in scripts/scan_sim, still meets setup by about
-17.5 ns at the slow corner.
+The table below gives run R10's worst slack for each group of pins, with the
+corner in parentheses, over the paths that start at those input pins or end
+at those output pins. The scan_en row covers its path from the pad through
+the AND gate and the buffer tree to the SCE pin of every scan flop. The
+worst paths, with their pins and endpoints, are listed in
+runs/pin_timing.rst.
 
-scan_en is held constant by case analysis in both modes, so sign-off never
-times its change through the buffer tree to the 5,796 SCE pins.
-scripts/scan_sim changes it 10 ns before the capture edge and 20 ns before the
-next shift edge, in a simulation without delays. Until a run times it, a test
-program should give scan_en a whole shift period on either side of the
-capture edge.
+.. include:: ../runs/pin_timing.rst
+   :start-after: .. begin test pin table
+   :end-before: .. end test pin table
+
+Between registers, over every path and from the scan inputs into the SCD pins,
+run R10 has these slacks.
+
+.. include:: ../runs/pin_timing.rst
+   :start-after: .. begin test figure table
+   :end-before: .. end test figure table
+
+Every path also covers out_data[15:8], which the tester masks in test mode,
+so its capture setup can be below the figure of out_data[7:0]. The scan
+inputs alone have |shift scan inputs setup| of setup in shift, so a scan
+input that changes at the falling edge, 20 ns after the rising edge as in
+scripts/scan_sim, still meets setup by |shift scan inputs at the falling edge|
+at the |shift scan inputs at the falling edge corner| corner.
+
+scan_en has the budget of the other tester inputs. It falls 1.0 to 5.6 ns
+after the last shift edge of a pattern and rises 1.0 to 5.6 ns after the
+capture edge, so a pattern needs no extra cycle around its capture.
+scripts/scan_sim, which runs without delays, changes it 10 ns before the
+capture edge and 20 ns after it.
 
 rst_n in test mode
 ~~~~~~~~~~~~~~~~~~
 
 In test mode rst_n drives the asynchronous reset of every scan flop that has
-one, 5,249 of the 5,796 in R6. The other 547, such as the SRAM read capture
-registers and the half_clk divider, have no reset. rst_n does not reset the
-TAP, and the soft reset bits of the control register reach no flop even when
-a pattern loads them with 1. rst_n must stay high through shift, or the flops
-that it reaches hold their reset values and break the chains. It can be
-pulsed low between scan_en falling and the capture edge. The constraints bound
-its path by one core_clk period, so it should rise at least one period before
-the next core_clk edge. scripts/scan_sim, without delays, releases it 5 ns
-before the capture edge.
+one, 5,249 of the 5,796 in release 1.0 (R6). The other 547, such as the SRAM
+read capture registers and the half_clk divider, have no reset, and the
+spare flops of release 1.1 have their reset tied high. rst_n does not reset
+the TAP while tms is low, and the soft reset bits of the control register
+reach no flop even when a pattern loads them with 1. rst_n must stay high
+through shift, or the flops that it reaches hold their reset values and break
+the chains. It can be pulsed low between scan_en falling and the capture
+edge, with tms low, because rst_n low with tms high ends test mode at once.
+The constraints bound its path by one core_clk period, so it should rise at
+least one period before the next core_clk edge. scripts/scan_sim, without
+delays, releases it 5 ns before the capture edge.
 
 Leaving test mode
 ~~~~~~~~~~~~~~~~~
 
-TEST_MODE = 00, or Test-Logic-Reset, leaves test mode. test_mode falls first,
-while mode_hold still holds the input, core, output and ring domains in reset,
-and those domains come out of reset with their reset values. The BIST
-controller is reset by rst_n alone, so it keeps whatever the last pattern
-loaded. A BIST enable or write bit left set stays on the SRAMs' BIST pins
-once the clock gate closes, and a busy bit loaded in the idle state keeps the
-controller running (doc/design_review.rst, F4). A scan session therefore ends with rst_n pulsed low while test mode
-is still on, as the bench's test=scan_shift does, before TEST_MODE is cleared.
-The SRAMs are clocked in shift and see whatever the scan flops drive, so
-their contents are unknown afterwards. BIST does not depend on them, since its
-first element writes every word.
+TEST_MODE = 00, or Test-Logic-Reset, leaves test mode in six TCK edges.
+test_mode falls first, while mode_hold still holds the input, core, output
+and ring domains in reset, and those domains come out of reset with their
+reset values. rst_n low with tms high leaves test mode at once. It resets the
+TAP, whose sequencer drops clock_select and mode_hold while rst_n holds every
+domain in reset, and the chip then starts from rst_n as after power-up.
+
+A scan session needs no rst_n pulse at its end. The BIST controller is reset
+by rst_n alone, so it keeps whatever the last pattern loaded, and a busy bit
+can keep its clock gate open after test mode. Its two port enables reach
+the SRAM wrappers only through bist_select, which is low in test mode and in
+operation, and each wrapper takes its BIST_EN, BIST_MEN and compare from
+them. Nothing the chains left in the controller therefore takes an SRAM port
+from the functional logic. BIST_STATUS shows what the last pattern left
+until the next BIST start. The SRAMs are clocked in shift and see whatever
+the scan flops drive, so their contents are unknown afterwards. BIST does not
+depend on them, since its first element writes every word.
 
 BIST
 ----
@@ -306,7 +348,8 @@ and TCK at up to 10 MHz. fe_clk is not needed.
 2. Select TEST_MODE and write 10 (bist_mode in bit 1). From edge 6 after
    Update-DR, bist_mode holds the input, core, output and ring domains in
    reset and the fe and half trees carry core_clk to the SRAM ports that they
-   clock.
+   clock. From edge 7, bist_select lets the controller reach the SRAMs' BIST
+   pins.
 3. Select BIST_CTRL and write 1. The start is taken at Update-DR only if
    bist_mode is already in effect and no run is busy. Otherwise it is
    dropped.
@@ -340,10 +383,10 @@ from the edge that takes the start to the edge that sets done, 38.5 us at
 7.5 ns. The start reaches the controller through a two-stage synchronizer on
 core_clk, and done reaches the TAP through another on TCK, which adds two or
 three cycles of each clock, about 0.3 us in all. Reading BIST_STATUS 38.8 us
-after Update-DR of BIST_CTRL therefore finds done set. The bench's test=bist
-measured 38.4 us from the first SRAM access to the last (38,429 ns, the
-window of R8's power check of the BIST load), which is the 5,124 cycles
-between the first and the last operation.
+after Update-DR of BIST_CTRL therefore finds done set. On release 1.0 the
+bench's test=bist measured 38.4 us from the first SRAM access to the last
+(38,429 ns, the window of R8's power check of the BIST load), which is the
+5,124 cycles between the first and the last operation.
 
 Results
 ~~~~~~~
@@ -375,15 +418,14 @@ other        1    1    fail, with the memory, port and address of the
                        first failing read in bits 14:2
 ============ ==== ==== ==================================================
 
-scripts/bist_netlist (make final-bist) ran these cases on R8's final netlist
-through the TAP, with stuck bits planted in the bench's SRAM models::
+scripts/bist_netlist (make final-bist) ran these cases through the TAP on
+R8's final netlist of release 1.0, with stuck bits planted in the bench's
+SRAM models::
 
    clean: BIST_STATUS 0001
    FIFO 6 bit 17 stuck at 0 at 5C: BIST_STATUS 2e17
    output buffer port B bit 12 stuck at 1 at E1: BIST_STATUS 70e3
    BIST NETLIST PASS
-
-
 
 ======================================== =========== ====== ==== =======
 Case                                     BIST_STATUS Memory Port Address
@@ -412,47 +454,47 @@ Examples
 
 Each example repeats what a script drives, cycle by cycle. A TCK cycle ends
 with the rising edge that samples tms and tdi. The tdo column gives the value
-after that edge, which the host strobes during the next cycle.
+after that edge, which the host strobes during the next cycle, and Z marks
+high impedance.
 
 Test mode entry
 ~~~~~~~~~~~~~~~
 
 scripts/scan_sim (make final-scan-sim) enters test mode this way, at a TCK
 period of 100 ns, with tms and tdi changed 50 ns before each rising edge and
-tdo strobed 10 ns before it.
+tdo strobed 10 ns before it. Before cycle 1, rst_n is low with tms high for
+300 ns and TCK stopped, and rst_n rises 100 ns before the cycle starts.
 
 ========== === === ===== ========================= ===
 TCK cycle  tms tdi rst_n TAP state after the edge  tdo
 ========== === === ===== ========================= ===
-1 to 6     1   0   0     Test-Logic-Reset          0
-7          0   0   0     Test-Logic-Reset (reset)  0
-8 to 23    1   0   0     Test-Logic-Reset          0
-24 to 29   1   0   1     Test-Logic-Reset          0
-30         0   0   1     Run-Test/Idle             0
-31         1   0   1     Select-DR-Scan            0
-32         1   0   1     Select-IR-Scan            0
-33         0   0   1     Capture-IR                0
-34         0   0   1     Shift-IR                  1
-35         0   0   1     Shift-IR                  0
-36         0   1   1     Shift-IR                  0
-37         0   0   1     Shift-IR                  0
-38         1   0   1     Exit1-IR                  0
-39         1   0   1     Update-IR (TEST_MODE)     0
-40         0   0   1     Run-Test/Idle             0
-41         1   0   1     Select-DR-Scan            0
-42         0   0   1     Capture-DR                0
-43         0   0   1     Shift-DR                  0
-44         0   1   1     Shift-DR                  0
-45         1   0   1     Exit1-DR                  0
-46         1   0   1     Update-DR                 0
-47 to 54   0   0   1     Run-Test/Idle             0
+1 to 6     1   0   1     Test-Logic-Reset          Z
+7          0   0   1     Run-Test/Idle             Z
+8          1   0   1     Select-DR-Scan            Z
+9          1   0   1     Select-IR-Scan            Z
+10         0   0   1     Capture-IR                Z
+11         0   0   1     Shift-IR                  1
+12         0   0   1     Shift-IR                  0
+13         0   1   1     Shift-IR                  0
+14         0   0   1     Shift-IR                  0
+15         1   0   1     Exit1-IR                  Z
+16         1   0   1     Update-IR (TEST_MODE)     Z
+17         0   0   1     Run-Test/Idle             Z
+18         1   0   1     Select-DR-Scan            Z
+19         0   0   1     Capture-DR                Z
+20         0   0   1     Shift-DR                  0
+21         0   1   1     Shift-DR                  0
+22         1   0   1     Exit1-DR                  Z
+23         1   0   1     Update-DR                 Z
+24 to 32   0   0   1     Run-Test/Idle             Z
 ========== === === ===== ========================= ===
 
-Cycles 35 to 38 shift in the code 0010 as 0, 1, 0, 0, bit 0 first, while tdo
-returns the captured 0001 as 1, 0, 0, 0. Cycles 44 and 45 shift in 1 and then
-0, which writes TEST_MODE = 01, and tdo returns 00, the request last written. rst_n rises between cycles 23 and 24. mode_hold rises at the edge of
-cycle 48, clock_select at cycle 50 and test_mode at cycle 52. scripts/scan_sim
-then writes TEST_MODE = 01 again and reads back 01 before it starts shifting.
+Cycles 12 to 15 shift in the code 0010 as 0, 1, 0, 0, bit 0 first, while tdo
+returns the captured 0001 as 1, 0, 0, 0. Cycles 21 and 22 shift in 1 and then
+0, which writes TEST_MODE = 01, and tdo returns 00, the request last written.
+mode_hold rises at the edge of cycle 25, clock_select at cycle 27 and
+test_mode at cycle 29. scripts/scan_sim then writes TEST_MODE = 01 again and
+reads back 01 before it starts shifting, and holds tms low from there on.
 
 Scan shift and capture
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -470,11 +512,12 @@ Time   Action
 40 ns  core_clk falls, and the next cycle starts
 ====== =====================================================================
 
-A pattern takes 725 shift cycles in R8, the length of the longest chains
-(chains 1, 2, 5 and 7). Loading and unloading overlap, so the strobe in cycle
-n reads the last capture while the input in cycle n loads the next pattern. A
-chain of L flops gets 725 - L leading padding bits of 0, so chains 3, 4, 6
-and 8 (724 flops) get one. The table gives a longest and a shortest chain.
+With release 1.0's chains (R8) a pattern takes 725 shift cycles, the length
+of the longest chains (chains 1, 2, 5 and 7). Loading and unloading overlap,
+so the strobe in cycle n reads the last capture while the input in cycle n
+loads the next pattern. A chain of L flops gets 725 - L leading padding bits
+of 0, so chains 3, 4, 6 and 8 (724 flops) get one. The table gives a longest
+and a shortest chain.
 
 ========== ================== ================== ================== ==================
 Cycle      Into chain 1 (725) Into chain 3 (724) Out of chain 1     Out of chain 3
@@ -497,12 +540,12 @@ Time   Action
 30 ns  fe1_data[1] rises to 1, and the next shift cycle starts
 ====== =====================================================================
 
-In the pattern that pulses rst_n, rst_n is low from 5 to 15 ns, core_clk
-rises at 20 ns and falls at 30 ns, and fe1_data[1] rises at 40 ns. On R8's
-final netlist the script shifted a flush of 789 cycles (the longest chain and
-64), four random patterns, an all-ones pattern with rst_n pulsed in its
-capture, and a final unload, and compared 29,496 bits at the pins without an
-error::
+In the pattern that pulses rst_n, rst_n is low from 5 to 15 ns with tms low,
+core_clk rises at 20 ns and falls at 30 ns, and fe1_data[1] rises at 40 ns.
+On R8's final netlist of release 1.0 the script shifted a flush of 789
+cycles (the longest chain and 64), four random patterns, an all-ones pattern
+with rst_n pulsed in its capture, and a final unload, and compared 29,496
+bits at the pins without an error::
 
    scan_sim: chain 1, 725 flops, 0 wrong bits in flush, loads and unloads
    ...
@@ -514,18 +557,22 @@ error::
 BIST run
 ~~~~~~~~
 
-scripts/bist_netlist (make final-bist) runs BIST on the final netlist with
+scripts/bist_netlist (make final-bist) first walks a flat copy of the
+netlist through all 16 TAP states in Icarus, with tdo strobed 10 ns before
+each rising edge, and needs tdo driven in Shift-IR and Shift-DR and at high
+impedance in every other state. It then runs BIST on the netlist with
 core_clk at 7.5 ns and TCK at 100 ns. It changes tms and tdi on the falling
-edge of TCK. It holds rst_n low for 300 ns with tms high, releases it, and
-then clocks three TCK cycles with tms high and one with tms low, which leaves
-the TAP in Run-Test/Idle with IDCODE selected. Every scan starts and ends there.
+edge of TCK and strobes tdo 40 ns later, 90 ns after the rising edge. It
+holds rst_n low for 300 ns with tms high, releases it, and then clocks three
+TCK cycles with tms high and one with tms low, which leaves the TAP in
+Run-Test/Idle with IDCODE selected. Every scan starts and ends there.
 
 An instruction scan takes 10 TCK cycles with tms = 1100 0001 10. tdi carries
 the code, bit 0 first, in cycles 5 to 8, and tdo returns 1000 there. A data
 scan of n bits takes n + 5 cycles with tms = 100, then n - 1 zeros, then 110.
 tdi carries the data in cycles 4 to n + 3, and tdo returns the captured value
-there. Both strings below are bit 0 first, and an idle cycle is one in
-Run-Test/Idle with tms = 0.
+there. In the other cycles tdo is at high impedance. Both strings below are
+bit 0 first, and an idle cycle is one in Run-Test/Idle with tms = 0.
 
 ==== ================= ============================ ====================================
 Step Scan              tdi                          tdo
@@ -553,23 +600,32 @@ beat phase and programs the regions again.
 What was run
 ------------
 
-On R8's final database and netlist, make final-checks, inside R8's make
-signoff, ran final-chains, final-scan-sim, final-xcheck and final-bist with
-the floorplan, hold share and power checks, and all passed (12 of 12 with
-the rejections). Each rejection target saw its check fail as it must on a
-damaged copy. Both simulations run without delays. Sign-off of R8 timed the
-shift, capture, bist and tap modes on extracted parasitics.
-The bench's test=tap, test=bist and test=scan_shift runs cover the same
-sequences on the RTL.
+Beside the whole sign-off, make signoff runs make eco-checks on the ECO's
+final database and netlist. That runs final-chains, final-scan-sim,
+final-xcheck and final-bist with the floorplan, hold share and power checks,
+and each rejection target, which must see its check fail on a damaged copy.
+For release 1.1 these include a netlist without the test_mode clear
+(scripts/xcheck), one with the output-only tdo pad (the TAP walk) and a tdo
+strobe at 50 ns (scripts/bist_netlist). scripts/xcheck starts test_mode_q at
+0, unknown and 1, the last two with TCK stopped, tms high and rst_n low, and
+needs every TAP mode register at 0 when rst_n rises. Both simulations of the
+chains and of BIST run without delays. Sign-off times the shift, capture,
+bist and tap modes on extracted parasitics. The bench's test=tap, test=bist,
+test=chip_reset and test=scan_shift runs cover the same sequences on the RTL
+and on the final netlist, test=scan_shift with a session that loads every
+chain with ones and leaves test mode without an rst_n pulse.
+
+On release 1.0, R8's make final-checks passed all of its checks (12 of 12
+with the rejections). That stands until run R10 gives release 1.1's result.
 
 These are not covered by any run:
 
 - There is no ATPG pattern set and no fault coverage figure. The chain file
   and the final netlist are the inputs for one.
-- The change of scan_en is not timed, as described under shift and capture.
-- No simulation starts with the TAP's test_mode register set. scripts/xcheck
-  starts it at 0, and scripts/scan_sim starts it at one random value.
 - Neither sequence was simulated with delays from the extracted parasitics.
-- BIST at 133.3 MHz rests on sign-off's timing of R8 (bist mode +0.482 ns
-  of setup at the slow corner, no pin over its slew or capacitance limit),
-  not on a simulation with delays.
+- BIST at 133.3 MHz rests on sign-off's timing, not on a simulation with
+  delays. Release 1.0's figure is +0.482 ns of setup in bist mode at the slow
+  corner (R8), with no pin over its slew or capacitance limit.
+
+.. include:: ../runs/pin_timing.rst
+   :start-after: .. Figures for running text, such as |func tdo setup| and |shift registers hold corner|

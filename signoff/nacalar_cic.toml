@@ -206,7 +206,7 @@ reason = "bist_mode from the TAP's sequencer into core_clk; held by case analysi
 scheme = "static"
 from = ["u_core/u_tap/bist_select_q*"]
 modes = ["tap"]
-reason = "bist_select changes only in the mode sequencer's steps, while the BIST controller is idle with its port enables and compare strobe low: it rises with bist_mode before any start and falls two TCK cycles after bist_mode, once the controller has switched the ports back, so no SRAM pin or mismatch flag that it gates changes with it"
+reason = "bist_select changes only in the mode sequencer's steps, while the BIST controller is idle with its port enables and compare strobe low: it rises one TCK cycle after bist_mode, before any start, and falls three TCK cycles after bist_mode, once the controller has switched the ports back, so no SRAM pin or mismatch flag that it gates changes with it"
 
 # BIST pins of the FIFOs' write ports outside bist mode
 [[crossing]]
