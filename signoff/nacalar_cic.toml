@@ -292,9 +292,11 @@ built = "$layout/../views/nacalar_cic_scan_chains.txt"
 committed = "views/sdc/*.sdc"
 built = "$layout/../views/sdc/*.sdc"
 
-# The ECO keeps release 1.0's pins, outline and placement. It takes out the
-# fillers where new cells go, changes the tdo pad's master in place, and
-# removes the tie cell that held test_mode's reset pin high.
+# The ECO keeps release 1.0's pins, outline and placement. It changes the
+# tdo pad's master in place (counted as resized) and puts fillers back
+# around its new cells.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["pins", "outline", "placement"]
+except = ["u_core.u_tap.test_mode_q$_SDFFE_PP0P__2148"]
+reason = "the tie cell that held test_mode's reset pin high goes, since that pin now takes the clear of finding F2 (rst_n low with tms high)"
