@@ -51,7 +51,7 @@ $(ECO)/release_1.0.ok: $(BUILD)/6_final.odb eco/release_1.0.sha256
 # antennas. Sessions that read constraints get eco/sdc in place of sdc/.
 ECO_FLOW := $(ECO)/flow
 ECO_THREADS := $(ROUTE_THREADS)
-ECO_EDIT_SCRIPTS := eco/edit.tcl eco/spares.tcl eco/session.tcl flow/setup.tcl flow/eco_route.tcl
+ECO_EDIT_SCRIPTS := eco/edit.tcl eco/cone.py eco/spares.tcl eco/session.tcl flow/setup.tcl flow/eco_route.tcl
 ECO_SCRIPTS := eco/session.tcl flow/setup.tcl flow/eco_parasitics.tcl flow/eco_correlate.tcl flow/eco.tcl \
   flow/eco_route.tcl $(sort $(wildcard sdc/*.sdc eco/sdc/*.sdc))
 
@@ -63,15 +63,16 @@ run() { script=$$1; shift; env BUILD=$(ECO_FLOW) NUM_CORES=$(ECO_THREADS) SCRIPT
 endef
 
 # Edits and their routing, which read no constraints
-$(ECO)/edit.sig: $(ECO)/release_1.0.ok FORCE
+$(ECO)/edit.sig: $(ECO)/release_1.0.ok $(ECO)/synth.done FORCE
 	@mkdir -p $(ECO)
-	@{ sha256sum $(ECO_EDIT_SCRIPTS) $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt; \
+	@{ sha256sum $(ECO_EDIT_SCRIPTS) $(BUILD)/6_final.odb $(BUILD)/scan_chains.txt $(ECO)/synth/synth.v; \
 	  echo '$(ECO_THREADS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_FLOW)/edit_routed.odb: $(ECO)/edit.sig
 	@set -e; mkdir -p $(ECO_FLOW); rm -f $(ECO_FLOW)/eco_edit.log; $(call eco_run,eco_edit.log); \
 	cp $(BUILD)/6_final.odb $(ECO_FLOW)/start.odb; \
-	run eco/edit.tcl CORNERS=slow CHAINS=$(BUILD)/scan_chains.txt; \
+	eco/cone.py $(ECO)/synth/synth.v nacalar_tap tdo_enable_q $(ECO_FLOW)/tdo_enable_cone.tcl; \
+	run eco/edit.tcl CORNERS=slow CHAINS=$(BUILD)/scan_chains.txt CONE=$(ECO_FLOW)/tdo_enable_cone.tcl; \
 	run flow/eco_route.tcl CORNERS=slow ECO_BASE=start; \
 	run eco/spares.tcl
 	cp $(ECO_FLOW)/eco_routed.odb $@

@@ -169,14 +169,36 @@ foreach net $held_nets {
   $net setDoNotTouch 1
 }
 
+# The enable's next state is the cone that synthesis of the 1.1 RTL gives it
+# (eco/cone.py), copied gate for gate onto the state register. Any other
+# form of "next state is Shift-IR or Shift-DR" differs from it outside the
+# state register's one-hot codes, where the equivalence check looks too.
 set tdo_flop [find_one {u_core/u_tap/tdo_q*} sg13g2_dfrbpq*]
-set shift_dr [find_one {u_core/u_tap/state_q\[2\]*} sg13g2_dfrbpq*]
-set shift_ir [find_one {u_core/u_tap/state_q\[13\]*} sg13g2_dfrbpq*]
-set enable_next [new_cell sg13g2_or2_1 u_core/u_tap/tdo_enable_gate [beside $tdo_flop]]
-connect $enable_next A [net_of $shift_dr D]
-connect $enable_next B [net_of $shift_ir D]
-set enable_next_net [new_net u_core/u_tap/tdo_enable_next]
-connect $enable_next X $enable_next_net
+set cone_nets {}
+proc cone_net {reference} {
+  lassign [split $reference :] kind name pin
+  if {$kind eq "cone"} {
+    if {![dict exists $::cone_nets $name]} {
+      dict set ::cone_nets $name [new_net u_core/u_tap/tdo_enable_cone_n$name]
+    }
+    return [dict get $::cone_nets $name]
+  } elseif {$kind eq "flop"} {
+    return [net_of [find_one [string map {[ \\[ ] \\]} u_core/u_tap/$name]] $pin]
+  } elseif {$kind eq "port" && $name eq "tms"} {
+    return $::tms_net
+  }
+  error "ECO: cannot connect $reference of the tdo enable's cone"
+}
+proc cell {master index connections} {
+  set inst [new_cell $master u_core/u_tap/tdo_enable_cone_$index [beside $::tdo_flop]]
+  foreach {pin reference} $connections {
+    connect $inst $pin [cone_net $reference]
+  }
+}
+proc result {reference} {
+  set ::enable_next_net [cone_net $reference]
+}
+source $::env(CONE)
 set enable_flop [new_cell sg13g2_dfrbpq_1 u_core/u_tap/tdo_enable_q [beside $tdo_flop]]
 connect $enable_flop D $enable_next_net
 connect $enable_flop CLK [net_of $tdo_flop CLK]
@@ -431,7 +453,12 @@ for {set row 0} {$row < $regions} {incr row} {
             continue
           }
           set distance [expr {hypot($host_x - $x, $host_y - $y)}]
-          if {$host eq "" || $distance < [lindex $host 0]} {
+          if {$host ne "" && $distance >= [lindex $host 0]} {
+            continue
+          }
+          # Its clock leaf and scan enable net may have taken a spare already
+          set candidate_inst [dict get $plain_names $name]
+          if {[load_count [net_of $candidate_inst CLK]] < 8 && [load_count [net_of $candidate_inst SCE]] < 8} {
             set host [list $distance {*}$candidate]
           }
         }
@@ -486,6 +513,77 @@ dict for {chain elements} $chains {
   }
 }
 close $chain_file
+
+# Fanout of the scan enable tree and of the nets that took new loads
+# Timed in shift and capture from this release on, the scan enable tree
+# shows two nets over the limit of 8 that release 1.0 already had, and the
+# spare flops and the tdo enable's cone add loads elsewhere. A net over 8
+# hands the loads of its upper half, by place, to a buf_4 beside them.
+proc split_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    return 0
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  if {[llength $moved] > 8} {
+    error "ECO: [$net getName] has [llength $loads] loads"
+  }
+  set x 0
+  set y 0
+  foreach load $moved {
+    incr x [lindex $load 0]
+    incr y [lindex $load 1]
+  }
+  set count [llength $moved]
+  incr ::split_index
+  set buffer [new_cell sg13g2_buf_4 eco_fanout_$::split_index [list [expr {$x / $count}] [expr {$y / $count}]]]
+  set buffer_net [new_net eco_fanout_net_$::split_index]
+  foreach load $moved {
+    set iterm [lindex $load 2]
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    $iterm disconnect
+    connect $inst $pin $buffer_net
+  }
+  connect $buffer A $net
+  connect $buffer X $buffer_net
+  return 1
+}
+set split_index 0
+set checked {}
+set scan_enable [net_of [find_one scan_enable_gate] X]
+set pending [list $scan_enable]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend checked $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
+      lappend pending [net_of $inst X]
+    }
+  }
+}
+foreach net [dict values $cone_nets] {
+  lappend checked $net
+}
+foreach inst [$block getInsts] {
+  if {[string match u_core/u_tap/* [$inst getName]] && [string match sg13g2_dfrbpq* [[$inst getMaster] getName]]} {
+    lappend checked [net_of $inst Q] [net_of $inst RESET_B]
+  }
+}
+lappend checked $tms_net $rst_net
+set split 0
+foreach net [lsort -unique $checked] {
+  incr split [split_net $net]
+}
+puts "ECO: $split nets over a fanout of 8 split by a buffer"
 
 # Legal places for the new cells, every start cell held
 foreach inst [$block getInsts] {
