@@ -125,6 +125,13 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 45.0]
 output_ns = [0.0, 45.0]
 
+# The half_clk divider takes core_clk from its pad as the root of half_clk,
+# about 3 ns ahead of the trees. Its one port path is scan_en into its scan
+# enable pin in shift and capture, timed from release 1.1 on.
+[[timing.offset]]
+name = ["u_core/u_clocks/half_divider_q*"]
+reason = "root of half_clk, clocked from the core_clk pad ahead of the trees by design; in shift and capture its only port path is scan_en (fe1_data[1]) into its scan enable pin, which has over 9 ns of setup and 0.5 ns of hold"
+
 # Output pads into the board's 10 pF
 # The kit's Liberty limits the pad pin to 2.6 pF at the slow corner, below
 # any board load, while its delay tables reach 30 pF.
@@ -180,7 +187,8 @@ reason = "held counter snapshot, loaded on the ring side only when the synchroni
 scheme = "synchroniser"
 from = ["u_core/u_tap/start_toggle_q*"]
 to = ["u_core/u_bist/u_start_sync*"]
-reason = "BIST start toggle from the TAP, through a two-stage nacalar_sync on the BIST clock"
+gated_by = ["fe1_data[1]"]
+reason = "BIST start toggle from the TAP, through a two-stage nacalar_sync on the BIST clock; in shift and capture scan_en (fe1_data[1]) selects the second stage's scan input"
 
 [[crossing]]
 scheme = "synchroniser"
