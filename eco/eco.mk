@@ -81,7 +81,7 @@ $(ECO_FLOW)/edit_routed.odb: $(ECO)/edit.sig
 $(ECO)/eco.sig: $(ECO)/edit.sig FORCE
 	@{ sha256sum $< $(ECO_SCRIPTS); echo '$(ECO_THREADS) $(ECO_STEPS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_FLOW)/6_final.odb: $(ECO)/eco.sig | $(ECO_FLOW)/edit_routed.odb
+$(ECO_FLOW)/rounds.odb: $(ECO)/eco.sig | $(ECO_FLOW)/edit_routed.odb
 	@set -e; rm -f $(ECO_FLOW)/eco.log; $(call eco_run,eco.log); \
 	slack() { out=$(abspath $(ECO_FLOW))/$$1; status=0; \
 	  /usr/bin/time -f "sign-off slack$$2: %e s" signoff run signoff/nacalar_cic.toml --only slack \
@@ -126,6 +126,20 @@ $(ECO_FLOW)/6_final.odb: $(ECO)/eco.sig | $(ECO_FLOW)/edit_routed.odb
 	  run flow/eco.tcl MODE=$$mode CORNERS=$$corner REPAIR=hold; \
 	done; done; \
 	run flow/eco_route.tcl CORNERS=slow ECO_BASE=eco_round1
+	cp $(ECO_FLOW)/eco_routed.odb $@
+
+# The scan enable tree's buffers over their capacitance limit in shift, on
+# the parasitics of round 2, and the route of their nets
+$(ECO)/final.sig: $(ECO)/eco.sig FORCE
+	@{ sha256sum $< eco/scan_enable_rules.tcl; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_FLOW)/6_final.odb: $(ECO)/final.sig | $(ECO_FLOW)/rounds.odb
+	@set -e; rm -f $(ECO_FLOW)/eco_final.log; $(call eco_run,eco_final.log); \
+	export SIGNOFF_PARASITICS=$(abspath $(ECO_FLOW))/eco_signoff2/parasitics; \
+	cp $(ECO_FLOW)/rounds.odb $(ECO_FLOW)/eco.odb; \
+	cp $(ECO_FLOW)/rounds.odb $(ECO_FLOW)/eco_rounds.odb; \
+	run eco/scan_enable_rules.tcl CORNERS=slow; \
+	run flow/eco_route.tcl CORNERS=slow ECO_BASE=eco_rounds
 	cp $(ECO_FLOW)/eco_routed.odb $@
 
 # Stream, seal ring and fill, as for release 1.0

@@ -1,6 +1,6 @@
 # Timing by mode, the exceptions table and the timing at the pins of a sign-off run, for runs/
 
-# RUN names the run in runs/runs.rst, such as R10, in every file. REPORTS_OUT
+# RUN names the run in runs/runs.rst, such as R11, in every file. REPORTS_OUT
 # puts a trial elsewhere.
 SIGNOFF_OUT ?= build/signoff/nacalar_cic
 RUN ?=
@@ -10,7 +10,7 @@ PIN_TIMING_OPTIONS ?= --scan-enable-timed
 
 .PHONY: reports reports-rejects pin-timing-rejects
 reports:
-	@test -n "$(RUN)" || { echo "reports: name the run with RUN, as in make reports RUN=R10"; exit 1; }
+	@test -n "$(RUN)" || { echo "reports: name the run with RUN, as in make reports RUN=R11"; exit 1; }
 	scripts/timing_report $(SIGNOFF_OUT) $(REPORTS_OUT)/timing_modes.rst --run $(RUN)
 	scripts/exceptions_table $(SIGNOFF_OUT) $(REPORTS_OUT)/exceptions.rst --run $(RUN)
 	scripts/pin_timing $(SIGNOFF_OUT) $(REPORTS_OUT)/pin_timing.rst --run $(RUN) $(PIN_TIMING_OPTIONS)
