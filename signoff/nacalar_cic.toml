@@ -306,5 +306,5 @@ built = "$layout/../views/sdc/*.sdc"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["pins", "outline", "placement"]
-except = ["u_core.u_tap.test_mode_q$_SDFFE_PP0P__2148"]
-reason = "the tie cell that held test_mode's reset pin high goes, since that pin now takes the clear of finding F2 (rst_n low with tms high)"
+except = ["u_core.u_tap.test_mode_q$_SDFFE_PP0P__2148", "u_core.fanout14080"]
+reason = "the tie cell that held test_mode's reset pin high goes, since that pin now takes the clear of finding F2 (rst_n low with tms high); the scan enable buffer u_core.fanout14080, a buf_1 of release 1.0 that drives 361.5 fF against 300 in shift once scan_en is timed (finding F3), takes buf_4, which legalization puts one row (3.78 um) higher"
