@@ -8,11 +8,12 @@ doc/interface.rst, and the test floor's procedures are in doc/test_notes.rst.
 
 Release 1.1 is an ECO on the routed database of release 1.0 (eco/). It keeps
 release 1.0's pins, outline and placement, and adds its cells beside them.
-Run R10 is its release build, and the pin timing under Clocks is included
-from runs/pin_timing.rst, which scripts/pin_timing writes from run R10's
-sign-off. The physical, power and drop figures are still release 1.0's, from
-run R8 (runs/route_r8.rst, doc/release_notes.rst), with a core of 1,705 um in
-a die of 2,680 um, and they stand until run R10's replace them.
+Run R11 is its release build, and the pin timing under Clocks is included
+from runs/pin_timing.rst, which scripts/pin_timing writes from run R11's
+sign-off. R11's static drop at the BIST load is 1.19% (14.2 mV), against
+release 1.0's 1.18% (R8); the other power and drop figures below are release
+1.0's, from run R8 (runs/route_r8.rst, doc/release_notes.rst), with a core of
+1,705 um in a die of 2,680 um, which the ECO keeps.
 flow/floorplan.tcl places the pad ring from the die size alone, so the pad
 positions hold while the die stays at 2,680 um.
 
@@ -183,7 +184,7 @@ rst_n       none       asynchronous, path bounded by one core_clk
                        period
 =========== ========== ================================================
 
-The next table gives run R10's worst slack in func mode for each group of
+The next table gives run R11's worst slack in func mode for each group of
 pins, over the slow, typical and fast corners on extracted parasitics, with
 the corner of each figure and the pin that sets it. runs/pin_timing.rst
 lists the path behind each figure, and runs/timing_modes.rst the worst slack
@@ -405,9 +406,9 @@ Hand-off views
 into build/eco/views, and ``make signoff`` builds them ahead of the sign-off.
 ``make views`` still builds release 1.0's into build/views. The small ones
 are also committed under views/, and sign-off's rebuilt check holds them
-equal to the ones just built. The committed files are release 1.0's, from
-R8, until run R10's replace them. Each file says that it is generated and by
-what.
+equal to the ones just built. The committed files are release 1.1's, from
+run R11's final database, and R11's rebuilt check passed 10 of 10. Each file
+says that it is generated and by what.
 
 ===================================== ==================================================
 File                                  Content

@@ -1,6 +1,138 @@
 Nacalar-CIC release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit that records run R11, whose flow, constraints and
+views are those of commit 28f8348, where R11 ran. It is release 1.0 with a functional
+ECO on its routed database, for the findings F1 to F4 and F6 of
+doc/design_review.rst, and with spare cells for later metal-only changes.
+Release 1.0's RTL, constraints and flow stay as they were, and ``make
+signoff`` rebuilds release 1.0's final database first and holds its two
+final netlists to the SHA-256 below.
+
+============================ ===========================================================
+Finding                      Change in release 1.1
+============================ ===========================================================
+F1, tdo never released       tdo's pad is sg13g2_IOPadTriOut30mA, enabled by a register
+                             beside tdo in Shift-IR and Shift-DR only
+F2, test_mode without reset  rst_n low with tms high clears test_mode, with TCK stopped,
+                             and with it every other TAP register
+F3, scan_en untimed          shift and capture time scan_en into every scan enable pin
+F4, BIST pins after scan     bist_select gates the BIST controller's port enables, so
+                             no BIST pin can take a port outside BIST mode
+F6, early tdo strobe         scripts/bist_netlist strobes tdo 90 ns after the edge
+============================ ===========================================================
+
+F5 (the ring has no chip address) stays open with its workaround, since a
+chip address would change the ring protocol.
+
+The ECO stage (eco/eco.mk, runs/route_r10.rst) makes every netlist edit in
+one session on release 1.0's final database, places the new cells with no
+start cell moved, reroutes the changed nets, and runs release 1.0's repair
+rounds on sign-off's parasitics with the constraints of eco/sdc. Sign-off's
+[frozen] check holds the result to release 1.0's pins, outline and
+placement.
+
+Run R11 (runs/route_r10.rst) built the ECO, GDS and views with ``make
+release-1.1 eco-views`` and then ran ``make signoff NUM_CORES=12`` at
+commit 28f8348, in a checkout whose build folder holds run R8's release 1.0,
+whose netlists pass the SHA-256 check of eco/release_1.0.sha256. The second
+command found the build up to date and ran the sign-off beside the own
+checks. A one-invocation run from a fresh clone was not made for 1.1: run
+R10 rebuilt release 1.0 that way (8,191 s, netlists equal to R8's) and was
+stopped at the ECO, whose netlist edits failed equivalence at the time.
+
+=================================================== ============================================ ==========
+Step                                                Verdict                                      Time
+=================================================== ============================================ ==========
+``make signoff NUM_CORES=12``, R11                  SIGNOFF OPEN: 30 passed; open: routing,      4,348 s
+                                                    electrical; not applicable: levels, record;
+                                                    own checks 11 of 12, so make exits 1
+=================================================== ============================================ ==========
+
+``make release-1.1`` took 3,631 s for the ECO stage with its two rounds,
+the GDS and the picture, and again 768 s once the scan enable sizing was
+added, for that step, its route and a new GDS, on 12 threads beside other
+work. The sign-off took 4,343 s (DRC 4,087 s), the own checks 2,186 s beside
+it.
+
+Open rows
+~~~~~~~~~
+
+========================== ==========================================================================
+Row                        Reason
+========================== ==========================================================================
+routing:top_layer          tool: as in release 1.0, the 74 bond-pad nets on TopMetal2; R11's routed
+                           wire on TopMetal1 and TopMetal2 is 0 um and the project's layer rule reads
+                           0 signal shapes above Metal5
+electrical:capacitance/*   tdo's tri-state pad, which F1 needs, sees the board's 10 pF and its own
+                           0.345 pF, 10.35 pF at slow, where every tri-state pad of the kit is
+                           characterized to 10 pF; no other pin is over its limit
+power-loads                the own check's shift load gives no power figure, since test=scan_shift
+                           now ends with the traffic of F4's session at 7.5 ns and sign-off's power
+                           check takes that as the run's period; BIST stays the heaviest load
+========================== ==========================================================================
+
+Figures of R11
+~~~~~~~~~~~~~~
+
+Sign-off, every TNS 0 and no failing endpoint; worst slack in ns, setup then
+hold (runs/timing_modes.rst):
+
+======= ================ ================ ================
+Mode    slow             typical          fast
+======= ================ ================ ================
+func    +0.395 / +0.176  +3.184 / +0.094  +3.411 / +0.039
+shift   +6.437 / +0.067  +6.849 / +0.094  +7.085 / +0.031
+capture +3.369 / +0.067  +6.849 / +0.094  +7.085 / +0.031
+bist    +0.395 / +0.176  +3.184 / +0.106  +3.402 / +0.036
+tap     +0.395 / +0.176  +3.184 / +0.094  +3.411 / +0.039
+======= ================ ================ ================
+
+Worst clock pin 118.5 ps at typical; no slew or fanout pin over its limit and
+one capacitance pin (u_pad_tdo/pad, open above); DRC no marker, LVS passes;
+static drop 1.19% (14.23 mV) at the BIST load of 110.1 mW; 41,671 standard
+cells, 722,877 um2, 53.3% of the 1,705.0 um core in a die of 2,680 um; hold
+buffers 0.93% of the cell area; spare cells 416 (7,258 um2, 1.01% of the cell
+area) with 128 tie cells. [frozen]: 616 cells added, 1 removed, 2 resized, 1
+moved (excepted), 714 nets rerouted.
+
+Views of R11, built by ``make eco-views`` into build/eco/views; the LEF,
+Liberty, SDC and chain order are committed under views/ and sign-off's
+rebuilt check held them equal (10 of 10). The GDS and SPEF carry the date of
+the build.
+
+====================== ============ ================================================================
+File                   Bytes        SHA-256
+====================== ============ ================================================================
+nacalar_cic.gds        173,935,162  032532e9c9666502bc15d6309219b7f38c3163c288eb19b57814e83914d4c992
+nacalar_cic.v          8,829,649    666d4f4d3fae843862e1a7f5d359239c7d4d7ae5d992ea11e1569200b8dab3cd
+nacalar_cic.pg.v       10,086,426   3b98a5b646ad4dda0f0ca57b3c8f0d93aa02026176efe4a1cdaaf95800432047
+nacalar_cic_slow.spef  45,822,774   b501345c8586bd13fd10443d9936114cfde854b41a0f0c11364ba2869d625681
+nacalar_cic_typ.spef   45,833,153   759dc90de36fc0c50a96d497647bbca4a2b6a21569a59ba9d097744f3e041f75
+nacalar_cic_fast.spef  45,849,598   a06d23e7484fbcf80ca2ef96cdda03c0c93197cd09768c676afdde8ff9592fe4
+====================== ============ ================================================================
+
+Final-netlist simulations of R11's own checks: scan shift through all eight
+chains (728 to 737 flops, 29,848 bits compared at the pins), xcheck from
+test_mode_q at 0, x and 1, the TAP walk with tdo at high impedance in the 14
+states outside Shift-IR and Shift-DR, and BIST through the TAP (0001 clean,
+2e17 and 70e3 with the planted faults), each passing; every rejection failed
+its damaged copy as it must. Power of each mode's own load (make
+power-modes) was not run on R11.
+
+Building either release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds release 1.1, release 1.0's database included, and
+``make signoff-1.0`` builds and signs release 1.0 alone, with
+signoff/release_1.0.toml. release 1.0's own checks now run the scripts of
+1.1, so its final-xcheck and final-bist fail as designed (the tests of F1
+and F2). Commit c1748c4 keeps release 1.0 exactly as it was released.
+
+
 Release 1.0
 -----------
 

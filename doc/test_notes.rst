@@ -10,13 +10,11 @@ ports of all nine SRAMs at core_clk and keeps the first failure for the TAP to
 read. doc/interface.rst describes the same registers as a host sees them.
 
 Release 1.1 is an ECO on the routed database of release 1.0 (eco/), and run
-R10 is its release build. The timing figures of shift, capture and tdo are
+R11 is its release build. The timing figures of shift, capture and tdo are
 included from runs/pin_timing.rst, which scripts/pin_timing writes from the
-sign-off of run R10. Every other figure here is still
-release 1.0's and names the run that made it: R8 (runs/route_r8.rst), the
-build of release 1.0 at commit 7c25749, or R6 (runs/route_r6.rst), whose
-RTL, constraints and chain structure are those of R8 and which was not
-measured again. These release 1.0 figures stand until run R10's replace them.
+sign-off of run R11, and the chains and the own checks' results are R11's.
+Power figures and those marked R8 or R6 are release 1.0's (runs/route_r8.rst
+and runs/route_r6.rst) and were not measured again.
 
 TAP
 ---
@@ -136,7 +134,7 @@ half a cycle early as well. A falling-edge tdo or enable would be due 50 ns
 after the edge, with 45 ns of budget and 3 ns of uncertainty, which leaves
 2 ns for the clock tree, the register and the pad into 10 pF. Those take
 about 5 ns, and the plan's review found about -2.6 ns of slack there.
-Launched from the rising edge, tdo has the whole period. Run R10 has
+Launched from the rising edge, tdo has the whole period. Run R11 has
 |func tdo setup| of setup (|func tdo setup corner| corner) and
 |func tdo hold| of hold (|func tdo hold corner| corner) on tdo.
 
@@ -205,28 +203,30 @@ by its own second stage, and no chain ends on a first stage.
 ===== ============ ============= ===== ===============
 Chain Scan input   Scan output   Flops Lockup latches
 ===== ============ ============= ===== ===============
-1     fe1_data[0]  out_data[0]   725   7
-2     fe2_data[0]  out_data[1]   725   5
-3     fe3_data[0]  out_data[2]   724   8
-4     fe4_data[0]  out_data[3]   724   4
-5     fe5_data[0]  out_data[4]   725   6
-6     fe6_data[0]  out_data[5]   724   7
-7     fe7_data[0]  out_data[6]   725   6
-8     fe8_data[0]  out_data[7]   724   7
-all                              5,796 50
+1     fe1_data[0]  out_data[0]   733   7
+2     fe2_data[0]  out_data[1]   733   5
+3     fe3_data[0]  out_data[2]   728   8
+4     fe4_data[0]  out_data[3]   732   4
+5     fe5_data[0]  out_data[4]   733   6
+6     fe6_data[0]  out_data[5]   728   7
+7     fe7_data[0]  out_data[6]   737   6
+8     fe8_data[0]  out_data[7]   736   7
+all                              5,860 50
 ===== ============ ============= ===== ===============
 
-These are release 1.0's chains from R8, 0.14% apart against the 2% allowed,
-and they stand until run R10's replace them. Of the 5,796 flops, 4,277 are on
-the core tree, 991 on the fe tree, 481 on the ring tree and 47 on the half
-tree. The flow writes the order, flop by flop, to build/flow/scan_chains.txt.
-The table counts the flop and lockup lines of each chain in R8's copy of that
-file, which is committed as views/nacalar_cic_scan_chains.txt, and the tree
-counts come from its tree column. Position 1 is the flop next to the scan
-input, which takes the first bit shifted in, and the highest position drives
-the scan output. make final-chains (scripts/check_chains) traces the chains
-in the final database and checks them against that file. On R8 it found the
-same lengths and 50 latches.
+These are release 1.1's chains (run R11), 1.24% apart against the 2%
+allowed, with the 64 spare flops. Release 1.0's (R8) had 724 or 725 flops
+each, 5,796 in all. Of the 5,860 flops, 4,316 are on the core tree, 1,015 on
+the fe tree, 482 on the ring tree and 47 on the half tree. The flow writes the
+order of release 1.0 to build/flow/scan_chains.txt, and the ECO writes release
+1.1's, with the spare flops in place, to build/eco/flow/scan_chains.txt, which
+is committed as views/nacalar_cic_scan_chains.txt. The table counts the flop
+and lockup lines of each chain in that file, and the tree counts come from its
+tree column. Position 1 is the flop next to the scan input, which takes the
+first bit shifted in, and the highest position drives the scan output. make
+final-chains (scripts/check_chains) traces the chains in the final database
+and checks them against that file. On R11 it found the same lengths, 50
+latches and 5,860 scan enable pins on the one gate.
 
 Release 1.1 adds the 64 spare flops of doc/integration.rst to the chains.
 eco/edit.tcl puts each one on the chain right after a host flop whose
@@ -267,7 +267,7 @@ out_data[7:0]                valid 6.8 ns before the next rising edge, no
                              change before the edge
 ============================ ===================================================
 
-The table below gives run R10's worst slack for each group of pins, with the
+The table below gives run R11's worst slack for each group of pins, with the
 corner in parentheses, over the paths that start at those input pins or end
 at those output pins. The scan_en row covers its path from the pad through
 the AND gate and the buffer tree to the SCE pin of every scan flop. The
@@ -279,7 +279,7 @@ runs/pin_timing.rst.
    :end-before: .. end test pin table
 
 Between registers, over every path and from the scan inputs into the SCD pins,
-run R10 has these slacks.
+run R11 has these slacks.
 
 .. include:: ../runs/pin_timing.rst
    :start-after: .. begin test figure table
@@ -615,8 +615,14 @@ test=chip_reset and test=scan_shift runs cover the same sequences on the RTL
 and on the final netlist, test=scan_shift with a session that loads every
 chain with ones and leaves test mode without an rst_n pulse.
 
-On release 1.0, R8's make final-checks passed all of its checks (12 of 12
-with the rejections). That stands until run R10 gives release 1.1's result.
+On R11, make eco-checks passed 11 of its 12 steps: the chains, the scan
+shift (5 patterns, 8 chains of 728 to 737 flops, 29,848 bits compared at the
+pins), the three xcheck runs, the TAP walk and BIST (BIST_STATUS 0001 clean,
+2e17 and 70e3 with the planted faults), the floorplan and layer rules, the
+hold share and every rejection. power-loads failed on its shift load, whose
+run now ends with the traffic of the F4 session at 7.5 ns, so sign-off's
+power check took 7.5 ns as the run's usual period and gave no figure
+(signoff/pending). On release 1.0, R8's make final-checks passed 12 of 12.
 
 These are not covered by any run:
 

@@ -9,63 +9,104 @@ forwarded clock. It is one flat block, `nacalar_cic`: a 133.3 MHz core of
 about 32,000 cells, nine two-port SRAMs, a 90-pad ring, full scan, memory
 BIST and a JTAG TAP.
 
-![Routed, sealed and filled layout, run R8](runs/layout.png)
+![Routed, sealed and filled layout of release 1.1, run R11](runs/layout.png)
 
-Release 1.0 is commit c1748c4 (doc/release_notes.rst). One `make signoff`
-from a clean checkout (run R8, runs/route_r8.rst, at commit 7c25749, whose
-flow and views c1748c4 keeps unchanged while adding R8's records) builds everything from synthesis to a routed,
-filled GDS with seal ring, with an ECO stage that repairs on sign-off's own
-parasitics in two rounds, writes the hand-off views, then runs the whole
-sign-off in every mode at the slow, typical and fast corners beside the
-project's own checks. R8 ends **SIGNOFF OPEN**: 30 checks pass and
-the only open item is routing:top_layer, a 'tool:' row. Setup and hold are
-met in every mode and corner, no clock pin is over 150 ps, no pin is over
-its slew or capacitance limit, DRC and LVS are clean, the static drop is
-1.18% (14.2 mV) at the BIST load, and the project's own checks pass 12 of 12. The
-design is therefore not signed off in sign-off's sense (only SIGNOFF PASS
-is), and the one item in the way is the command's count of the 74 bond-pad
-nets above Metal5: no routed wire is above Metal5, and the project's own
-layer rule (scripts/check_floorplan.tcl) stands in for that item and
-passes on R8.
+Release 1.1 (doc/release_notes.rst) is an ECO on release 1.0's routed
+database. It fixes five findings of release 1.0 (doc/design_review.rst):
+tdo is released to high impedance outside the shift states (F1), the
+test_mode register is cleared at power-up by rst_n with tms high and TCK
+stopped (F2), scan_en is timed in shift and capture (F3), the SRAMs' BIST
+pins can no longer take a port outside BIST mode whatever a scan session
+left in the BIST controller (F4), and the BIST netlist simulation strobes
+tdo inside its guaranteed window (F6). It also adds 416 spare cells, so
+that the next change can be metal-only. F5 (no chip address on the ring)
+stays open. rtl/, sdc/ and flow/ stay as release 1.0 built them: the RTL and
+bench changes are patches in eco/, and one make stage edits, places, routes
+and repairs release 1.0's final database.
 
-R8 started as one command in a fresh clone of 80bf739, but it did not run
-through in one go: its ECO stage stopped on a failing slack run that it is there to
-repair (fixed in 3a36505), and its Liberty views came out with rst_n's
-timing groups in another order than the committed ones (fixed in 4cc51df
-and 7c25749). Each time the same clone was brought to the fixed commit and
-`make signoff` started again; the stages already built were found up to
-date. runs/route_r8.rst gives the details. Run R9, a fresh clone at
-3a36505 brought to 7c25749 before its views, built the same layout in one
-invocation: its final DEF, netlists and views equal R8's, its GDS and
-SPEF differ only in their dates, and its whole sign-off ends SIGNOFF OPEN
-with the same 30 checks passed and the same figures (16,406 s).
+Run R11 (runs/route_r10.rst) is the release build of 1.1: `make
+release-1.1 eco-views` and then `make signoff NUM_CORES=12` at commit
+28f8348, in a checkout whose build folder holds run R8's release 1.0, whose
+netlists match the release notes' SHA-256. Its sign-off ends **SIGNOFF
+OPEN**: 30 checks pass, frozen included, and two rows are open: the
+routing:top_layer 'tool:' row of release 1.0, and electrical:capacitance,
+because tdo's tri-state pad sees 10.35 pF against tables that end at 10 pF
+in every tri-state pad of the kit. Setup and hold are met in every mode and
+corner (+0.395 ns and +0.031 ns at worst), no clock pin is over 150 ps, DRC
+and LVS are clean, and the static drop is 1.19% (14.2 mV) at the BIST load.
+The project's own checks passed 11 of 12; power-loads could not measure its
+shift load (signoff/pending). The issue's one clean run from a fresh clone
+in one invocation was not made: run R10 built release 1.0 that way in 8,191
+s, and was stopped when the ECO's netlist failed the equivalence check.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload (`signoff run`, bench), R8 |
-| Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain, R8 |
-| Cells | about 32,000 (CANDIDATES 24 to 32) | 30,866 logic cells at CANDIDATES 32; 41,029 placed standard cells with scan, trees and repair, besides fillers and taps | sign-off size and own checks, run R8 |
-| Bench | every run passes | 17 of 17 items, and the planted fault of tests/faults fails it | run R8 |
-| RTL line and branch coverage | 90% each | 99.26% lines, 94.99% branches | run R8 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | run R8 (runs/bench_mutants.rst) |
-| Setup, every mode, extracted parasitics | no negative slack | met; +0.482 ns at slow in func, bist and tap, TNS 0 everywhere | run R8 |
-| Hold, every mode and corner | no negative slack | met, +0.030 ns (shift and capture at fast) at worst | run R8 |
-| Clock pin slew | 150 ps at typical | none over, worst 128.6 ps of 5,915 pins | run R8 |
-| Design rules | no slew or capacitance pin over | none over | run R8 |
-| Scan chains | eight, within 2%, every flop outside the TAP | 724 to 725 flops (0.14% apart), 5,796 flops, 50 lockup latches | own checks on R8 |
-| Scan shift through every chain | passes | passes, 29,496 bits at the pins, test mode held through a rst_n pulse | own checks on R8 |
-| BIST through the TAP on the final netlist | passes, planted faults found | BIST_STATUS 0001 clean, 2e17 and 70e3 with the two planted faults | own checks on R8 |
-| Routing | no router marker, no antenna violation | 0 and 0 | run R8 |
-| DRC and LVS | clean | DRC: no marker (1,034 Pad.fR markers inside the pad cells, black boxes, not counted); LVS passes | run R8 |
-| Static IR drop | 1.6% at the heaviest load (BIST) | 1.18% (14.2 mV) at 109.7 mW | run R8 |
-| Heaviest load | the larger of full load, scan shift and BIST | BIST, 99.0 mW in the core (109.7 mW in all) | own checks on R8 |
-| Hold buffers | under 8% of cell area | 0.93% (403 buffers, 6,661 of 713,825 um2) | own checks on R8 |
-| Utilization and outline | square core at 53%, die 2,680 um | 53.0% of the fixed 1,705.0 um core, die 2,680 um | own checks on R8 |
+| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload, R11 |
+| Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain, R11 |
+| Cells | about 32,000 (CANDIDATES 24 to 32) | 30,938 logic cells; 41,671 placed standard cells with scan, trees, repair, 416 spare gates and flops and 128 tie cells, besides fillers and taps | sign-off size, run R11 |
+| Bench | every run passes | 17 of 17 items, and the planted fault of tests/faults fails it | run R11 |
+| RTL line and branch coverage | 90% each | 99.69% lines, 99.13% branches | run R11 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | run R11 |
+| Setup, every mode, extracted parasitics | no negative slack | met; +0.395 ns at slow in func, bist and tap, TNS 0 everywhere | run R11 |
+| Hold, every mode and corner | no negative slack | met, +0.031 ns (shift and capture at fast) at worst | run R11 |
+| Clock pin slew | 150 ps at typical | none over, worst 118.5 ps | run R11 |
+| Design rules | no slew or capacitance pin over | no slew pin over; one capacitance pin over, u_pad_tdo/pad at 10.35 pF (open, signoff/pending) | run R11 |
+| Scan chains | eight, within 2%, every flop outside the TAP | 728 to 737 flops (1.24% apart), 5,860 flops with the 64 spare flops, 50 lockup latches | own checks on R11 |
+| Scan shift through every chain | passes | passes, 29,848 bits at the pins, test mode held through a rst_n pulse with tms low | own checks on R11 |
+| BIST through the TAP on the final netlist | passes, planted faults found, tdo released outside the shift states | BIST_STATUS 0001 clean, 2e17 and 70e3 with the two planted faults; tdo at high impedance in all 14 other states | own checks on R11 |
+| Routing | no router marker, no antenna violation | 0 and 0 | run R11 |
+| DRC and LVS | clean | DRC: no marker (Pad.fR markers inside the pad cells, black boxes, not counted); LVS passes | run R11 |
+| Static IR drop | 1.6% at the heaviest load (BIST) | 1.19% (14.2 mV) at 110.1 mW | run R11 |
+| Hold buffers | under 8% of cell area | 0.93% (405 buffers, 6,693 of 722,877 um2) | own checks on R11 |
+| Utilization and outline | square core at 53%, die 2,680 um | 53.3% of the fixed 1,705.0 um core, die 2,680 um | run R11 |
+| Spare cells | about 1% of the cell area, in every region | 416 spare gates and flops, 7,258 um2 (1.01%), in 16 regions, with 128 tie cells | ECO stage of R11 |
 
 Each figure names the run that made it. runs/runs.rst keeps the run table
 and the records of runs that decided something.
+
+## Release 1.1: what changed and why
+
+| Finding | Change | Test that fails on release 1.0 and passes on 1.1 |
+|---|---|---|
+| F1, tdo never at high impedance | tri-state pad sg13g2_IOPadTriOut30mA, enabled by a register beside tdo in Shift-IR and Shift-DR | bench test=tap walks all 16 TAP states; the final-netlist TAP walk of `make final-bist` |
+| F2, test_mode has no reset | rst_n low with tms high clears test_mode with TCK stopped, and with it the TAP | gatesim of every bench run from all ones, powered up with TCK stopped; `make final-xcheck` from test_mode_q at x and at 1 |
+| F3, scan_en untimed | eco/sdc times scan_en into every scan enable pin in shift and capture | sign-off timing of shift and capture; `make reports` (pin_timing --scan-enable-timed) |
+| F4, BIST pins after a scan session | bist_select gates the BIST controller's port enables into the SRAM wrappers | test=scan_shift on the final netlist (gatesim): chains loaded with ones, test mode left without an rst_n pulse, then full traffic |
+| F6, early tdo strobe | scripts/bist_netlist strobes 90 ns after the edge | `make final-bist`, and a damaged run strobing at 50 ns |
+
+The RTL and bench changes are eco/rtl.patch and eco/tb.patch, and their
+reason is the finding in doc/design_review.rst. runs/route_r10.rst shows
+each test failing on release 1.0 and the problems met while the ECO stage
+was made.
+
+Sign-off's [frozen] check on R11 holds release 1.1 to release 1.0's
+final database (pins, outline, placement) and passes with two cells
+excepted, each with its reason in signoff/nacalar_cic.toml: the tie cell
+that held test_mode's reset pin high, removed, and the scan enable buffer
+u_core.fanout14080, which took buf_4 for the shift capacitance limit and
+moved one row. Its figures on R11:
+
+| cells_added | cells_removed | cells_resized | cells_moved | nets_rerouted |
+|---|---|---|---|---|
+| 616 | 1 | 2 | 1 | 714 |
+
+The two resized cells are the tdo pad (sg13g2_IOPadOut30mA to
+sg13g2_IOPadTriOut30mA, in place) and u_core.fanout14080. The added cells
+are the 416 spare gates and flops with their 128 tie cells, the 53-gate cone
+of the tdo enable, its register, bist_select with its two gates, the two
+port enable gates, the test_mode clear, five buf_4 that split nets over a
+fanout of 8, and the repair rounds' buffers.
+
+## Building either release
+
+`make signoff` builds release 1.1: it builds release 1.0's final database
+with the frozen flow, checks its netlists against the release notes'
+SHA-256, then runs the ECO, the views and the sign-off. `make signoff-1.0`
+builds and signs release 1.0 alone (signoff/release_1.0.toml); its own
+final-xcheck and final-bist now fail as designed, since they run the
+checks of 1.1. Commit c1748c4 is release 1.0 as released.
 
 ## Using it
 
@@ -77,15 +118,18 @@ everything that the project builds.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the sources, bench, coverage, mutants and the planted faults, the flow through placement with its checks (and damaged copies that they must reject), early sign-off on the placed design, the floorplan rules, and the rejects of the hold share, power load and report checks |
-| `make signoff` | everything from the sources to a filled GDS with seal ring and the hand-off views, then the whole sign-off with `--record` and the project's own checks on the final database side by side; build/final/durations.txt keeps the time of each step and of the whole |
-| `make cts`, `make route`, `make eco`, `make gds` | clock trees, routing with repair at global route and antenna repair, the ECO stage (sign-off times the routed database, the flow must agree within 50 ps, then repair on sign-off's parasitics one mode and corner at a time and an incremental route of the changed nets, in two rounds), and the streamed GDS with seal ring and metal fill |
+| `make signoff` | release 1.1 from the sources: release 1.0's final database from the frozen rtl/, sdc/ and flow/ (its netlists held to the release notes' SHA-256), the ECO of eco/, GDS and views in build/eco, then the whole sign-off of signoff/nacalar_cic.toml with `--record` beside the project's own checks; build/eco/final/durations.txt keeps the time of each step |
+| `make signoff-1.0` | release 1.0 alone, as release 1.0's `make signoff` did, with signoff/release_1.0.toml |
+| `make release-1.0`, `make eco-sources`, `make eco-synth` | release 1.0's final database and its netlist check; the 1.1 RTL and bench (eco/*.patch applied to copies in build/eco/src); synthesis of the 1.1 RTL, which equivalence holds the ECO's netlist to |
+| `make release-1.1`, `make eco-views`, `make eco-checks` | the ECO stage (edits, spare cells, placement with no start cell moved, the route of the changed nets, the repair rounds on sign-off's parasitics, scan enable sizing), GDS and picture; the views of 1.1 into build/eco/views; the own checks on 1.1's final database and netlist into build/eco/final |
+| `make cts`, `make route`, `make eco`, `make gds` | release 1.0's stages: clock trees, routing with repair at global route and antenna repair, the ECO stage (sign-off times the routed database, the flow must agree within 50 ps, then repair on sign-off's parasitics one mode and corner at a time and an incremental route of the changed nets, in two rounds), and the streamed GDS with seal ring and metal fill |
 | `make final-checks` | on the final database: chains, scan shift through every chain with a reset pulse in capture, the four-state simulation, BIST through the TAP, floorplan and layer rules with routed wires, hold buffer share and the power of the three loads |
 | `make power-loads`, `make hold-share` | the power of full load, scan shift and BIST, and the hold buffer share of the cell area |
 | `make power-modes` | power and static drop of each mode's own load (full load, scan shift, capture, BIST, TAP access), each in a folder of its own |
 | `make views` | the hand-off views from the final database into build/views: GDS, netlists with and without supply pins, abstract LEF, Liberty and SPEF at slow, typical and fast, the five modes' SDC and the scan chain order |
-| `make reports RUN=Rn` | runs/timing_modes.rst (WNS, TNS and the five worst paths of every mode and corner) and runs/exceptions.rst (every exception with its reason, proof and endpoints) from a whole sign-off |
+| `make reports RUN=Rn` | runs/timing_modes.rst (WNS, TNS and the five worst paths of every mode and corner), runs/exceptions.rst (every exception with its reason, proof and endpoints) and runs/pin_timing.rst (worst slack of each pin group, scan_en included) from a whole sign-off |
 | `make synth`, `make floorplan`, ... | one stage of the flow; each stage saves a database in build/flow and reruns only when the content of its inputs changes |
-| `signoff run signoff/nacalar_cic.toml` | the whole sign-off; `-D layout=DIR` judges the routed database and GDS in another folder |
+| `signoff run signoff/nacalar_cic.toml` | the whole sign-off of release 1.1; `-D layout=DIR` judges the routed database and GDS in another folder; signoff/release_1.0.toml signs release 1.0 |
 
 `.ci/run` installs what the tests use and runs `make ci`.
 
@@ -141,4 +185,5 @@ Open, each with its reason:
 - the open findings of doc/design_review.rst (tdo is never high impedance,
   the test_mode register has no reset, scan_en settling is not timed, the
   BIST controller keeps its scan state, the ring has no chip address, the
-  BIST netlist simulation strobes tdo early)
+  BIST netlist simulation strobes tdo early), all but the ring's chip
+  address fixed in release 1.1
