@@ -35,8 +35,8 @@ in every tri-state pad of the kit. Setup and hold are met in every mode and
 corner (+0.395 ns and +0.031 ns at worst), no clock pin is over 150 ps, DRC
 and LVS are clean, and the static drop is 1.19% (14.2 mV) at the BIST load.
 The project's own checks passed 11 of 12; power-loads could not measure its
-shift load (signoff/pending). The issue's one clean run from a fresh clone
-in one invocation was not made: run R10 built release 1.0 that way in 8,191
+shift load (signoff/pending). A run of release 1.1 from a fresh clone in
+one invocation was not made: run R10 built release 1.0 that way in 8,191
 s, and was stopped when the ECO's netlist failed the equivalence check.
 
 ## Targets and results
