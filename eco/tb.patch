@@ -1,7 +1,7 @@
 Release 1.1 bench: tdo at high impedance outside Shift-IR and Shift-DR (F1), power-up with TCK stopped and test mode cleared by rst_n with tms high (F2), and a scan session that leaves test mode without an rst_n pulse after loading every chain with ones, then full traffic (F4). make eco-sources applies it to a copy of tb/ in build/eco/src.
 
 diff --git a/tb/nacalar_tb.sv b/tb/nacalar_tb.sv
-index 84ce167..91ab759 100644
+index 84ce167..939e6a3 100644
 --- a/tb/nacalar_tb.sv
 +++ b/tb/nacalar_tb.sv
 @@ -31,6 +31,15 @@ module nacalar_tb;
@@ -384,7 +384,18 @@ index 84ce167..91ab759 100644
    // The power window of tap mode: full load in function while IDCODE and BIST_STATUS are read back to back
    // at the full TCK rate. No BIST run has been started, so BIST_STATUS captures zeros.
    localparam int TAP_ROUNDS = 4;
-@@ -2224,15 +2436,31 @@ module nacalar_tb;
+@@ -2217,22 +2429,41 @@ module nacalar_tb;
+   // The shift window holds most of the run's core_clk cycles, so that 40 ns is the usual period of the whole
+   // run, as the power check of shift mode wants, and not the 7.5 ns before and after it. The power check of
+   // capture mode wants 20 ns instead, so its load runs with +shift_cycles=0 and a capture window of more
+-  // cycles than the rest of the run together (scripts/power_loads).
++  // cycles than the rest of the run together (scripts/power_loads). The all-ones session at the end (finding
++  // F4) adds about 8,600 cycles at 7.5 ns, more than the shift window has over the rest of the run, so the
++  // power loads of shift and capture leave it out with +ones_exit=0.
+   int shift_cycles = 12000;
+   int capture_cycles = 500;
++  int ones_exit = 1;
+ 
    // longer than any chain
    localparam int LOAD_CYCLES = 1000;
  
@@ -418,7 +429,7 @@ index 84ce167..91ab759 100644
    // Every port takes a new random word, as the primary inputs of a pattern set would, with scan_en
    // (fe1_data[1]) held low.
    function automatic void capture_inputs();
-@@ -2286,36 +2514,25 @@ module nacalar_tb;
+@@ -2286,36 +2517,25 @@ module nacalar_tb;
      if (captured[1:0] != 2'b01)
        fail($sformatf("TEST_MODE captures %02b in test mode", captured[1:0]));
  
@@ -461,11 +472,14 @@ index 84ce167..91ab759 100644
      rst_n = 0;
      #(200.0);
      rst_n = 1;
-@@ -2345,6 +2562,56 @@ module nacalar_tb;
+@@ -2345,6 +2565,59 @@ module nacalar_tb;
      #(8000.0);
      settle();
      read_counters(ADDRESS_WIDE_DROP, 4);
-+    scan_ones_exit();
++    if (ones_exit != 0)
++      scan_ones_exit();
++    else
++      note("all-ones session left out (+ones_exit=0)");
 +  endtask
 +
 +  // All ones through every chain, which sets the BIST controller's port enables, memory enable and busy,
@@ -518,7 +532,7 @@ index 84ce167..91ab759 100644
    endtask
  
    task automatic run_directed();
-@@ -2539,6 +2806,10 @@ module nacalar_tb;
+@@ -2539,6 +2812,10 @@ module nacalar_tb;
        fail($sformatf("only %0d blocks were sent on the link", link_blocks));
      if (sendable.size() > 0 && sendable[0].complete < $realtime - 2000.0)
        fail($sformatf("block %0d stayed in the output buffer", sendable[0].block_number));
@@ -529,7 +543,15 @@ index 84ce167..91ab759 100644
      note($sformatf("%0d crossings written, %0d blocks checked (%0d across a configuration change), %0d stubs, %0d blocks sent, %0d dropped at the FIFOs, %0d aborted, worst latency %0d",
                     written_crossings, blocks_written, blocks_with_alternatives, stubs_checked, link_blocks, dropped_blocks,
                     aborted_blocks, worst_latency));
-@@ -2565,7 +2836,7 @@ module nacalar_tb;
+@@ -2557,6 +2834,7 @@ module nacalar_tb;
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("shift_cycles=%d", shift_cycles));
+     void'($value$plusargs("capture_cycles=%d", capture_cycles));
++    void'($value$plusargs("ones_exit=%d", ones_exit));
+     // scan_shift keeps its own two periods, whatever +period_ns gives
+     if (test_name == "scan_shift")
+       core_period = FUNCTION_PERIOD;
+@@ -2565,7 +2843,7 @@ module nacalar_tb;
        counters[i] = new($sformatf("counter %02h", ADDRESS_BUSY + i));
      for (int p = 0; p < PORTS; p++)
        fe_data[p] = 0;
@@ -538,7 +560,7 @@ index 84ce167..91ab759 100644
      fork
        begin
          #(watchdog);
-@@ -2577,7 +2848,7 @@ module nacalar_tb;
+@@ -2577,7 +2855,7 @@ module nacalar_tb;
  
      // core_reset releases rst_n two fe_clk cycles earlier, which puts its block starts 22.7 ns after every other
      // ring_clk edge; ring_write_before_block needs that phase
