@@ -33,8 +33,9 @@ chain order are equal. R11 was not a one-invocation build: its ECO ran in
 two parts, the scan enable sizing added to an existing build. R12's
 [frozen] figures differ by one cell and one net from R11's (below), so the
 ECO result did not repeat exactly between the two builds. The views of R12
-are committed after this run; sign-off's rebuilt check has not been run
-against them.
+are committed after this run, and ``signoff run signoff/nacalar_cic.toml
+--only rebuilt`` in R12's clone with them in views/ passed 10 of 10. The
+whole sign-off has not been run again with them.
 
 Figures of R12 (report.json of its sign-off; runs/signoff.csv):
 

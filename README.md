@@ -35,9 +35,14 @@ in every tri-state pad of the kit. Setup and hold are met in every mode and
 corner (+0.395 ns and +0.031 ns at worst), no clock pin is over 150 ps, DRC
 and LVS are clean, and the static drop is 1.19% (14.2 mV) at the BIST load.
 The project's own checks passed 11 of 12; power-loads could not measure its
-shift load (signoff/pending). A run of release 1.1 from a fresh clone in
-one invocation was not made: run R10 built release 1.0 that way in 8,191
-s, and was stopped when the ECO's netlist failed the equivalence check.
+shift load (signoff/pending). Run R12 (runs/route_r12.rst) is release 1.1 from a
+fresh clone of 58b0801 in one invocation, `make signoff NUM_CORES=12`, in
+9,902 s: SIGNOFF FAIL on rebuilt alone, since its Liberty views differ from
+R11's (its ECO added 615 cells and rerouted 713 nets, against R11's 616 and
+714), with routing and electrical open as in R11; setup +0.441 ns and hold
++0.032 ns at worst, DRC and LVS clean, drop 1.19%, own checks passing. Its
+views are now committed and rebuilt passes on them (10 of 10); the other
+figures in this README are R11's.
 
 ## Targets and results
 
