@@ -10,7 +10,7 @@ cell area without fill, and utilization counts cells and macros over the
 core. Records: ``placement.rst`` (P1 to P3), ``clock_tree.rst`` (C1 to C8),
 ``route_trial.rst`` (R1), ``route_r2.rst`` (R2 and R3), ``route_r4.rst``
 (R4 and R5), ``route_r6.rst`` (P4, R6, R6e, R6f and R7) and
-``route_r8.rst`` (R7p, R8 and R9) and ``route_r12.rst`` (R12), ``route_r10.rst`` (R10 and R11, release
+``route_r8.rst`` (R7p, R8 and R9) and ``route_r12.rst`` (R12), ``route_r13.rst`` (R13), ``route_r10.rst`` (R10 and R11, release
 1.1), timed by sign-off on extracted parasitics. ``power_loads.rst`` compares
 the three power loads on R4.
 
@@ -77,6 +77,10 @@ R12   make signoff +0.441   0.000    +0.032   0        0     722,859     53.3%  
                                                                                 (9,902 s): SIGNOFF FAIL on rebuilt (views
                                                                                 Liberty and SDC differ from R11's), open
                                                                                 routing and electrical; own checks pass
+R13   make signoff +0.415   0.000    +0.032   0        0     722,795     53.3%  fresh clone of 5105551 on a new machine
+                                                                                (7,355 s): SIGNOFF FAIL on rebuilt (ECO
+                                                                                added 613 cells, R12's 615); the ECO rerun
+                                                                                in place repeated byte for byte
 ===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
 
 C2 built the trees from the pad roots without balancing and was measured
