@@ -51,7 +51,7 @@ $(ECO)/release_1.0.ok: $(BUILD)/6_final.odb eco/release_1.0.sha256
 # antennas. Sessions that read constraints get eco/sdc in place of sdc/.
 ECO_FLOW := $(ECO)/flow
 ECO_THREADS := $(ROUTE_THREADS)
-ECO_EDIT_SCRIPTS := eco/edit.tcl eco/cone.py eco/spares.tcl eco/session.tcl flow/setup.tcl flow/eco_route.tcl
+ECO_EDIT_SCRIPTS := eco/sources.tcl eco/edit.tcl eco/cone.py eco/spares.tcl eco/session.tcl flow/setup.tcl flow/eco_route.tcl
 ECO_SCRIPTS := eco/session.tcl flow/setup.tcl flow/eco_parasitics.tcl flow/eco_correlate.tcl flow/eco.tcl \
   flow/eco_route.tcl $(sort $(wildcard sdc/*.sdc eco/sdc/*.sdc))
 
@@ -71,6 +71,7 @@ $(ECO)/edit.sig: $(ECO)/release_1.0.ok $(ECO)/synth.done FORCE
 $(ECO_FLOW)/edit_routed.odb: $(ECO)/edit.sig
 	@set -e; mkdir -p $(ECO_FLOW); rm -f $(ECO_FLOW)/eco_edit.log; $(call eco_run,eco_edit.log); \
 	cp $(BUILD)/6_final.odb $(ECO_FLOW)/start.odb; \
+	START=$(ECO_FLOW)/start.odb openroad -no_init -no_splash -exit eco/sources.tcl 2>&1 | tee -a $(ECO_FLOW)/eco_edit.log; \
 	eco/cone.py $(ECO)/synth/synth.v nacalar_tap tdo_enable_q $(ECO_FLOW)/tdo_enable_cone.tcl; \
 	run eco/edit.tcl CORNERS=slow CHAINS=$(BUILD)/scan_chains.txt CONE=$(ECO_FLOW)/tdo_enable_cone.tcl; \
 	run flow/eco_route.tcl CORNERS=slow ECO_BASE=start; \

@@ -1,0 +1,28 @@
+# Source file names of the start database, made relative to the checkout
+# START=build/eco/flow/start.odb openroad -exit eco/sources.tcl
+#
+# Synthesis stores the absolute path of each RTL file in the database (block
+# properties src_file_0 and up), so release 1.0's database differs from
+# checkout to checkout in those strings alone. The ECO's routing follows
+# them: from byte-identical start databases it repeated in every trial,
+# while R14's start database, which differed from R13's in those 22 strings
+# only, gave another route, and so did the same names rewritten in the
+# ECO's own session after reading (runs/route_r14.rst). Each becomes its path
+# from the checkout, rtl/FILE.sv, in the start database itself, before any
+# session of the ECO reads it.
+read_db $::env(START)
+set block [ord::get_db_block]
+set sources 0
+while {[set property [odb::dbStringProperty_find $block src_file_$sources]] ne "NULL"} {
+  set path [$property getValue]
+  if {![regexp {(?:^|/)(rtl/[^/]+\.sv)$} $path -> relative]} {
+    error "ECO: source file $sources of the start database, $path, is not in rtl/"
+  }
+  $property setValue $relative
+  incr sources
+}
+if {$sources == 0} {
+  error "ECO: the start database names no source file (src_file_0)"
+}
+write_db $::env(START)
+puts "ECO: $sources source file names of the start database made relative to the checkout"
