@@ -8,12 +8,13 @@ doc/interface.rst, and the test floor's procedures are in doc/test_notes.rst.
 
 Release 1.1 is an ECO on the routed database of release 1.0 (eco/). It keeps
 release 1.0's pins, outline and placement, and adds its cells beside them.
-Run R11 is its release build, and the pin timing under Clocks is included
-from runs/pin_timing.rst, which scripts/pin_timing writes from run R11's
-sign-off. R11's static drop at the BIST load is 1.19% (14.2 mV), against
-release 1.0's 1.18% (R8); the other power and drop figures below are release
-1.0's, from run R8 (runs/route_r8.rst, doc/release_notes.rst), with a core of
-1,705 um in a die of 2,680 um, which the ECO keeps.
+Run R13 is its latest whole build, and the pin timing under Clocks is included
+from runs/pin_timing.rst, which scripts/pin_timing writes from run R13's
+sign-off. R13's static drop at the BIST load is 1.19% (14.2 mV), against
+release 1.0's 1.18% (R8). The power table below gives both releases; the
+other drop figures are release 1.0's, from run R8 (runs/route_r8.rst,
+doc/release_notes.rst), with a core of 1,705 um in a die of 2,680 um, which
+the ECO keeps.
 flow/floorplan.tcl places the pad ring from the die size alone, so the pad
 positions hold while the die stays at 2,680 um.
 
@@ -127,17 +128,27 @@ doc/release_notes.rst gives every mode's load), assumes all ten. The I/O
 supply pads feed the pad ring's own rails by abutment, and no run has
 analysed the I/O supply, so all six should be bonded as well.
 
-Sign-off's power check on R8's final database (make power-loads, inside
-R8's make signoff) gives these estimates of release 1.0 at the typical
-corner.
+Sign-off's power check gives these estimates at the typical corner: for
+release 1.0 on R8's final database (make power-loads, inside R8's make
+signoff), and for release 1.1 on R13's final database (make eco-power-modes
+NUM_CORES=2 POWER_JOBS=1, each load a sign-off run of power and ir). Each
+load is a bench run over its own window of activity, and
+the drop is the worse of VDD and VSS, against 1.6% at the heaviest load.
 
-=============================== ======== ======== ========
-Load                            Core     Pads     Total
-=============================== ======== ======== ========
-full load                       65.3 mW  49.7 mW  115.0 mW
-scan shift at 25 MHz            29.2 mW  17.2 mW  46.5 mW
-BIST on all nine SRAMs          99.0 mW  10.7 mW  109.7 mW
-=============================== ======== ======== ========
+=============================== ======== ======== ======== ======== ======== ======
+Load                            1.0 core 1.0 all  1.1 core 1.1 pads 1.1 all  1.1
+                                                                             drop
+=============================== ======== ======== ======== ======== ======== ======
+full load                       65.3 mW  115.0 mW 65.7 mW  49.7 mW  115.4 mW 0.85%
+scan shift at 25 MHz            29.2 mW  46.5 mW  26.9 mW  17.3 mW  44.2 mW  0.31%
+capture at 50 MHz               28.4 mW  32.4 mW  28.9 mW  7.7 mW   36.6 mW  0.36%
+BIST on all nine SRAMs          99.0 mW  109.7 mW 99.4 mW  10.7 mW  110.1 mW 1.19%
+TAP access                      65.3 mW  115.0 mW 65.8 mW  49.7 mW  115.4 mW 0.85%
+=============================== ======== ======== ======== ======== ======== ======
+
+Release 1.1's shift load runs test=scan_shift without the all-ones session
+that now ends it (doc/test_notes.rst), so the two releases' shift figures
+come from different bench runs. BIST is the heaviest load in both.
 
 Full load is a cluster on every port in every crossing. The pads' share of
 it is mostly the outputs driving 10 pF at 66.7 MHz.
@@ -184,7 +195,7 @@ rst_n       none       asynchronous, path bounded by one core_clk
                        period
 =========== ========== ================================================
 
-The next table gives run R11's worst slack in func mode for each group of
+The next table gives run R13's worst slack in func mode for each group of
 pins, over the slow, typical and fast corners on extracted parasitics, with
 the corner of each figure and the pin that sets it. runs/pin_timing.rst
 lists the path behind each figure, and runs/timing_modes.rst the worst slack
@@ -407,7 +418,9 @@ into build/eco/views, and ``make signoff`` builds them ahead of the sign-off.
 ``make views`` still builds release 1.0's into build/views. The small ones
 are also committed under views/, and sign-off's rebuilt check holds them
 equal to the ones just built. The committed files are release 1.1's, from
-run R11's final database, and R11's rebuilt check passed 10 of 10. Each file
+run R13's final database; sign-off's rebuilt check, run alone in R13's
+clone, passed 10 of 10 on them (R13's whole sign-off had compared them with
+R12's and failed, since the ECO does not repeat from build to build). Each file
 says that it is generated and by what.
 
 ===================================== ==================================================

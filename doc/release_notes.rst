@@ -4,8 +4,8 @@ Nacalar-CIC release notes
 Release 1.1
 -----------
 
-Release 1.1 is the commit that records run R11, whose flow, constraints and
-views are those of commit 28f8348, where R11 ran. It is release 1.0 with a functional
+Release 1.1's latest whole build is run R13, from a fresh clone of commit
+5105551; its views are committed in views/ (commit 30fb9a3). It is release 1.0 with a functional
 ECO on its routed database, for the findings F1 to F4 and F6 of
 doc/design_review.rst, and with spare cells for later metal-only changes.
 Release 1.0's RTL, constraints and flow stay as they were, and ``make
@@ -35,28 +35,52 @@ rounds on sign-off's parasitics with the constraints of eco/sdc. Sign-off's
 [frozen] check holds the result to release 1.0's pins, outline and
 placement.
 
-Run R11 (runs/route_r10.rst) built the ECO, GDS and views with ``make
-release-1.1 eco-views`` and then ran ``make signoff NUM_CORES=12`` at
-commit 28f8348, in a checkout whose build folder holds run R8's release 1.0,
-whose netlists pass the SHA-256 check of eco/release_1.0.sha256. The second
-command found the build up to date and ran the sign-off beside the own
-checks. A one-invocation run from a fresh clone was not made for 1.1: run
-R10 rebuilt release 1.0 that way (8,191 s, netlists equal to R8's) and was
-stopped at the ECO, whose netlist edits failed equivalence at the time.
+Run R13 (runs/route_r13.rst) is ``make signoff NUM_CORES=12`` in a fresh
+clone of commit 5105551 with an empty build folder, in one invocation: it
+rebuilt release 1.0 and held its netlists to eco/release_1.0.sha256, then
+ran the ECO stage, GDS, views, the project's own checks and the whole
+sign-off with ``--record``.
 
 =================================================== ============================================ ==========
 Step                                                Verdict                                      Time
 =================================================== ============================================ ==========
-``make signoff NUM_CORES=12``, R11                  SIGNOFF OPEN: 30 passed; open: routing,      4,348 s
-                                                    electrical; not applicable: levels, record;
-                                                    own checks 11 of 12, so make exits 1
+``make signoff NUM_CORES=12``, R13, fresh clone     SIGNOFF FAIL: 28 passed; failed: rebuilt;    7,355 s
+                                                    open: routing, electrical; not applicable:
+                                                    lock, levels, record; own checks 12 of 12
 =================================================== ============================================ ==========
 
-``make release-1.1`` took 3,631 s for the ECO stage with its two rounds,
-the GDS and the picture, and again 768 s once the scan enable sizing was
-added, for that step, its route and a new GDS, on 12 threads beside other
-work. The sign-off took 4,343 s (DRC 4,087 s), the own checks 2,186 s beside
-it.
+Of the 7,355 s, release 1.0 took 3,186 s (ECO synthesis, 558 s, beside it),
+the ECO stage with fill, GDS and picture 1,772 s, the views 105 s, the own
+checks 1,323 s and the sign-off 2,292 s beside them.
+
+rebuilt failed because R13's Liberty views differ from the ones committed
+from R12 in a few input constraint arcs (tms and fe8_data[2] among them):
+R13's ECO added 613 cells where R12's added 615 and R11's 616. R11 ran the
+ECO with ``make release-1.1 eco-views`` and the sign-off in a second
+invocation on R8's build of release 1.0 (runs/route_r10.rst): SIGNOFF OPEN
+with the same two open rows, frozen and rebuilt passing, but its own checks
+passed 11 of 12, since the power check gave the shift load no figure (fixed
+in 8801bab). R12 (runs/route_r12.rst) and R13, fresh clones in one
+invocation, failed rebuilt alone. Release 1.0 underneath repeated in every
+build (both netlists by SHA-256; in R13 its Liberty views and LEF also equal
+R8's committed ones).
+
+The ECO's result did not repeat from build to build, because its route
+followed the absolute paths of the RTL files that synthesis stores in
+release 1.0's database, and each build ran in a clone of its own. Run R14,
+a fresh clone after R13's views were committed, was stopped when its ECO's
+first routed database came out different from R13's. Trial builds of that
+step (runs/route_r14.rst) repeated byte for byte from byte-identical start
+databases in five builds, and R14's start database, which differs from
+R13's in the 22 path strings alone, gave another route. Since commit
+9c33cb9 the ECO rewrites those strings to rtl/FILE.sv in its start database
+before any session reads it (eco/sources.tcl); start databases from R13's
+and R14's clones then gave byte-identical ECO databases. The whole fixed ECO (``make release-1.1 eco-views``) on R14's release 1.0
+build then gave R13's final netlist and views byte for byte, so the views
+committed from R13 stand. Run R15, ``make signoff NUM_CORES=12`` in a fresh
+clone of 9c33cb9 in one invocation, had not finished when this was written,
+so the one clean run that this release needs, SIGNOFF OPEN with rebuilt
+passing and only the tool row open, has not been made.
 
 Open rows
 ~~~~~~~~~
@@ -64,64 +88,113 @@ Open rows
 ========================== ==========================================================================
 Row                        Reason
 ========================== ==========================================================================
-routing:top_layer          tool: as in release 1.0, the 74 bond-pad nets on TopMetal2; R11's routed
+routing:top_layer          tool: as in release 1.0, the 74 bond-pad nets on TopMetal2; R13's routed
                            wire on TopMetal1 and TopMetal2 is 0 um and the project's layer rule reads
                            0 signal shapes above Metal5
 electrical:capacitance/*   tdo's tri-state pad, which F1 needs, sees the board's 10 pF and its own
                            0.345 pF, 10.35 pF at slow, where every tri-state pad of the kit is
-                           characterized to 10 pF; no other pin is over its limit
-power-loads                the own check's shift load gives no power figure, since test=scan_shift
-                           now ends with the traffic of F4's session at 7.5 ns and sign-off's power
-                           check takes that as the run's period; BIST stays the heaviest load
+                           characterized to 10 pF; no other pin is over its limit. The specification
+                           puts the 10 pF load on the outputs to the forwarded clock; the limits put
+                           it on every pad
 ========================== ==========================================================================
 
-Figures of R11
-~~~~~~~~~~~~~~
+Figures of R13 against R8
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off, every TNS 0 and no failing endpoint; worst slack in ns, setup then
-hold (runs/timing_modes.rst):
+Sign-off, every TNS 0 and no failing endpoint in either run; worst slack in
+ns (runs/timing_modes.rst for R13, the figures of R8 below for release 1.0):
 
-======= ================ ================ ================
-Mode    slow             typical          fast
-======= ================ ================ ================
-func    +0.395 / +0.176  +3.184 / +0.094  +3.411 / +0.039
-shift   +6.437 / +0.067  +6.849 / +0.094  +7.085 / +0.031
-capture +3.369 / +0.067  +6.849 / +0.094  +7.085 / +0.031
-bist    +0.395 / +0.176  +3.184 / +0.106  +3.402 / +0.036
-tap     +0.395 / +0.176  +3.184 / +0.094  +3.411 / +0.039
-======= ================ ================ ================
+======= ======= =============== ===============
+Mode    Corner  Setup R8 / R13  Hold R8 / R13
+======= ======= =============== ===============
+func    slow    +0.482 / +0.415 +0.175 / +0.175
+func    typical +3.243 / +3.194 +0.100 / +0.094
+func    fast    +3.413 / +3.411 +0.039 / +0.036
+shift   slow    +6.438 / +6.436 +0.080 / +0.075
+shift   typical +6.850 / +6.848 +0.087 / +0.094
+shift   fast    +7.085 / +7.085 +0.030 / +0.032
+capture slow    +3.370 / +3.369 +0.080 / +0.075
+capture typical +6.850 / +6.848 +0.087 / +0.094
+capture fast    +7.085 / +7.085 +0.030 / +0.032
+bist    slow    +0.482 / +0.415 +0.175 / +0.175
+bist    typical +3.243 / +3.194 +0.105 / +0.102
+bist    fast    +3.401 / +3.401 +0.037 / +0.036
+tap     slow    +0.482 / +0.415 +0.175 / +0.175
+tap     typical +3.243 / +3.194 +0.100 / +0.094
+tap     fast    +3.413 / +3.411 +0.039 / +0.036
+======= ======= =============== ===============
 
-Worst clock pin 118.5 ps at typical; no slew or fanout pin over its limit and
-one capacitance pin (u_pad_tdo/pad, open above); DRC no marker, LVS passes;
-static drop 1.19% (14.23 mV) at the BIST load of 110.1 mW; 41,671 standard
-cells, 722,877 um2, 53.3% of the 1,705.0 um core in a die of 2,680 um; hold
-buffers 0.93% of the cell area; spare cells 416 (7,258 um2, 1.01% of the cell
-area) with 128 tie cells. [frozen]: 616 cells added, 1 removed, 2 resized, 1
-moved (excepted), 714 nets rerouted.
+================================= ====================== ==========================
+Figure                            R8 (1.0)               R13 (1.1)
+================================= ====================== ==========================
+clock pin slew, worst at typical  128.6 ps               118.5 ps
+slew, capacitance pins over       0, 0                   0, 1 (u_pad_tdo/pad)
+DRC, LVS                          clean, passes          clean, passes
+static drop at the BIST load      1.18% (14.19 mV)       1.19% (14.24 mV)
+standard cells, area              41,029, 713,825 um2    41,657, 722,795 um2
+utilization of the core           53.0%                  53.3%
+hold buffers                      403, 0.93%             405, 0.93%
+scan chains                       724 to 725 flops       728 to 737 flops
+spare cells                       none                   416 (7,258 um2, 1.01%),
+                                                         128 tie cells
+frozen                            --                     613 added, 1 removed,
+                                                         2 resized, 1 moved,
+                                                         688 nets rerouted
+================================= ====================== ==========================
 
-Views of R11, built by ``make eco-views`` into build/eco/views; the LEF,
-Liberty, SDC and chain order are committed under views/ and sign-off's
-rebuilt check held them equal (10 of 10). The GDS and SPEF carry the date of
-the build.
+The worst setup path at slow is the same as R11's, a FIFO read capture
+register into the boundary (g_port[0].u_ram/capture_b_q[1] to
+slot_centre_q[0][3], +0.415 ns), where spare flops moved the host's scan
+load onto its net; no repair round had a setup violation to work on.
+
+Views of R13, built by ``make eco-views`` into build/eco/views; the LEF,
+Liberty, SDC and chain order are committed under views/. R13's own sign-off
+compared its views with R12's and failed; with R13's committed,
+``signoff run signoff/nacalar_cic.toml --only rebuilt`` in R13's clone
+passed 10 of 10. The GDS and SPEF carry the date of the build.
 
 ====================== ============ ================================================================
 File                   Bytes        SHA-256
 ====================== ============ ================================================================
-nacalar_cic.gds        173,935,162  032532e9c9666502bc15d6309219b7f38c3163c288eb19b57814e83914d4c992
-nacalar_cic.v          8,829,649    666d4f4d3fae843862e1a7f5d359239c7d4d7ae5d992ea11e1569200b8dab3cd
-nacalar_cic.pg.v       10,086,426   3b98a5b646ad4dda0f0ca57b3c8f0d93aa02026176efe4a1cdaaf95800432047
-nacalar_cic_slow.spef  45,822,774   b501345c8586bd13fd10443d9936114cfde854b41a0f0c11364ba2869d625681
-nacalar_cic_typ.spef   45,833,153   759dc90de36fc0c50a96d497647bbca4a2b6a21569a59ba9d097744f3e041f75
-nacalar_cic_fast.spef  45,849,598   a06d23e7484fbcf80ca2ef96cdda03c0c93197cd09768c676afdde8ff9592fe4
+nacalar_cic.gds        173,933,246  edee5ad49f75fbaa80e841f663494fb53d4a9275f632b426c3083c83b12ae5fd
+nacalar_cic.v          8,829,041    197831be35793f10dc71f24e507a5b1e77bd8abf24ca1abf5be71e4a039ec9ee
+nacalar_cic.pg.v       10,085,398   f1210999eacbe55c3ddac1870ffa961c26d7f51f60b602624b78a59b755d5e83
+nacalar_cic_slow.spef  45,815,207   80accc73c3587edf99f1e9f063897b9578c1732ba1161488f848f5f0b90583b3
+nacalar_cic_typ.spef   45,825,525   1250d28cc851bebf8975e4dd50e9b5de61209a6f60db354e98f75aaab1b4f895
+nacalar_cic_fast.spef  45,841,984   c0d1b482ea46d4dff13b8dc54b3d4d1d33af66782008d1dc9149715c204f1558
 ====================== ============ ================================================================
 
-Final-netlist simulations of R11's own checks: scan shift through all eight
+Final-netlist simulations of R13's own checks: scan shift through all eight
 chains (728 to 737 flops, 29,848 bits compared at the pins), xcheck from
 test_mode_q at 0, x and 1, the TAP walk with tdo at high impedance in the 14
 states outside Shift-IR and Shift-DR, and BIST through the TAP (0001 clean,
 2e17 and 70e3 with the planted faults), each passing; every rejection failed
-its damaged copy as it must. Power of each mode's own load (make
-power-modes) was not run on R11.
+its damaged copy as it must.
+
+Static drop under each mode's own load, ``make eco-power-modes NUM_CORES=2
+POWER_JOBS=1`` on R13's final database, after R13 (each load a sign-off
+run of power and ir in its own folder under build/eco/flow/power_modes),
+against the 1.6% limit; about 28 minutes beside other work:
+
+=================== ========== ============ ======== ============== ============== ======
+Load                Mode, run  Power (core) Total    VDD drop       VSS drop       Limit
+=================== ========== ============ ======== ============== ============== ======
+full load           func,      65.7 mW      115.4 mW 0.760% (9.1    0.845% (10.1   1.6%
+                    workload                         mV)            mV)
+scan shift          shift,     26.9 mW      44.2 mW  0.278% (3.3    0.305% (3.7    1.6%
+                    scan_shift                       mV)            mV)
+capture             capture,   28.9 mW      36.6 mW  0.324% (3.9    0.355% (4.3    1.6%
+                    capture                          mV)            mV)
+                    cycles
+BIST on all nine    bist, bist 99.4 mW      110.1 mW 1.077% (12.9   1.186% (14.2   1.6%
+SRAMs                                                mV)            mV)
+TAP access          tap, tap   65.8 mW      115.4 mW 0.761% (9.1    0.845% (10.1   1.6%
+                                                     mV)            mV)
+=================== ========== ============ ======== ============== ============== ======
+
+Every load passes; the heaviest is BIST. The shift load is test=scan_shift
+with +ones_exit=0, without the all-ones session of finding F4's test, and
+capture is the same run with no shift and 14,000 capture cycles.
 
 Building either release
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -20,6 +20,9 @@ signoff run ... -j 12 --record                2,292 s   1
 make signoff, whole                           7,355 s   1
 ============================================= ========= ======
 
+.. image:: layout_r13.png
+   :alt: Routed, sealed and filled layout of release 1.1, run R13
+
 Verdict::
 
    SIGNOFF FAIL nacalar_cic (not signed off): 28 passed; failed: rebuilt;
@@ -44,9 +47,10 @@ build/eco/flow/6_final.odb NUM_CORES=12``, beside R13's sign-off. Every
 database of the stage came out byte for byte equal to R13's
 (``cmp``: start.odb, edit_routed.odb, rounds.odb and 6_final.odb), and the
 stage's log equals R13's but for times and the clone's path. The stage
-therefore repeats on one machine at the pinned 12 threads; what made R11,
-R12 and R13 differ was not found. Both earlier builds ran on other
-machines, whose intermediate databases are gone. These SHA-256 sums of R13's
+therefore repeats on one machine at the pinned 12 threads. What made R11,
+R12 and R13 differ was not found in this run; run R14 found it
+(runs/route_r14.rst): the ECO's result follows the checkout's absolute path,
+which release 1.0's database keeps in the names of the RTL files. These SHA-256 sums of R13's
 intermediate files (the SPEF without its ``*DATE`` line) let a build on
 another machine find the first step that differs:
 
@@ -66,7 +70,8 @@ eco/flow/6_final.v                                             51787ab26dfedf2cf
 ============================================================== ================================================================
 
 R13's Liberty views were committed after this run (commit 30fb9a3), for
-run R14, a fresh clone on the same machine.
+run R14, a fresh clone on the same machine, which was stopped when its ECO
+came out different.
 
 Figures of R13 (report.json of its sign-off)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
