@@ -77,10 +77,12 @@ R13's in the 22 path strings alone, gave another route. Since commit
 before any session reads it (eco/sources.tcl); start databases from R13's
 and R14's clones then gave byte-identical ECO databases. The whole fixed ECO (``make release-1.1 eco-views``) on R14's release 1.0
 build then gave R13's final netlist and views byte for byte, so the views
-committed from R13 stand. Run R15, ``make signoff NUM_CORES=12`` in a fresh
-clone of 9c33cb9 in one invocation, had not finished when this was written,
-so the one clean run that this release needs, SIGNOFF OPEN with rebuilt
-passing and only the tool row open, has not been made.
+committed from R13 stand. Run R15 is the whole sign-off
+of that layout, ``signoff run signoff/nacalar_cic.toml -j 12`` in the same
+clone, a second invocation (2,181 s): SIGNOFF OPEN, 30 checks passing, rebuilt (10 of 10) and frozen included, with only the routing:top_layer 'tool:' row and electrical:capacitance open. A
+one-invocation ``make signoff`` in a fresh clone of 9c33cb9 was started and
+stopped during release 1.0 for want of time, so the clean run in one
+invocation that this release needs has not been made.
 
 Open rows
 ~~~~~~~~~

@@ -76,6 +76,17 @@ from R13, byte for byte.
 Run R15
 -------
 
-Run R15 is ``make signoff NUM_CORES=12`` in a fresh clone of commit 9c33cb9,
-the first with the fix, in one invocation. It had not finished when this
-record was written.
+Run R15 is the whole sign-off of the fixed ECO's layout, ``signoff run
+signoff/nacalar_cic.toml -j 12 --out`` a folder of its own, in the clone
+that ran the fixed ECO on R14's release 1.0 build: a second invocation, not
+a clean run, and without the own checks, whose netlist and database equal
+R13's but for the 22 source names. It took 2,181 s. Verdict::
+
+   SIGNOFF OPEN nacalar_cic (not signed off): 30 passed; open: routing, electrical; not applicable: lock, levels
+
+rebuilt passed 10 of 10 on the views committed from R13, and frozen passed.
+The open rows are the two of signoff/pending, as in R13.
+
+A one-invocation ``make signoff NUM_CORES=12`` in a fresh clone of 9c33cb9
+was started beside these trials and stopped during release 1.0, for want of
+time; the clean run in one invocation with the fix is still to be made.

@@ -86,6 +86,10 @@ R14   release-1.0  --       --       --       --       --    --          --     
                                                                                 database differed from R13's, which traced
                                                                                 the ECO's variation to the clone's paths
                                                                                 in the start database
+R15   signoff      +0.415   0.000    +0.032   0        0     722,795     53.3%  the ECO with 9c33cb9's fix on R14's release
+                                                                                1.0 gave R13's netlist and views; its whole
+                                                                                sign-off (2,181 s): SIGNOFF OPEN, rebuilt
+                                                                                and frozen pass, routing and electrical open
 ===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
 
 C2 built the trees from the pad roots without balancing and was measured

@@ -51,10 +51,12 @@ database before reading it (eco/sources.tcl, commit 9c33cb9), and start
 databases from R13's and R14's clones then give byte-identical ECO
 databases. The whole fixed ECO (`make release-1.1 eco-views`) on R14's release 1.0
 build then gave R13's final netlist and views byte for byte (Liberty, LEF,
-SDC, chain order), so the views committed from R13 stand. Run R15, `make
-signoff NUM_CORES=12` in a fresh clone of 9c33cb9 in one invocation, had
-not finished when this was written; no run has yet ended SIGNOFF OPEN with
-rebuilt passing.
+SDC, chain order), so the views committed from R13 stand. Run R15 is the whole
+sign-off of that layout, `signoff run signoff/nacalar_cic.toml -j 12` in the
+same clone, a second invocation (2,181 s): **SIGNOFF OPEN**, 30 checks passing, rebuilt (10 of 10) and frozen included, with only the routing:top_layer 'tool:' row and electrical:capacitance open. A
+one-invocation `make signoff` in a fresh clone of 9c33cb9 was started and
+stopped during release 1.0 for want of time, so the clean run in one
+invocation that release 1.1 needs is still to be made.
 
 ## Targets and results
 
