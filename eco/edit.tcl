@@ -579,9 +579,16 @@ foreach inst [$block getInsts] {
   }
 }
 lappend checked $tms_net $rst_net
+# In name order: a net's Tcl handle spells its address in memory, so an order
+# of handles changes with the heap's layout, and with it which buffer each
+# split net took and the route that followed.
+set by_name {}
+foreach net $checked {
+  dict set by_name [$net getName] $net
+}
 set split 0
-foreach net [lsort -unique $checked] {
-  incr split [split_net $net]
+foreach name [lsort [dict keys $by_name]] {
+  incr split [split_net [dict get $by_name $name]]
 }
 puts "ECO: $split nets over a fanout of 8 split by a buffer"
 

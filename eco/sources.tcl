@@ -3,13 +3,13 @@
 #
 # Synthesis stores the absolute path of each RTL file in the database (block
 # properties src_file_0 and up), so release 1.0's database differs from
-# checkout to checkout in those strings alone. The ECO's routing follows
-# them: from byte-identical start databases it repeated in every trial,
-# while R14's start database, which differed from R13's in those 22 strings
-# only, gave another route, and so did the same names rewritten in the
-# ECO's own session after reading (runs/route_r14.rst). Each becomes its path
-# from the checkout, rtl/FILE.sv, in the start database itself, before any
-# session of the ECO reads it.
+# checkout to checkout in those strings alone. Each becomes its path from
+# the checkout, rtl/FILE.sv, in the start database itself, before any
+# session of the ECO reads it, so that every checkout starts the ECO from
+# the same bytes. The ECO's result changed with those strings, and in run
+# R16 also between two sessions from byte-identical start databases, because
+# eco/edit.tcl ordered nets by their Tcl handles, which spell addresses in
+# memory (runs/route_r14.rst, runs/route_r16.rst); it now orders them by name.
 read_db $::env(START)
 set block [ord::get_db_block]
 set sources 0
