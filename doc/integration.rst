@@ -8,9 +8,9 @@ doc/interface.rst, and the test floor's procedures are in doc/test_notes.rst.
 
 Release 1.1 is an ECO on the routed database of release 1.0 (eco/). It keeps
 release 1.0's pins, outline and placement, and adds its cells beside them.
-Run R13 is its latest whole build, and the pin timing under Clocks is included
-from runs/pin_timing.rst, which scripts/pin_timing writes from run R13's
-sign-off. R13's static drop at the BIST load is 1.19% (14.2 mV), against
+Run R17 is its latest whole build, and the pin timing under Clocks is included
+from runs/pin_timing.rst, which scripts/pin_timing writes from run R17's
+sign-off. R17's static drop at the BIST load is 1.19% (14.2 mV), against
 release 1.0's 1.18% (R8). The power table below gives both releases; the
 other drop figures are release 1.0's, from run R8 (runs/route_r8.rst,
 doc/release_notes.rst), with a core of 1,705 um in a die of 2,680 um, which
@@ -130,8 +130,9 @@ analysed the I/O supply, so all six should be bonded as well.
 
 Sign-off's power check gives these estimates at the typical corner: for
 release 1.0 on R8's final database (make power-loads, inside R8's make
-signoff), and for release 1.1 on R13's final database (make eco-power-modes
-NUM_CORES=2 POWER_JOBS=1, each load a sign-off run of power and ir). Each
+signoff), and for release 1.1 on run E1's final database, which equals R17's byte
+for byte (make eco-power-modes NUM_CORES=3, each load a sign-off run of
+power and ir). Each
 load is a bench run over its own window of activity, and
 the drop is the worse of VDD and VSS, against 1.6% at the heaviest load.
 
@@ -195,7 +196,7 @@ rst_n       none       asynchronous, path bounded by one core_clk
                        period
 =========== ========== ================================================
 
-The next table gives run R13's worst slack in func mode for each group of
+The next table gives run R17's worst slack in func mode for each group of
 pins, over the slow, typical and fast corners on extracted parasitics, with
 the corner of each figure and the pin that sets it. runs/pin_timing.rst
 lists the path behind each figure, and runs/timing_modes.rst the worst slack
@@ -418,10 +419,9 @@ into build/eco/views, and ``make signoff`` builds them ahead of the sign-off.
 ``make views`` still builds release 1.0's into build/views. The small ones
 are also committed under views/, and sign-off's rebuilt check holds them
 equal to the ones just built. The committed files are release 1.1's, from
-run R13's final database; sign-off's rebuilt check, run alone in R13's
-clone, passed 10 of 10 on them (R13's whole sign-off had compared them with
-R12's and failed, since the ECO does not repeat from build to build). Each file
-says that it is generated and by what.
+run E1's final database, which equals run R17's byte for byte, and R17's
+sign-off, in one invocation from a clean checkout, passed rebuilt 10 of 10
+on them. Each file says that it is generated and by what.
 
 ===================================== ==================================================
 File                                  Content

@@ -4,8 +4,9 @@ Nacalar-CIC release notes
 Release 1.1
 -----------
 
-Release 1.1's latest whole build is run R13, from a fresh clone of commit
-5105551; its views are committed in views/ (commit 30fb9a3). It is release 1.0 with a functional
+Release 1.1 is built and signed by run R17, ``make signoff`` in one
+invocation from a fresh clone of commit 01e9694; its views are committed in
+views/ (commit 01e9694, from run E1, equal to R17's byte for byte). It is release 1.0 with a functional
 ECO on its routed database, for the findings F1 to F4 and F6 of
 doc/design_review.rst, and with spare cells for later metal-only changes.
 Release 1.0's RTL, constraints and flow stay as they were, and ``make
@@ -35,54 +36,40 @@ rounds on sign-off's parasitics with the constraints of eco/sdc. Sign-off's
 [frozen] check holds the result to release 1.0's pins, outline and
 placement.
 
-Run R13 (runs/route_r13.rst) is ``make signoff NUM_CORES=12`` in a fresh
-clone of commit 5105551 with an empty build folder, in one invocation: it
-rebuilt release 1.0 and held its netlists to eco/release_1.0.sha256, then
-ran the ECO stage, GDS, views, the project's own checks and the whole
-sign-off with ``--record``.
+Run R17 (runs/route_r16.rst) is ``make signoff NUM_CORES=12`` in a fresh
+clone of commit 01e9694 with an empty build folder, in one invocation: it
+rebuilt release 1.0 and held its netlists to eco/release_1.0.sha256 (both
+OK), then ran the ECO stage, GDS, views, the project's own checks and the
+whole sign-off with ``--record``.
 
 =================================================== ============================================ ==========
 Step                                                Verdict                                      Time
 =================================================== ============================================ ==========
-``make signoff NUM_CORES=12``, R13, fresh clone     SIGNOFF FAIL: 28 passed; failed: rebuilt;    7,355 s
-                                                    open: routing, electrical; not applicable:
-                                                    lock, levels, record; own checks 12 of 12
+``make signoff NUM_CORES=12``, R17, fresh clone     SIGNOFF OPEN: 29 passed; open: routing,      7,485 s
+                                                    electrical; not applicable: lock, levels,
+                                                    record; own checks 12 of 12; exit 0
 =================================================== ============================================ ==========
 
-Of the 7,355 s, release 1.0 took 3,186 s (ECO synthesis, 558 s, beside it),
-the ECO stage with fill, GDS and picture 1,772 s, the views 105 s, the own
-checks 1,323 s and the sign-off 2,292 s beside them.
+Of the 7,485 s, release 1.0 took 3,673 s (ECO synthesis, 605 s, beside it),
+the ECO stage with fill, GDS and picture 1,527 s, the views 111 s, the own
+checks 1,253 s and the sign-off 2,174 s beside them. rebuilt passed 10 of
+10 and frozen 4 of 4.
 
-rebuilt failed because R13's Liberty views differ from the ones committed
-from R12 in a few input constraint arcs (tms and fe8_data[2] among them):
-R13's ECO added 613 cells where R12's added 615 and R11's 616. R11 ran the
-ECO with ``make release-1.1 eco-views`` and the sign-off in a second
-invocation on R8's build of release 1.0 (runs/route_r10.rst): SIGNOFF OPEN
-with the same two open rows, frozen and rebuilt passing, but its own checks
-passed 11 of 12, since the power check gave the shift load no figure (fixed
-in 8801bab). R12 (runs/route_r12.rst) and R13, fresh clones in one
-invocation, failed rebuilt alone. Release 1.0 underneath repeated in every
-build (both netlists by SHA-256; in R13 its Liberty views and LEF also equal
-R8's committed ones).
-
-The ECO's result did not repeat from build to build, because its route
-followed the absolute paths of the RTL files that synthesis stores in
-release 1.0's database, and each build ran in a clone of its own. Run R14,
-a fresh clone after R13's views were committed, was stopped when its ECO's
-first routed database came out different from R13's. Trial builds of that
-step (runs/route_r14.rst) repeated byte for byte from byte-identical start
-databases in five builds, and R14's start database, which differs from
-R13's in the 22 path strings alone, gave another route. Since commit
-9c33cb9 the ECO rewrites those strings to rtl/FILE.sv in its start database
-before any session reads it (eco/sources.tcl); start databases from R13's
-and R14's clones then gave byte-identical ECO databases. The whole fixed ECO (``make release-1.1 eco-views``) on R14's release 1.0
-build then gave R13's final netlist and views byte for byte, so the views
-committed from R13 stand. Run R15 is the whole sign-off
-of that layout, ``signoff run signoff/nacalar_cic.toml -j 12`` in the same
-clone, a second invocation (2,181 s): SIGNOFF OPEN, 30 checks passing, rebuilt (10 of 10) and frozen included, with only the routing:top_layer 'tool:' row and electrical:capacitance open. A
-one-invocation ``make signoff`` in a fresh clone of 9c33cb9 was started and
-stopped during release 1.0 for want of time, so the clean run in one
-invocation that this release needs has not been made.
+Earlier builds of 1.1 did not repeat one another's ECO: R11, R12, R13, R14
+and R16 each came out different from the same release 1.0 layout, so each
+clean run failed rebuilt against the views of the run before (R12, R13;
+runs/route_r12.rst, runs/route_r13.rst). eco/edit.tcl took the nets whose
+fanout it splits in the order of their Tcl handles, which spell the nets'
+addresses in memory, so the numbering of the five split buffers, and the
+route after it, followed the heap's layout. Run R14 had found the layout
+moved by the absolute source paths kept in release 1.0's database, which
+eco/sources.tcl now rewrites (9c33cb9, runs/route_r14.rst); run R16 then
+differed again from a byte-identical start database, which led to the
+handles (runs/route_r16.rst). Since commit a2d2359 the nets are taken by
+name. The whole ECO then ran twice side by side in checkouts at paths of
+different lengths (E1 and E2, 2,014 s each) with every database, the final
+netlist and every view byte for byte equal; E1's views were committed, and
+R17, a third checkout, built the same final database and views.
 
 Open rows
 ~~~~~~~~~
@@ -90,7 +77,7 @@ Open rows
 ========================== ==========================================================================
 Row                        Reason
 ========================== ==========================================================================
-routing:top_layer          tool: as in release 1.0, the 74 bond-pad nets on TopMetal2; R13's routed
+routing:top_layer          tool: as in release 1.0, the 74 bond-pad nets on TopMetal2; R17's routed
                            wire on TopMetal1 and TopMetal2 is 0 um and the project's layer rule reads
                            0 signal shapes above Metal5
 electrical:capacitance/*   tdo's tri-state pad, which F1 needs, sees the board's 10 pF and its own
@@ -100,36 +87,36 @@ electrical:capacitance/*   tdo's tri-state pad, which F1 needs, sees the board's
                            it on every pad
 ========================== ==========================================================================
 
-Figures of R13 against R8
+Figures of R17 against R8
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off, every TNS 0 and no failing endpoint in either run; worst slack in
-ns (runs/timing_modes.rst for R13, the figures of R8 below for release 1.0):
+ns (runs/timing_modes.rst for R17, the figures of R8 below for release 1.0):
 
 ======= ======= =============== ===============
-Mode    Corner  Setup R8 / R13  Hold R8 / R13
+Mode    Corner  Setup R8 / R17  Hold R8 / R17
 ======= ======= =============== ===============
-func    slow    +0.482 / +0.415 +0.175 / +0.175
-func    typical +3.243 / +3.194 +0.100 / +0.094
+func    slow    +0.482 / +0.371 +0.175 / +0.176
+func    typical +3.243 / +3.171 +0.100 / +0.094
 func    fast    +3.413 / +3.411 +0.039 / +0.036
-shift   slow    +6.438 / +6.436 +0.080 / +0.075
+shift   slow    +6.438 / +6.436 +0.080 / +0.072
 shift   typical +6.850 / +6.848 +0.087 / +0.094
-shift   fast    +7.085 / +7.085 +0.030 / +0.032
-capture slow    +3.370 / +3.369 +0.080 / +0.075
+shift   fast    +7.085 / +7.085 +0.030 / +0.031
+capture slow    +3.370 / +3.371 +0.080 / +0.072
 capture typical +6.850 / +6.848 +0.087 / +0.094
-capture fast    +7.085 / +7.085 +0.030 / +0.032
-bist    slow    +0.482 / +0.415 +0.175 / +0.175
-bist    typical +3.243 / +3.194 +0.105 / +0.102
+capture fast    +7.085 / +7.085 +0.030 / +0.031
+bist    slow    +0.482 / +0.371 +0.175 / +0.176
+bist    typical +3.243 / +3.171 +0.105 / +0.102
 bist    fast    +3.401 / +3.401 +0.037 / +0.036
-tap     slow    +0.482 / +0.415 +0.175 / +0.175
-tap     typical +3.243 / +3.194 +0.100 / +0.094
+tap     slow    +0.482 / +0.371 +0.175 / +0.176
+tap     typical +3.243 / +3.171 +0.100 / +0.094
 tap     fast    +3.413 / +3.411 +0.039 / +0.036
 ======= ======= =============== ===============
 
 ================================= ====================== ==========================
-Figure                            R8 (1.0)               R13 (1.1)
+Figure                            R8 (1.0)               R17 (1.1)
 ================================= ====================== ==========================
-clock pin slew, worst at typical  128.6 ps               118.5 ps
+clock pin slew, worst at typical  128.6 ps               117.5 ps
 slew, capacitance pins over       0, 0                   0, 1 (u_pad_tdo/pad)
 DRC, LVS                          clean, passes          clean, passes
 static drop at the BIST load      1.18% (14.19 mV)       1.19% (14.24 mV)
@@ -141,42 +128,42 @@ spare cells                       none                   416 (7,258 um2, 1.01%),
                                                          128 tie cells
 frozen                            --                     613 added, 1 removed,
                                                          2 resized, 1 moved,
-                                                         688 nets rerouted
+                                                         687 nets rerouted
 ================================= ====================== ==========================
 
-The worst setup path at slow is the same as R11's, a FIFO read capture
-register into the boundary (g_port[0].u_ram/capture_b_q[1] to
-slot_centre_q[0][3], +0.415 ns), where spare flops moved the host's scan
+The worst setup path at slow is the same as R11's and R13's, a FIFO read
+capture register into the boundary (g_port[0].u_ram/capture_b_q[1] to
+slot_centre_q[0][3], +0.371 ns), where spare flops moved the host's scan
 load onto its net; no repair round had a setup violation to work on.
 
-Views of R13, built by ``make eco-views`` into build/eco/views; the LEF,
-Liberty, SDC and chain order are committed under views/. R13's own sign-off
-compared its views with R12's and failed; with R13's committed,
-``signoff run signoff/nacalar_cic.toml --only rebuilt`` in R13's clone
-passed 10 of 10. The GDS and SPEF carry the date of the build.
+Views of R17, built by ``make eco-views`` into build/eco/views; the LEF,
+Liberty, SDC and chain order are committed under views/ (from run E1, equal
+to R17's byte for byte), and R17's sign-off passed rebuilt 10 of 10 on
+them. The GDS and SPEF carry the date of the build.
 
 ====================== ============ ================================================================
 File                   Bytes        SHA-256
 ====================== ============ ================================================================
-nacalar_cic.gds        173,933,246  edee5ad49f75fbaa80e841f663494fb53d4a9275f632b426c3083c83b12ae5fd
-nacalar_cic.v          8,829,041    197831be35793f10dc71f24e507a5b1e77bd8abf24ca1abf5be71e4a039ec9ee
-nacalar_cic.pg.v       10,085,398   f1210999eacbe55c3ddac1870ffa961c26d7f51f60b602624b78a59b755d5e83
-nacalar_cic_slow.spef  45,815,207   80accc73c3587edf99f1e9f063897b9578c1732ba1161488f848f5f0b90583b3
-nacalar_cic_typ.spef   45,825,525   1250d28cc851bebf8975e4dd50e9b5de61209a6f60db354e98f75aaab1b4f895
-nacalar_cic_fast.spef  45,841,984   c0d1b482ea46d4dff13b8dc54b3d4d1d33af66782008d1dc9149715c204f1558
+nacalar_cic.gds        173,930,270  a500796f1a7159e8e39d1d8b7dd217aa715a845ca63fb5ef6fb62b61a5941e80
+nacalar_cic.v          8,829,041    b3294085be699d0c89a290cda9ca7bc3d05cf725e6fc4bc0755429425f03ab55
+nacalar_cic.pg.v       10,085,398   e49b1de02f1550ca51ef2e24ad5febc2dc078f1be739b8a71a86cb85904809c9
+nacalar_cic_slow.spef  45,813,891   431109ea1bbc35d51b2bf747fb502742fc5f979b77d6e2b178ec3750652a8d94
+nacalar_cic_typ.spef   45,824,202   4d65009d51564978fc09e81a160f608fe5d129b0952930fee0d87f6c6dc1e117
+nacalar_cic_fast.spef  45,840,755   e9c6670e530b611d28f539839b7dab0a8d26b7977b5f9a2e56e58d170115542c
 ====================== ============ ================================================================
 
-Final-netlist simulations of R13's own checks: scan shift through all eight
+Final-netlist simulations of R17's own checks: scan shift through all eight
 chains (728 to 737 flops, 29,848 bits compared at the pins), xcheck from
 test_mode_q at 0, x and 1, the TAP walk with tdo at high impedance in the 14
 states outside Shift-IR and Shift-DR, and BIST through the TAP (0001 clean,
 2e17 and 70e3 with the planted faults), each passing; every rejection failed
 its damaged copy as it must.
 
-Static drop under each mode's own load, ``make eco-power-modes NUM_CORES=2
-POWER_JOBS=1`` on R13's final database, after R13 (each load a sign-off
-run of power and ir in its own folder under build/eco/flow/power_modes),
-against the 1.6% limit; about 28 minutes beside other work:
+Static drop under each mode's own load, ``make eco-power-modes NUM_CORES=3`` on
+run E1's final database, which equals R17's byte for byte (each load a
+sign-off run of power and ir in its own folder under
+build/eco/flow/power_modes), against the 1.6% limit; 1,478 s beside other
+work:
 
 =================== ========== ============ ======== ============== ============== ======
 Load                Mode, run  Power (core) Total    VDD drop       VSS drop       Limit

@@ -10,9 +10,9 @@ ports of all nine SRAMs at core_clk and keeps the first failure for the TAP to
 read. doc/interface.rst describes the same registers as a host sees them.
 
 Release 1.1 is an ECO on the routed database of release 1.0 (eco/), and run
-R13 is its latest whole build. The timing figures of shift, capture and tdo are
+R17 is its latest whole build. The timing figures of shift, capture and tdo are
 included from runs/pin_timing.rst, which scripts/pin_timing writes from the
-sign-off of run R13, and the chains and the own checks' results are R13's.
+sign-off of run R17, and the chains and the own checks' results are R17's.
 Power figures and those marked R8 or R6 are release 1.0's (runs/route_r8.rst
 and runs/route_r6.rst) and were not measured again.
 
@@ -134,7 +134,7 @@ half a cycle early as well. A falling-edge tdo or enable would be due 50 ns
 after the edge, with 45 ns of budget and 3 ns of uncertainty, which leaves
 2 ns for the clock tree, the register and the pad into 10 pF. Those take
 about 5 ns, and the plan's review found about -2.6 ns of slack there.
-Launched from the rising edge, tdo has the whole period. Run R13 has
+Launched from the rising edge, tdo has the whole period. Run R17 has
 |func tdo setup| of setup (|func tdo setup corner| corner) and
 |func tdo hold| of hold (|func tdo hold corner| corner) on tdo.
 
@@ -214,7 +214,7 @@ Chain Scan input   Scan output   Flops Lockup latches
 all                              5,860 50
 ===== ============ ============= ===== ===============
 
-These are release 1.1's chains (run R13), 1.24% apart against the 2%
+These are release 1.1's chains (run R17), 1.24% apart against the 2%
 allowed, with the 64 spare flops. Release 1.0's (R8) had 724 or 725 flops
 each, 5,796 in all. Of the 5,860 flops, 4,316 are on the core tree, 1,015 on
 the fe tree, 482 on the ring tree and 47 on the half tree. The flow writes the
@@ -225,7 +225,7 @@ and lockup lines of each chain in that file, and the tree counts come from its
 tree column. Position 1 is the flop next to the scan input, which takes the
 first bit shifted in, and the highest position drives the scan output. make
 final-chains (scripts/check_chains) traces the chains in the final database
-and checks them against that file. On R13 it found the same lengths, 50
+and checks them against that file. On R17 it found the same lengths, 50
 latches and 5,860 scan enable pins on the one gate.
 
 Release 1.1 adds the 64 spare flops of doc/integration.rst to the chains.
@@ -267,7 +267,7 @@ out_data[7:0]                valid 6.8 ns before the next rising edge, no
                              change before the edge
 ============================ ===================================================
 
-The table below gives run R13's worst slack for each group of pins, with the
+The table below gives run R17's worst slack for each group of pins, with the
 corner in parentheses, over the paths that start at those input pins or end
 at those output pins. The scan_en row covers its path from the pad through
 the AND gate and the buffer tree to the SCE pin of every scan flop. The
@@ -279,7 +279,7 @@ runs/pin_timing.rst.
    :end-before: .. end test pin table
 
 Between registers, over every path and from the scan inputs into the SCD pins,
-run R13 has these slacks.
+run R17 has these slacks.
 
 .. include:: ../runs/pin_timing.rst
    :start-after: .. begin test figure table
@@ -615,13 +615,13 @@ test=chip_reset and test=scan_shift runs cover the same sequences on the RTL
 and on the final netlist, test=scan_shift with a session that loads every
 chain with ones and leaves test mode without an rst_n pulse.
 
-On R13, make eco-checks passed 12 of its 12 steps: the chains, the scan
+On R17, make eco-checks passed 12 of its 12 steps: the chains, the scan
 shift (5 patterns, 8 chains of 728 to 737 flops, 29,848 bits compared at the
 pins), the three xcheck runs, the TAP walk and BIST (BIST_STATUS 0001 clean,
 2e17 and 70e3 with the planted faults), the floorplan and layer rules, the
 hold share, the power loads and every rejection. The shift load's power run
 leaves out the all-ones session that ends test=scan_shift (+ones_exit=0),
-whose traffic at 7.5 ns would otherwise set the run's period; R13's shift
+whose traffic at 7.5 ns would otherwise set the run's period; R17's shift
 load reads 44.171 mW, 26.859 mW of it in the core. On R11, before that change, power-loads gave the
 shift load no figure and make eco-checks passed 11 of 12. On release 1.0,
 R8's make final-checks passed 12 of 12.

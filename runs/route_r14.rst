@@ -90,3 +90,9 @@ The open rows are the two of signoff/pending, as in R13.
 A one-invocation ``make signoff NUM_CORES=12`` in a fresh clone of 9c33cb9
 was started beside these trials and stopped during release 1.0, for want of
 time; the clean run in one invocation with the fix is still to be made.
+
+The rewrite was not enough: run R16, a fresh clone with it, started its
+ECO from the same bytes as these trials and still gave another route, and
+the cause was the ECO's order of nets by their Tcl handles (memory
+addresses), fixed in commit a2d2359. Run R17 is the clean run in one
+invocation with both fixes (runs/route_r16.rst).

@@ -16,11 +16,11 @@ nacalar_cic,core_area_um2,2.90658e+06
 nacalar_cic,die_area_um2,7.1824e+06
 nacalar_cic,excepted_endpoints,15664
 nacalar_cic,exceptions,60
-nacalar_cic,hold_slack_ns,0.031746
+nacalar_cic,hold_slack_ns,0.031232
 nacalar_cic,max_delays_ns,82.5
 nacalar_cic,period_ns,7.5
-nacalar_cic,power_mw,110.105
-nacalar_cic,setup_slack_ns,0.41548
+nacalar_cic,power_mw,110.104
+nacalar_cic,setup_slack_ns,0.370683
 nacalar_cic,synth_cells,34185
 nacalar_cic,timed_endpoints,81275
-nacalar_cic,wire_length_um,2.6675e+06
+nacalar_cic,wire_length_um,2.66783e+06

@@ -9,7 +9,7 @@ forwarded clock. It is one flat block, `nacalar_cic`: a 133.3 MHz core of
 about 32,000 cells, nine two-port SRAMs, a 90-pad ring, full scan, memory
 BIST and a JTAG TAP.
 
-![Routed, sealed and filled layout of release 1.1, run R13](runs/layout.png)
+![Routed, sealed and filled layout of release 1.1, run R17](runs/layout.png)
 
 Release 1.1 (doc/release_notes.rst) is an ECO on release 1.0's routed
 database. It fixes five findings of release 1.0 (doc/design_review.rst):
@@ -24,63 +24,72 @@ stays open. rtl/, sdc/ and flow/ stay as release 1.0 built them: the RTL and
 bench changes are patches in eco/, and one make stage edits, places, routes
 and repairs release 1.0's final database.
 
-Run R13 (runs/route_r13.rst) is the latest whole build of 1.1: `make
-signoff NUM_CORES=12` in a fresh clone of commit 5105551, in one invocation
-of 7,355 s. It rebuilt release 1.0 (netlists equal to the release notes'
+Run R17 (runs/route_r16.rst) is release 1.1's clean run: `make signoff
+NUM_CORES=12` in a fresh clone of commit 01e9694, in one invocation of
+7,485 s. It rebuilt release 1.0 (netlists equal to the release notes'
 SHA-256), ran the ECO, the views and the project's own checks (12 of 12),
-and its sign-off ends **SIGNOFF FAIL** on rebuilt alone: its Liberty views
-differ from the ones committed from run R12 in a few input constraint arcs,
-because its ECO came out different (613 cells added, R12's 615). 28 checks
-pass, frozen included, and two rows are open: the routing:top_layer 'tool:'
-row of release 1.0, and electrical:capacitance, because tdo's tri-state pad
-sees 10.35 pF against tables that end at 10 pF in every tri-state pad of
-the kit. Setup and hold are met in every mode and corner (+0.415 ns and
-+0.032 ns at worst), no clock pin is over 150 ps, DRC and LVS are clean,
-and the static drop is 1.19% (14.2 mV) at the BIST load. R13's views are
-committed in views/; the figures in this README are R13's.
+and its sign-off ends **SIGNOFF OPEN**: 29 checks pass, rebuilt and
+frozen included; lock, levels and record are not applicable (record writes
+runs/signoff.csv); and the two open rows are those of signoff/pending: the
+routing:top_layer 'tool:' row of release 1.0, and electrical:capacitance,
+because tdo's tri-state pad sees 10.35 pF against tables that end at 10 pF
+in every tri-state pad of the kit. Setup and hold are met in every mode and
+corner (+0.371 ns and +0.031 ns at worst, TNS 0), no clock pin is over
+150 ps (117.5 ps), DRC and LVS are clean, and the static drop is 1.19%
+(14.2 mV) at the BIST load. The views in views/, committed from run E1,
+equal R17's byte for byte; the figures in this README are R17's.
 
-**Why rebuilt failed, and the fix.** R11, R12, R13 and R14 each gave
-another ECO result from the same release 1.0 layout, because the ECO's route
-followed the absolute paths of the RTL files that synthesis stores in
-release 1.0's database, and each build ran in a clone of its own. Trial
-builds of the ECO's first step showed it (runs/route_r14.rst): from
-byte-identical start databases it repeated in five builds, and the start
-database of R14, which differs from R13's in those 22 path strings alone,
-gave another route. The ECO now rewrites them to rtl/FILE.sv in its start
-database before reading it (eco/sources.tcl, commit 9c33cb9), and start
-databases from R13's and R14's clones then give byte-identical ECO
-databases. The whole fixed ECO (`make release-1.1 eco-views`) on R14's release 1.0
-build then gave R13's final netlist and views byte for byte (Liberty, LEF,
-SDC, chain order), so the views committed from R13 stand. Run R15 is the whole
-sign-off of that layout, `signoff run signoff/nacalar_cic.toml -j 12` in the
-same clone, a second invocation (2,181 s): **SIGNOFF OPEN**, 30 checks passing, rebuilt (10 of 10) and frozen included, with only the routing:top_layer 'tool:' row and electrical:capacitance open. A
-one-invocation `make signoff` in a fresh clone of 9c33cb9 was started and
-stopped during release 1.0 for want of time, so the clean run in one
-invocation that release 1.1 needs is still to be made.
+**Why the ECO did not repeat, and the fix.** Runs R11 to R14 and R16 each
+gave another ECO result from the same release 1.0 layout, so the Liberty
+views built by each run differed from those committed from the run before,
+and sign-off's rebuilt check failed. eco/edit.tcl took the nets whose
+fanout it splits in the order of their Tcl handles, which spell the nets'
+addresses in memory; so the five split buffers were numbered in an order
+that followed the heap's layout, and the route followed their numbers
+(runs/route_r16.rst). Run R14 had traced the variation to the absolute
+source paths stored in release 1.0's database, which move that layout
+(runs/route_r14.rst); eco/sources.tcl (9c33cb9) rewrites them, but run R16
+then gave another result from a byte-identical start database. Since
+a2d2359 the nets are taken by name. Runs E1 and E2, the whole ECO side by
+side in two checkouts at paths of different lengths, then gave every
+database, the final netlist and every view byte for byte equal, and R17, a
+third checkout, gave the same final database, netlist and views again: its
+sign-off's rebuilt check passed 10 of 10 on the committed views, and every
+figure of its sign-off equals E1's.
+
+**Open in release 1.1.** electrical:capacitance stays pending: the
+limits put the 10 pF board load on every pad, where the specification
+states it for the outputs timed to the forwarded clock, and no tri-state
+pad of the kit, which finding F1 needs for tdo, is characterized beyond
+10 pF (signoff/pending gives the figures). routing:top_layer is release
+1.0's 'tool:' row, tried again in R17 with the same 74 bond-pad nets and 0
+um of routed wire on TopMetal1 and TopMetal2; the project's layer rule
+(make final-floorplan, 0 signal shapes above Metal5 on R17) stands in.
+`signoff run --release`, which allows nothing open, was not run on 1.1.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload, R13 |
-| Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain, R13 |
-| Cells | about 32,000 (CANDIDATES 24 to 32) | 30,938 logic cells; 41,657 placed standard cells with scan, trees, repair, 416 spare gates and flops and 128 tie cells, besides fillers and taps | sign-off size, run R13 |
-| Bench | every run passes | 17 of 17 items, and the planted fault of tests/faults fails it | run R13 |
-| RTL line and branch coverage | 90% each | 99.69% lines, 99.13% branches | run R13 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | run R13 |
-| Setup, every mode, extracted parasitics | no negative slack | met; +0.415 ns at slow in func, bist and tap, TNS 0 everywhere | run R13 |
-| Hold, every mode and corner | no negative slack | met, +0.032 ns (shift and capture at fast) at worst | run R13 |
-| Clock pin slew | 150 ps at typical | none over, worst 118.5 ps | run R13 |
-| Design rules | no slew or capacitance pin over | no slew pin over; one capacitance pin over, u_pad_tdo/pad at 10.35 pF (open, signoff/pending) | run R13 |
-| Scan chains | eight, within 2%, every flop outside the TAP | 728 to 737 flops (1.24% apart), 5,860 flops with the 64 spare flops, 50 lockup latches | own checks on R13 |
-| Scan shift through every chain | passes | passes, 29,848 bits at the pins, test mode held through a rst_n pulse with tms low | own checks on R13 |
-| BIST through the TAP on the final netlist | passes, planted faults found, tdo released outside the shift states | BIST_STATUS 0001 clean, 2e17 and 70e3 with the two planted faults; tdo at high impedance in all 14 other states | own checks on R13 |
-| Routing | no router marker, no antenna violation | 0 and 0 | run R13 |
-| DRC and LVS | clean | DRC: no marker (Pad.fR markers inside the pad cells, black boxes, not counted); LVS passes | run R13 |
-| Static IR drop | 1.6% at the heaviest load (BIST) | 1.19% (14.2 mV) at 110.1 mW | run R13 |
-| Hold buffers | under 8% of cell area | 0.93% (405 buffers, 6,693 of 722,795 um2) | own checks on R13 |
-| Utilization and outline | square core at 53%, die 2,680 um | 53.3% of the fixed 1,705.0 um core, die 2,680 um | run R13 |
-| Spare cells | about 1% of the cell area, in every region | 416 spare gates and flops, 7,258 um2 (1.01%), in 16 regions, with 128 tie cells | ECO stage of R13 |
+| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload, R17 |
+| Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain, R17 |
+| Cells | about 32,000 (CANDIDATES 24 to 32) | 30,938 logic cells; 41,657 placed standard cells with scan, trees, repair, 416 spare gates and flops and 128 tie cells, besides fillers and taps | sign-off size, run R17 |
+| Bench | every run passes | 17 of 17 items, and the planted fault of tests/faults fails it | run R17 |
+| RTL line and branch coverage | 90% each | 99.69% lines, 99.13% branches | run R17 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | run R17 |
+| Setup, every mode, extracted parasitics | no negative slack | met; +0.371 ns at slow in func, bist and tap, TNS 0 everywhere | run R17 |
+| Hold, every mode and corner | no negative slack | met, +0.031 ns (shift and capture at fast) at worst | run R17 |
+| Clock pin slew | 150 ps at typical | none over, worst 117.5 ps | run R17 |
+| Design rules | no slew or capacitance pin over | no slew pin over; one capacitance pin over, u_pad_tdo/pad at 10.35 pF (open, signoff/pending) | run R17 |
+| Scan chains | eight, within 2%, every flop outside the TAP | 728 to 737 flops (1.24% apart), 5,860 flops with the 64 spare flops, 50 lockup latches | own checks on R17 |
+| Scan shift through every chain | passes | passes, 29,848 bits at the pins, test mode held through a rst_n pulse with tms low | own checks on R17 |
+| BIST through the TAP on the final netlist | passes, planted faults found, tdo released outside the shift states | BIST_STATUS 0001 clean, 2e17 and 70e3 with the two planted faults; tdo at high impedance in all 14 other states | own checks on R17 |
+| Routing | no router marker, no antenna violation | 0 and 0 | run R17 |
+| DRC and LVS | clean | DRC: no marker (Pad.fR markers inside the pad cells, black boxes, not counted); LVS passes | run R17 |
+| Static IR drop | 1.6% at the heaviest load (BIST) | 1.19% (14.2 mV) at 110.1 mW | run R17 |
+| Hold buffers | under 8% of cell area | 0.93% (405 buffers, 6,693 of 722,795 um2) | own checks on R17 |
+| Utilization and outline | square core at 53%, die 2,680 um | 53.3% of the fixed 1,705.0 um core, die 2,680 um | run R17 |
+| Spare cells | about 1% of the cell area, in every region | 416 spare gates and flops, 7,258 um2 (1.01%), in 16 regions, with 128 tie cells | ECO stage of R17 |
 
 Each figure names the run that made it. runs/runs.rst keeps the run table
 and the records of runs that decided something.
@@ -100,16 +109,16 @@ reason is the finding in doc/design_review.rst. runs/route_r10.rst shows
 each test failing on release 1.0 and the problems met while the ECO stage
 was made.
 
-Sign-off's [frozen] check on R13 holds release 1.1 to release 1.0's
+Sign-off's [frozen] check on R17 holds release 1.1 to release 1.0's
 final database (pins, outline, placement) and passes with two cells
 excepted, each with its reason in signoff/nacalar_cic.toml: the tie cell
 that held test_mode's reset pin high, removed, and the scan enable buffer
 u_core.fanout14080, which took buf_4 for the shift capacitance limit and
-moved one row. Its figures on R13:
+moved one row. Its figures on R17:
 
 | cells_added | cells_removed | cells_resized | cells_moved | nets_rerouted |
 |---|---|---|---|---|
-| 613 | 1 | 2 | 1 | 688 |
+| 613 | 1 | 2 | 1 | 687 |
 
 The two resized cells are the tdo pad (sg13g2_IOPadOut30mA to
 sg13g2_IOPadTriOut30mA, in place) and u_core.fanout14080. The added cells
