@@ -182,4 +182,12 @@ Figures of R17 (report.json of its sign-off)
   28 of 30 and 20 of 20, the planted fault caught.
 
 Not run on R17: ``make eco-power-modes`` (run on E1's byte-identical final
-database instead) and ``signoff run --release``.
+database instead). ``signoff run signoff/nacalar_cic.toml --release -j 8``
+ran afterwards in R17's clone, a second invocation with its own --out
+folder (1,020 s), and ended::
+
+   SIGNOFF FAIL nacalar_cic (not signed off): 30 passed; failed: routing, electrical; not applicable: lock, levels
+
+Under --release the two pending rows count as failed, with the same items:
+the 74 bond-pad nets and u_pad_tdo/pad's capacitance in 15 modes and
+corners.

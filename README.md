@@ -65,7 +65,10 @@ pad of the kit, which finding F1 needs for tdo, is characterized beyond
 1.0's 'tool:' row, tried again in R17 with the same 74 bond-pad nets and 0
 um of routed wire on TopMetal1 and TopMetal2; the project's layer rule
 (make final-floorplan, 0 signal shapes above Metal5 on R17) stands in.
-`signoff run --release`, which allows nothing open, was not run on 1.1.
+`signoff run signoff/nacalar_cic.toml --release -j 8` in R17's clone, a
+second invocation (1,020 s), ends SIGNOFF FAIL: 30 passed; failed:
+routing and electrical, the same two rows, since --release allows nothing
+open.
 
 ## Targets and results
 
