@@ -99,7 +99,16 @@ modes = ["func", "bist", "tap"]
 input_ns = [0.0, 45.0]
 output_ns = [0.0, 45.0]
 
-# Board drivers and 10 pF loads on every pad
+# tdo, the one tri-state output, drives the next chip's tdi on the module
+# hybrid or its test connector: 5 pF. The 10 pF of the specification is the
+# output link's. Every tri-state pad of the kit is characterized to 10 pF with
+# its own pin capacitance (up to 0.37 pF) in that load, so a board can put at
+# most about 9.6 pF on tdo.
+[[timing.port]]
+name = "tdo"
+load_ff = 5000
+
+# Board drivers and 10 pF loads on every other pad
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
