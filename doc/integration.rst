@@ -41,9 +41,16 @@ sg13g2_IOPadIOVdd      3 pads                                     I/O supply IOV
 sg13g2_IOPadIOVss      3 pads                                     I/O ground IOVSS
 ====================== ========================================== ======================
 
-Every output is timed into 10 pF and every input from a board driver modelled
-as a sg13g2_buf_4 (sdc/board.sdc). out_clk uses the same cell as out_data, so
-that their delays track. No pad has a pull-up or pull-down.
+Every output but tdo is timed into 10 pF and every input from a board driver
+modelled as a sg13g2_buf_4 (sdc/board.sdc). out_clk uses the same cell as
+out_data, so that their delays track. No pad has a pull-up or pull-down.
+
+tdo drives the next chip's tdi on the module hybrid or a test connector, and
+it is timed into 5 pF (eco/sdc/tck.sdc), the board load that the
+specification gives it. Every tri-state pad of the kit is characterized up to
+10 pF, with the pad's own pin capacitance inside that load. The tdo pad,
+sg13g2_IOPadTriOut30mA, has 0.345 pF of its own, so a board may put at most
+9.65 pF on tdo, wiring and every tdi or tdo pin on the line included.
 
 The bond pads are 70 x 70 um and are centred on their pad cells, 105 um in
 from the die edge. The tables give the bond pad centres in um from the die's
