@@ -144,7 +144,7 @@ early: $(BUILD)/detail_place.odb
 
 # Continuous integration
 CI_STEPS := signoff-bench flow flow-rejects early check-floorplan check-floorplan-rejects \
-  hold-share-rejects power-loads-rejects reports-rejects
+  hold-share-rejects power-loads-rejects reports-rejects atpg-cases atpg-sat-cases
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
@@ -166,3 +166,14 @@ clean-flow:
 -include flow/views.mk
 -include flow/reports.mk
 -include eco/eco.mk
+
+# Stuck-at patterns of the final netlist, their replay and their test cases
+include atpg/atpg.mk
+include atpg/replay.mk
+ATPG_CASES_SAT := $(ATPG_PYTHON) atpg/sat_atpg.py
+include tests/cases/atpg/cases.mk
+atpg-cases: $(ATPG_VENV)/installed
+
+.PHONY: atpg-sat-cases
+atpg-sat-cases: $(ATPG_VENV)/installed
+	$(ATPG_PYTHON) tests/cases/atpg_sat/run.py
