@@ -167,8 +167,11 @@ module replay_tb;
     end
 
     // Power-up
-    // Every input is 0 for the first 10 ns, so that the first vector's rise
-    // of tms is an edge on the TAP's asynchronous clear.
+    // rst_n is 1 and every other input 0 for the first 10 ns, so that the
+    // first vector's fall of rst_n and rise of tms are edges. The cell models
+    // clear a flop on the edge of its reset pin, where the silicon clears it
+    // on the level, and a flop that saw no edge would keep its random start.
+    drive[4] = 1'b1;
     #10;
 
     in_cycles = 0;

@@ -54,9 +54,12 @@ read_liberty leaves out, and the kit's SRAM Verilog models. The build uses
 
 Verilator has two states and does not carry high impedance through the pad
 model, so the testbench reads Z on tdo from the enable of its tri-state pad
-(u_pad_tdo). Every other output pad always drives. All inputs are held at 0
-for 10 ns before the first vector, so the rise of tms with rst_n low is an
-edge on the TAP's asynchronous clear.
+(u_pad_tdo). Every other output pad always drives. rst_n is held at 1 and every other input at 0 for 10 ns before the first
+vector, so that the first vector's fall of rst_n and rise of tms are edges.
+The cell models clear a flop on an edge of its reset pin, where the silicon
+clears it on the level, and a flop that saw no edge would keep its random
+start value (the BIST controller's busy bit did, and BIST_CTRL then read 1 in
+test_setup).
 
 The testbench prints the number of cycles, compared bits and mismatches and
 REPLAY PASS or REPLAY FAIL. replay.py exits non-zero on a mismatch, on a
