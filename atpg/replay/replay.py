@@ -623,12 +623,32 @@ def run_logged(command, log, what):
         raise StilError(f"{what} failed, see {log}")
 
 
+# The models that read_liberty writes clear a flop on the edge of its clear,
+# where the silicon clears it on the level. A clear that is already asserted
+# when the random start is drawn (a reset synchronizer that starts at 0) gives
+# no edge, and its flops would keep their random start through reset. Each
+# such register therefore also takes its clear once, just after time 0.
+def level_sensitive_clears(cells):
+    with open(cells) as handle:
+        text = handle.read()
+    modules = re.split(r"(?<=\nendmodule\n)", text)
+    clear = re.compile(r"always @\(posedge \w+(?:, posedge \w+)+\)\n\s*if \((\w+)\) (\w+) <= (1'h[01]);")
+    for index, module in enumerate(modules):
+        found = clear.findall(module)
+        if found:
+            lines = "".join(f"  initial #1 if ({signal}) {register} <= {value};\n" for signal, register, value in found)
+            modules[index] = module.replace("endmodule\n", lines + "endmodule\n", 1)
+    with open(cells, "w") as handle:
+        handle.write("".join(modules))
+
+
 def cell_models(work, netlist):
     os.makedirs(work, exist_ok=True)
     cells = os.path.join(work, "cells.v")
     run_logged(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {STDCELL_LIB}; "
                 f"read_liberty -ignore_miss_func {IO_LIB}; write_verilog -noattr {cells}"],
                os.path.join(work, "cells.log"), "yosys")
+    level_sensitive_clears(cells)
     with open(cells) as handle:
         known = set(re.findall(r"^module (\w+)", handle.read(), re.MULTILINE))
     known |= {"sg13g2_slgcp_1", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"}
