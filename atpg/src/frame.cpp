@@ -118,6 +118,56 @@ Frame build_frame(const Circuit &circuit, const TestProtocol &test, const std::v
         }
     }
 
+    // Reset cone once the pulse has cleared the scan flops
+    // A clear can come from a flop that the same pulse clears (a reset
+    // synchronizer with a broken bypass), so the clears are evaluated once
+    // more on the cleared state. That copy takes the fault sites of the
+    // clock pulse copy.
+    if (reset_capture) {
+        std::vector<uint8_t> feeds_clear(count, 0);
+        std::vector<int> stack;
+        for (const auto &seq : circuit.sequentials)
+            for (int pin : {seq.clear, seq.preset})
+                if (pin >= 0)
+                    stack.push_back(pin);
+        while (!stack.empty()) {
+            int node = stack.back();
+            stack.pop_back();
+            if (feeds_clear[node])
+                continue;
+            feeds_clear[node] = 1;
+            if (!is_source(circuit.op[node]))
+                for (int i = 0; i < circuit.fanin_count(node); i++)
+                    stack.push_back(circuit.fanin_begin(node)[i]);
+        }
+        for (const auto &seq : circuit.sequentials) {
+            if (seq.chain < 0 || seq.latch || !feeds_clear[seq.state])
+                continue;
+            int value = map[seq.state];
+            if (seq.preset >= 0)
+                value = builder.add(OpOr, {value, map[seq.preset]});
+            if (seq.clear >= 0)
+                value = builder.add(OpAnd, {value, builder.add(OpNot, {map[seq.clear]})});
+            map_pulse[seq.state] = value;
+        }
+        for (int node : circuit.order) {
+            if (is_source(circuit.op[node]) || !feeds_clear[node])
+                continue;
+            bool reached = false;
+            for (int i = 0; i < circuit.fanin_count(node); i++)
+                reached |= map_pulse[circuit.fanin_begin(node)[i]] >= 0;
+            if (!reached)
+                continue;
+            std::vector<int> in;
+            for (int i = 0; i < circuit.fanin_count(node); i++) {
+                int fanin = circuit.fanin_begin(node)[i];
+                in.push_back(map_pulse[fanin] >= 0 ? map_pulse[fanin] : map[fanin]);
+            }
+            map_pulse[node] = builder.add(circuit.op[node], in);
+        }
+    }
+    auto settled = [&](int node) { return map_pulse[node] >= 0 ? map_pulse[node] : map[node]; };
+
     // Inputs and observe points
     std::vector<int> inputs, input_port, input_chain, input_position;
     for (int index : test.free_ports) {
@@ -151,16 +201,29 @@ Frame build_frame(const Circuit &circuit, const TestProtocol &test, const std::v
             input_position.push_back(position);
 
             // Captured value: clear ? 0 : (clocked ? next_state : Q)
-            int clock = map[seq.clock];
-            int clock_pulse = map_pulse[seq.clock] >= 0 ? map_pulse[seq.clock] : clock;
-            int low_before = builder.add(OpNot, {clock});
-            int clocked = builder.add(OpAnd, {low_before, clock_pulse});
-            int value = builder.add(OpMux, {clocked, map[seq.state], map[seq.next]});
-            if (seq.preset >= 0)
-                value = builder.add(OpOr, {value, map[seq.preset]});
-            if (seq.clear >= 0) {
-                int not_clear = builder.add(OpNot, {map[seq.clear]});
-                value = builder.add(OpAnd, {value, not_clear});
+            int value;
+            if (reset_capture) {
+                value = settled(seq.state);
+                if (seq.preset >= 0) {
+                    value = builder.add(OpOr, {value, map[seq.preset]});
+                    value = builder.add(OpOr, {value, settled(seq.preset)});
+                }
+                if (seq.clear >= 0) {
+                    value = builder.add(OpAnd, {value, builder.add(OpNot, {map[seq.clear]})});
+                    value = builder.add(OpAnd, {value, builder.add(OpNot, {settled(seq.clear)})});
+                }
+            } else {
+                int clock = map[seq.clock];
+                int clock_pulse = map_pulse[seq.clock] >= 0 ? map_pulse[seq.clock] : clock;
+                int low_before = builder.add(OpNot, {clock});
+                int clocked = builder.add(OpAnd, {low_before, clock_pulse});
+                value = builder.add(OpMux, {clocked, map[seq.state], map[seq.next]});
+                if (seq.preset >= 0)
+                    value = builder.add(OpOr, {value, map[seq.preset]});
+                if (seq.clear >= 0) {
+                    int not_clear = builder.add(OpNot, {map[seq.clear]});
+                    value = builder.add(OpAnd, {value, not_clear});
+                }
             }
             observes.push_back(value);
             observe_name.push_back(chain_label(seq));
@@ -174,12 +237,16 @@ Frame build_frame(const Circuit &circuit, const TestProtocol &test, const std::v
         if (seq.chain >= 0 || seq.latch)
             continue;
         const std::string &cell = circuit.cells[seq.cell].name;
-        int clock_pulse = map_pulse[seq.clock] >= 0 ? map_pulse[seq.clock] : map[seq.clock];
+        int clock_pulse = !reset_capture && map_pulse[seq.clock] >= 0 ? map_pulse[seq.clock] : map[seq.clock];
         mode_checks.emplace_back(builder.add(OpAnd, {builder.add(OpNot, {map[seq.clock]}), clock_pulse}), cell + " clock");
-        if (seq.clear >= 0)
-            mode_checks.emplace_back(map[seq.clear], cell + " clear");
-        if (seq.preset >= 0)
-            mode_checks.emplace_back(map[seq.preset], cell + " preset");
+        for (int pin : {seq.clear, seq.preset}) {
+            if (pin < 0)
+                continue;
+            const char *what = pin == seq.clear ? " clear" : " preset";
+            mode_checks.emplace_back(map[pin], cell + what);
+            if (reset_capture && map_pulse[pin] >= 0)
+                mode_checks.emplace_back(map_pulse[pin], cell + what + " after the clear");
+        }
     }
 
     // Topological numbering
