@@ -21,6 +21,7 @@ ATPG_CASES_SAT), which needs python-sat as pinned in atpg/requirements.txt.
 | mode | 5 | a NOR closed by a flop on no chain that the setup sequence loads with 1 |
 | hold | 4 | a NAND closed by tms, which the protocol holds at 0 |
 | scan_path | 7 | clock, scan enable and hold buffers on the chain |
+| reset_cascade | 3 | a flop whose clear a synchronizer stage releases, so that a reset capture clears it only once the stage is cleared |
 
 Every case has one chain of three sg13g2_sdfrbpq_1 flops from si to so, with
 RESET_B on rst_n (through a buffer in basic), so the flush is 001 and every
