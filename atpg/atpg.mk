@@ -52,3 +52,17 @@ $(PATTERN_DIR)/patterns.txt $(PATTERN_DIR)/faults.txt $(PATTERN_DIR)/report.json
 
 .PHONY: patterns
 patterns: $(PATTERN_DIR)/nacalar_cic.stil
+
+# Committed copies of the STIL and the fault list
+PATTERN_COPIES := patterns/nacalar_cic.stil.gz patterns/nacalar_cic_faults.txt.gz
+
+.PHONY: patterns-check patterns-copy
+patterns-check: $(PATTERN_DIR)/nacalar_cic.stil $(PATTERN_DIR)/faults.txt
+	gzip -dc patterns/nacalar_cic.stil.gz | cmp - $(PATTERN_DIR)/nacalar_cic.stil
+	gzip -dc patterns/nacalar_cic_faults.txt.gz | cmp - $(PATTERN_DIR)/faults.txt
+	@echo "patterns-check: $(PATTERN_DIR) equals $(PATTERN_COPIES)"
+
+patterns-copy: $(PATTERN_DIR)/nacalar_cic.stil $(PATTERN_DIR)/faults.txt
+	@mkdir -p patterns
+	gzip -9n -c $(PATTERN_DIR)/nacalar_cic.stil > patterns/nacalar_cic.stil.gz
+	gzip -9n -c $(PATTERN_DIR)/faults.txt > patterns/nacalar_cic_faults.txt.gz

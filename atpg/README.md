@@ -180,7 +180,12 @@ when the engine simulates it. The deterministic step cannot place one
 fault on two nodes, so those faults are not sent to it (ND `clock`).
 
 A reset capture uses a second frame with the reset port at its reset value
-and no pulse. Its `po` values come from the clock frame, since the ports
+and no pulse. A clear can come from a flop that the same pulse clears (a
+reset synchronizer with its test bypass broken), so the clear cone is
+evaluated once more on the cleared state of those flops, and a flop holds 0
+if either evaluation clears it. That copy takes the fault sites of the pulse
+copy of the clock frame. Chains of more than two such flops are not
+modelled. Its `po` values come from the clock frame, since the ports
 are strobed before the pulse, and no fault is credited at a port in a reset
 capture.
 
