@@ -137,3 +137,40 @@ F6   minor    scripts/bist_netlist samples tdo at the  It strobes tdo 90 ns afte
               rising edge, before the 55 ns from which the budget guarantees, and a copy of tdo ns
               the timing budget guarantees it.         delayed to 55 ns must read the same bit.
 ==== ======== ======================================== ======================================== ==============================
+
+Testability gaps of release 1.1
+-------------------------------
+
+The stuck-at patterns of release 1.2 (make patterns, doc/test_notes.rst)
+reach 96.20% test coverage against the 98% usual for production, on release
+1.1's netlist, which release 1.2 does not change. Each row gives the fault
+classes that hold coverage back, counted on the collapsed faults of run R18,
+and the change proposed for a later release. The last column names the
+figure that would show the fix working.
+
+==== ======== ======================================== ======================================== ==============================
+Id   Severity Failing case in release 1.1              Proposed fix                             Covered by
+==== ======== ======================================== ======================================== ==============================
+T1   serious  The SRAM outputs are unknown in every    A test-mode bypass in each SRAM wrapper: stuck-at coverage of the FIFO
+              capture, because a pattern has one       an observation register, on a chain,     read and output units in make
+              capture pulse and the SRAMs are written  that takes the XOR of each port's        patterns, and fault injection
+              and read at random during shift. The     address, data and enables, and a         of the bypass in
+              logic behind them and the paths into     multiplexer that gives the read data     patterns-replay
+              them are untestable: 2,330 faults reach  from that register while test mode is
+              only SRAM inputs (AU sram, 2,038 in      1. BIST keeps testing the arrays.
+              the FIFO read unit, 194 in output),
+              1,658 are blocked by an SRAM output (AU
+              x), and 1,710 of the 2,563 possibly
+              detected faults (PT) are in those two
+              units.
+              The FIFO read unit has 52.5% test
+              coverage.
+T2   minor    The TAP is on no chain, and in shift and Read the mode sequencer, mode_hold,      stuck-at coverage of the TAP
+              capture TCK is stopped, so its logic is  clock_select and tdo_enable through a    unit, and the fault
+              tested only through the setup            TAP data register of their own, and      simulation of the BIST run
+              sequence's tdo strobes. 679 faults reach fault-simulate the BIST run through the  through the TAP
+              only flops on no chain and no setup      TAP with the patterns.
+              strobe sees them (AU tap, 628 in the
+              TAP), and the TAP unit has 74.4% test
+              coverage.
+==== ======== ======================================== ======================================== ==============================

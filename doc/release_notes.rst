@@ -1,6 +1,112 @@
 Nacalar-CIC release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the production test of the logic: stuck-at scan patterns
+from the project's own ATPG (atpg/), with their fault classes and coverage,
+proved by replay on the final netlist. It changes no RTL, netlist, placement
+or routing. The one constraint change is tdo's board load, which the
+specification limits now give as 5 pF, the 10 pF of the limits being the
+output link's. eco/sdc/tck.sdc sets it in every mode.
+
+With the new load the ECO's repair rounds give release 1.1's final
+database byte for byte (run E3, the ECO on R17's release 1.0 build, and run
+R18), so the layout, its netlist and its Liberty, LEF and chain views are
+release 1.1's. Only the views' SDC change, by the load. tdo's pad
+(sg13g2_IOPadTriOut30mA) now sees 5.35 pF, inside the tables that end at
+10 pF, and the electrical row of release 1.1 is closed.
+
+Run R18 (runs/release_1_2.rst) is ``make signoff NUM_CORES=12`` in a fresh
+clone of commit 097c351 with an empty build folder, in one invocation. The
+patterns were then built and replayed in the same build, after the clone was
+brought to the commits that add them, which touch no input of make signoff.
+
+=================================================== ============================================ ==========
+Step                                                Verdict                                      Time
+=================================================== ============================================ ==========
+``make signoff NUM_CORES=12``, R18, fresh clone     SIGNOFF OPEN: 30 passed; open: routing; not  8,571 s
+                                                    applicable: lock, levels, record; own checks
+                                                    12 of 12; exit 0
+``make patterns``, R18's build                      912 patterns, 96.20% test coverage           106 s
+``make patterns-replay JOBS=12``, R18's build       REPLAY PASS, 4,858,585 bits, 0 mismatches;   1,145 s
+                                                    the flipped copy fails; INJECT PASS, 241
+                                                    faults
+=================================================== ============================================ ==========
+
+Of the 8,571 s, release 1.0 took 3,638 s (ECO synthesis, 597 s, beside it),
+the ECO stage with fill, GDS and picture 1,931 s, the views 115 s, the own
+checks 1,781 s and the sign-off 2,887 s beside them. rebuilt passed 10 of 10
+and frozen 4 of 4, with frozen's figures of R17.
+
+Figures of R18 against R17
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of R17's sign-off is held in R18. These are the ones that
+changed, all through tdo's load.
+
+=============================== ====================== ======================
+Figure                          R17 (1.1)              R18 (1.2)
+=============================== ====================== ======================
+verdict                         SIGNOFF OPEN, 29       SIGNOFF OPEN, 30
+                                passed, routing and    passed, routing open
+                                electrical open
+tdo board load                  10 pF                  5 pF
+u_pad_tdo/pad capacitance, slow 10.35 pF (over the     5.35 pF
+                                tables)
+tdo setup slack, func, slow     +45.355 ns             +45.962 ns
+tdo hold slack, func, fast      +1.590 ns              +1.590 ns
+power at the BIST load          110.104 mW             110.101 mW
+=============================== ====================== ======================
+
+The final database, final netlist and views keep the SHA-256 of release 1.1
+below.
+
+Patterns
+~~~~~~~~
+
+=================================== ==============================================
+Figure                              R18
+=================================== ==============================================
+faults, uncollapsed and collapsed   281,950 and 176,203
+DS, DI, PT                          117,129, 41,908, 2,563
+UD, AU, ND                          9,560, 5,043, 0
+test coverage                       96.20% (target 98%, open)
+fault coverage                      90.99%
+patterns                            912: the flush, 910 clock captures, 1 reset
+                                    capture
+shift cycles of a load              737
+tester time per device at 25 MHz    26.96 ms (673,990 tester cycles)
+generation                          106 s at 12 threads, seed 1
+=================================== ==============================================
+
+The STIL and the fault list are committed compressed in patterns/ and
+``make patterns-check`` holds a new build to them.
+
+============================= =========== ================================================================
+File                          Bytes       SHA-256
+============================= =========== ================================================================
+nacalar_cic.stil              11,077,064  a27e5aa3dc9fd511b8e1803a94e71d548f1d7bab1f2f800d36f596650b279075
+faults.txt                    11,878,005  7ed4df9a5e3c7a4212797009f0ca2d6ea6597b5cfb87e49fe1c2ea3ffb5fbcf3
+patterns.txt                  11,582,675  d3ace0cf11ed43943549388a70e04d4d3767d9dc5464a61593f4eb26948136ff
+nacalar_cic.stil.gz           1,905,174   1c0e429b1406f328e8066b4bf6a5a8ba64bf694fbb5b310744c8bb5501d3a243
+nacalar_cic_faults.txt.gz     1,093,848   63e1c12a915e3fb55f2f3ab5070d0ae380d7185f9dabd53af87468677dfbeee9
+============================= =========== ================================================================
+
+Open rows
+~~~~~~~~~
+
+========================== ==========================================================================
+Row                        Reason
+========================== ==========================================================================
+routing:top_layer          'tool:' the check counts the 74 signal pads' bond-pad connections, which no
+                           routing draws; 0 um of routed wire on TopMetal1 and TopMetal2 in R18, and
+                           the project's layer rule stands in
+stuck_at_test_coverage     96.20% against 98%: the SRAMs' boundary (FIFO read unit at 52.5%) and the
+                           stopped TAP (74.4%); design_review.rst T1 and T2 give the fixes
+========================== ==========================================================================
+
 Release 1.1
 -----------
 

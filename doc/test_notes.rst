@@ -9,10 +9,11 @@ fek_data[0] to out_data[k-1]. In BIST mode a March C- controller tests both
 ports of all nine SRAMs at core_clk and keeps the first failure for the TAP to
 read. doc/interface.rst describes the same registers as a host sees them.
 
-Release 1.1 is an ECO on the routed database of release 1.0 (eco/), and run
-R17 is its latest whole build. The timing figures of shift, capture and tdo are
+Release 1.1 is an ECO on the routed database of release 1.0 (eco/), and
+release 1.2 keeps its layout and adds the production test patterns. Run R18
+is the latest whole build. The timing figures of shift, capture and tdo are
 included from runs/pin_timing.rst, which scripts/pin_timing writes from the
-sign-off of run R17, and the chains and the own checks' results are R17's.
+sign-off of run R18, and the chains and the own checks' results are R18's.
 Power figures and those marked R8 or R6 are release 1.0's (runs/route_r8.rst
 and runs/route_r6.rst) and were not measured again.
 
@@ -134,7 +135,8 @@ half a cycle early as well. A falling-edge tdo or enable would be due 50 ns
 after the edge, with 45 ns of budget and 3 ns of uncertainty, which leaves
 2 ns for the clock tree, the register and the pad into 10 pF. Those take
 about 5 ns, and the plan's review found about -2.6 ns of slack there.
-Launched from the rising edge, tdo has the whole period. Run R17 has
+Launched from the rising edge, tdo has the whole period. tdo is timed into
+5 pF since release 1.2 (doc/integration.rst), and run R18 has
 |func tdo setup| of setup (|func tdo setup corner| corner) and
 |func tdo hold| of hold (|func tdo hold corner| corner) on tdo.
 
@@ -214,7 +216,7 @@ Chain Scan input   Scan output   Flops Lockup latches
 all                              5,860 50
 ===== ============ ============= ===== ===============
 
-These are release 1.1's chains (run R17), 1.24% apart against the 2%
+These are release 1.1's chains (run R18), 1.24% apart against the 2%
 allowed, with the 64 spare flops. Release 1.0's (R8) had 724 or 725 flops
 each, 5,796 in all. Of the 5,860 flops, 4,316 are on the core tree, 1,015 on
 the fe tree, 482 on the ring tree and 47 on the half tree. The flow writes the
@@ -225,7 +227,7 @@ and lockup lines of each chain in that file, and the tree counts come from its
 tree column. Position 1 is the flop next to the scan input, which takes the
 first bit shifted in, and the highest position drives the scan output. make
 final-chains (scripts/check_chains) traces the chains in the final database
-and checks them against that file. On R17 it found the same lengths, 50
+and checks them against that file. On R18 it found the same lengths, 50
 latches and 5,860 scan enable pins on the one gate.
 
 Release 1.1 adds the 64 spare flops of doc/integration.rst to the chains.
@@ -267,7 +269,7 @@ out_data[7:0]                valid 6.8 ns before the next rising edge, no
                              change before the edge
 ============================ ===================================================
 
-The table below gives run R17's worst slack for each group of pins, with the
+The table below gives run R18's worst slack for each group of pins, with the
 corner in parentheses, over the paths that start at those input pins or end
 at those output pins. The scan_en row covers its path from the pad through
 the AND gate and the buffer tree to the SCE pin of every scan flop. The
@@ -279,7 +281,7 @@ runs/pin_timing.rst.
    :end-before: .. end test pin table
 
 Between registers, over every path and from the scan inputs into the SCD pins,
-run R17 has these slacks.
+run R18 has these slacks.
 
 .. include:: ../runs/pin_timing.rst
    :start-after: .. begin test figure table
@@ -449,6 +451,215 @@ phase and program the chip again (doc/integration.rst). The BIST controller
 and its status are reset by rst_n alone, so BIST_STATUS can still be read
 after the exit. Leaving BIST mode during a run stops it with done clear.
 
+Production test
+---------------
+
+Production test of the logic applies stuck-at patterns through the scan
+chains, and BIST tests the memory arrays. make patterns generates the
+patterns from the final netlist with the project's own ATPG (atpg/), and
+make patterns-replay applies them to that netlist in gate-level simulation
+through the pads. Both work on release 1.1's netlist, which release 1.2
+does not change. The figures below are those of run R18's build.
+
+Protocol
+~~~~~~~~
+
+The patterns follow the scan protocol above. atpg/protocol.py writes the
+port roles and the setup sequence into atpg/nacalar_cic.protocol, which
+the ATPG reads and the STIL's test_setup repeats.
+
+============================ ==================================================
+Pins                         Use in the patterns
+============================ ==================================================
+core_clk                     shift clock, one pulse in a clock capture
+fe1_data[1]                  scan_en, 1 in shift and 0 in the capture cycle
+fek_data[0]                  chain inputs in shift, data inputs in capture
+other fek_data, ring_din     data inputs, set by each pattern and held through
+                             its capture cycle, 0 in shift
+rst_n                        1, pulsed low in a reset capture
+tms, tdi, ring_clk, fe_clk   0 (TCK stopped in Run-Test/Idle)
+out_data[7:0]                chain outputs, strobed in shift
+out_data[15:8], out_clk,     strobed in the capture cycle before the clock,
+ring_dout                    masked in shift
+tdo                          strobed in test_setup only
+============================ ==================================================
+
+The test program runs test_setup, the flush, the patterns and a last unload.
+test_setup powers up with rst_n low and tms high and TCK stopped, then
+checks the TAP at tdo: IDCODE (0x1C1C0001), BYPASS under 1111 and two unused
+codes, BIST_STATUS and BIST_CTRL at zero, and TEST_MODE at 00. It then writes
+TEST_MODE = 01, waits nine TCK cycles for the mode sequencer and reads back
+01. That is 197 cycles of 100 ns, 195 of them with a TCK pulse and a tdo
+strobe, which falls in the next cycle, 90 ns after the edge. The flush shifts 0011
+through every chain, and the next load unloads it. Each pattern is a load
+that overlaps the last unload, then one capture cycle.
+
+======================= ======= ==================================================
+Cycle                   Period  Events
+======================= ======= ==================================================
+TAP (test_setup)        100 ns  tms and tdi change at 0 ns, tdo strobed at 40 ns,
+                                ring_clk rises at 50 ns
+shift                   40 ns   inputs change at 0 ns, out_data[7:0] strobed at
+                                10 ns, core_clk rises at 20 ns
+clock capture           30 ns   scan_en falls and data inputs change at 0 ns,
+                                outputs strobed at 5 ns, core_clk high from 10 to
+                                20 ns
+reset capture           40 ns   outputs strobed at 4 ns, rst_n low from 5 to 15 ns
+                                with tms low, no clock
+======================= ======= ==================================================
+
+SRAM outputs are unknown in every capture, because the SRAMs are written and
+read at random while the chains shift and a pattern has one capture pulse.
+Every bit that depends on them is X in the expected data and is masked.
+
+Fault model and classes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Faults are a single stuck-at-0 and stuck-at-1 at every pin of every standard
+cell of the final netlist, lockup latches, spare cells, clock trees and repair
+cells included. The pads and the SRAM macros are the boundary. Faults are
+collapsed by equivalence across fanout-free nets and inside each cell, from
+its Liberty function, and coverage is counted on the collapsed faults. Test
+coverage is (DS + DI + PT/2) / (all - UD), and fault coverage is the same
+over all faults.
+
+================= ======== =========================================================
+Class             Faults   Meaning
+================= ======== =========================================================
+all, uncollapsed  281,950
+all, collapsed    176,203
+DS                117,129  detected by simulation: 103,319 by clock captures, 6,127
+                           by the reset capture, 6,826 by the flush off the scan
+                           paths, 857 at tdo in test_setup
+DI                41,908   scan path, scan enable and clock tree faults that the
+                           flush detects in simulation
+PT                2,563    a strobe is X in the faulty machine where the good
+                           machine is known
+UD                9,560    3,400 unused (spare cells' outputs, antenna diodes and
+                           other pins with no path to an observed point), 2,586
+                           tied, 2,454 blocked by test-mode constants, 1,120
+                           redundant
+AU                5,043    2,330 observable only at SRAM inputs, 1,658 only behind
+                           an SRAM output, 679 only at TAP flops, 376 only with a
+                           held input changed
+ND                0
+================= ======== =========================================================
+
+UD unused, the tie cells' own faults and AU sram follow from the netlist's
+structure. The other untestable classes rest on the deterministic step
+(atpg/sat_atpg.py, python-sat with CaDiCaL). Each fault left by the random
+patterns is solved in three values, with SRAM outputs unknown. A fault that this cannot detect is solved again in two values with
+the unknowns free (AU x), then with the held inputs freed (AU hold), then
+with the TAP's state freed (UD mode) and with the tie cells freed (UD tied).
+A fault untestable with every constant free is redundant. The TAP is on no
+chain, so its logic is tested through test_setup's tdo strobes and through
+what it does to the flush and the captures. A TAP fault that neither shows is
+AU tap.
+
+Coverage
+~~~~~~~~
+
+========== ======= ========= ========= ==================================
+Unit       Faults  Test cov. Fault cov Most of what is not covered
+========== ======= ========= ========= ==================================
+input      11,047  99.16%    95.50%    UD tied 337
+FIFO read  13,510  52.50%    36.04%    AU sram 2,038, PT 1,579, AU x 1,562
+boundary   7,245   99.55%    91.54%    UD redundant 562
+correlator 23,036  99.61%    98.61%    UD redundant 196, PT 116
+sorter     80,375  99.63%    99.29%    UD redundant 244, PT 203, AU hold
+                                       193
+output     6,632   94.12%    89.59%    AU sram 194, UD mode 142, PT 131
+ring       21,588  99.45%    98.77%    UD tied 81, AU hold 71
+BIST       1,794   99.54%    97.38%
+TAP        2,894   74.38%    72.89%    AU tap 628, PT 149
+clocks     5,602   95.43%    70.64%    UD unused 1,356, PT 281
+spares     2,432   100.00%   27.63%    UD unused 1,600, UD tied 160
+all        176,203 96.20%    90.99%
+========== ======= ========= ========= ==================================
+
+The units follow atpg/units.txt. The 48 faults on antenna diodes of pad nets
+are UD and count only in the whole. Test coverage misses the 98% usual for
+production. The SRAM boundary holds back the FIFO read unit and most of the
+output unit, and the stopped TAP the TAP unit. doc/design_review.rst (T1, T2)
+gives the design changes that would recover them.
+
+Patterns
+~~~~~~~~
+
+======================================= ===============================
+Figure                                  R18
+======================================= ===============================
+patterns                                912: the flush, 910 clock
+                                        captures, 1 reset capture
+shift cycles of a load                  737 (the longest chain)
+tester cycles                           673,990: 198 TAP, 672,881 shift,
+                                        910 clock capture, 1 reset capture
+tester time per device at 25 MHz        26.96 ms
+generation, 12 threads                  106 s, 78 s of it in the fault
+                                        simulation of test_setup and flush
+======================================= ===============================
+
+build/patterns holds nacalar_cic.stil (IEEE 1450 with test_setup, the
+load_unload and capture procedures and the chains in the order of
+views/nacalar_cic_scan_chains.txt), patterns.txt, faults.txt with the class
+of every fault, and report.json. The seed and the thread count are fixed, so
+two runs give the same files.
+
+Replay and fault injection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make patterns-replay applies the STIL to the final netlist in Verilator,
+from power-up through test_setup, the flush, every pattern and the last
+unload, with cell models from the kit's typical Liberty and the SRAMs'
+Verilog models, at zero delay (atpg/replay/README.md). On R18's build it
+compared 4,858,585 expected bits over 673,990 tester cycles with no mismatch,
+in 80 s. A copy with one expected bit turned over (out_data[5] in the
+unload of pattern 238, chain 6 position 130) failed on exactly that bit.
+
+The fault injection drew 241 faults with seed 1, from every class present
+and all twelve units, put a multiplexer at each fault's pin in a copy of the
+netlist, and replayed the whole set with each fault switched on from
+power-up (420 s with 12 jobs).
+
+===== ======= ==================== ================
+Class Sampled Fail the replay      Pass the replay
+===== ======= ==================== ================
+DS    102     102                  0
+DI    52      52                   0
+PT    27      27                   0
+UD    32      0                    32
+AU    28      6 (all AU hold)      22 (sram, x, tap)
+===== ======= ==================== ================
+
+Every DS and DI fault fails the replay and no UD fault does. PT faults fail
+because two-valued simulation gives every unknown a value. The six AU
+faults that fail are scan enable pins stuck at 0 (for example
+u_core/u_boundary/bottom_centre[32] SCE). With SCE low the flop takes its D
+pin in shift, and in the ATPG's three-valued flush that D is unknown (data
+behind an SRAM, or a register that holds its own unknown start), so the
+flush cannot claim the fault. In the replay the unknown has a value, the
+shifted bit is lost, and the flush fails within 1,700 cycles.
+
+The first injection on R18's build found one DS fault that passed the
+replay: u_core/u_clocks/u_core_base_reset/_05_ A stuck at 0, which breaks
+the test bypass of the core domain's reset synchronizer. The ATPG had
+credited the reset capture with it, but the pulse also clears the
+synchronizer, whose cleared stage then clears the domain as in the good
+machine. The ATPG now evaluates the clears a second time on the cleared
+state (atpg/README.md, Capture frame), which moved 12 faults from DS to AU
+hold with the same patterns, and tests/cases/atpg/reset_cascade holds this
+case.
+
+What the patterns do not test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Transition and path delay faults. Capture runs at 50 MHz, not at speed.
+- The memory arrays, which BIST tests.
+- IDDQ.
+- The logic that only BIST mode uses, since the BIST run through the TAP is
+  not fault-simulated.
+
+
 Examples
 --------
 
@@ -615,21 +826,19 @@ test=chip_reset and test=scan_shift runs cover the same sequences on the RTL
 and on the final netlist, test=scan_shift with a session that loads every
 chain with ones and leaves test mode without an rst_n pulse.
 
-On R17, make eco-checks passed 12 of its 12 steps: the chains, the scan
+On R18, make eco-checks passed 12 of its 12 steps: the chains, the scan
 shift (5 patterns, 8 chains of 728 to 737 flops, 29,848 bits compared at the
 pins), the three xcheck runs, the TAP walk and BIST (BIST_STATUS 0001 clean,
 2e17 and 70e3 with the planted faults), the floorplan and layer rules, the
 hold share, the power loads and every rejection. The shift load's power run
 leaves out the all-ones session that ends test=scan_shift (+ones_exit=0),
-whose traffic at 7.5 ns would otherwise set the run's period; R17's shift
+whose traffic at 7.5 ns would otherwise set the run's period; R18's shift
 load reads 44.171 mW, 26.859 mW of it in the core. On R11, before that change, power-loads gave the
 shift load no figure and make eco-checks passed 11 of 12. On release 1.0,
 R8's make final-checks passed 12 of 12.
 
 These are not covered by any run:
 
-- There is no ATPG pattern set and no fault coverage figure. The chain file
-  and the final netlist are the inputs for one.
 - Neither sequence was simulated with delays from the extracted parasitics.
 - BIST at 133.3 MHz rests on sign-off's timing, not on a simulation with
   delays. Release 1.0's figure is +0.482 ns of setup in bist mode at the slow

@@ -19,7 +19,7 @@ nacalar_cic,exceptions,60
 nacalar_cic,hold_slack_ns,0.031232
 nacalar_cic,max_delays_ns,82.5
 nacalar_cic,period_ns,7.5
-nacalar_cic,power_mw,110.104
+nacalar_cic,power_mw,110.101
 nacalar_cic,setup_slack_ns,0.370683
 nacalar_cic,synth_cells,34185
 nacalar_cic,timed_endpoints,81275

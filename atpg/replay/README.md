@@ -117,39 +117,8 @@ capture faults on predicted D pins (DS), and faults that change no net (UD).
 
 ## Results
 
-These runs used release 1.1's final netlist of run R17 and
-views/nacalar_cic_scan_chains.txt. The engine's pattern set came from one run
-of atpg/src as it stood then (seed 1, 3 threads, without --sat, so its ND
-faults were never tried), which wrote 837 patterns: the flush, 835 clock and
-1 reset capture.
-
-| Run | Cycles | Compared bits | Result |
-|---|---|---|---|
-| engine patterns, replay | 618,477 | 4,458,972 | pass, 0 mismatches, 49.5 s |
-| engine patterns with one bit turned over | 618,477 | 4,458,972 | fail, 1 mismatch |
-| engine faults, 241 of 185,482 sampled | | | pass, see below |
-| patterns-replay-selftest, replay (flush, 4 clock and 2 reset patterns) | 5,937 | 24,396 | pass, 0 mismatches |
-| the same STIL with one bit turned over | 5,937 | 24,396 | fail, 1 mismatch |
-| selftest faults, 240 of 441 sampled | | | DS 81 of 81 fail, DI 81 of 81 fail, UD 78 of 78 pass |
-| selftest faults with the DS and UD labels swapped | | | 159 rule breaks, exit 1 |
-
-| Class | Sampled | Fail the replay | Pass |
-|---|---|---|---|
-| DS | 83 | 83 | 0 |
-| DI | 45 | 45 | 0 |
-| PT | 26 | 26 | 0 |
-| UD | 29 | 0 | 29 |
-| AU | 27 | 1 | 26 |
-| ND | 31 | 3 | 28 |
-
-The sample covers all 12 units. The AU fault that fails is
-u_core/u_clocks/_07_ pin A_N stuck at 0 (subclass tap). It makes tap_rst_n
-follow rst_n, so the reset capture of pattern 1 resets the TAP and ends test
-mode, and the unload of that pattern differs on all eight chains. The engine
-keeps the TAP at its setup state in the capture frame, so it cannot see this.
-
-The testbench runs at about 12,000 cycles per second, on a machine shared with
-other jobs, and replay.py expands about 50,000 cycles per second. A pattern
-takes 738 cycles. The 241 fault runs took 2,000 s with three jobs, most of it
-in the 83 faults that pass and so run the whole set. Each build takes about 160 to 185 s
-with three compile jobs.
+doc/test_notes.rst (Production test) and runs/release_1_2.rst give the
+results of the replay and of the fault injection on run R18's build. The
+testbench runs at about 8,500 to 12,000 cycles per second, so the 673,990
+cycles of release 1.2's patterns take 55 to 80 s, and a build takes 3 to 7
+minutes.
