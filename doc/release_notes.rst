@@ -81,8 +81,10 @@ tester time per device at 25 MHz    26.96 ms (673,990 tester cycles)
 generation                          106 s at 12 threads, seed 1
 =================================== ==============================================
 
-The STIL and the fault list are committed compressed in patterns/ and
-``make patterns-check`` holds a new build to them.
+After ``make signoff``, ``make patterns`` builds the patterns into
+build/patterns and ``make patterns-replay`` replays them on the final
+netlist. The STIL and the fault list are committed compressed in patterns/
+and ``make patterns-check`` holds a new build to them.
 
 ============================= =========== ================================================================
 File                          Bytes       SHA-256

@@ -151,6 +151,22 @@ the replay's two-valued start turns into a lost bit.
 P2 (whose Source line names another folder) in place of the committed one it
 failed, as it must.
 
+Known weaknesses
+----------------
+
+- The capture frames hold the TAP at its state after test_setup. A fault
+  that lets rst_n reach the TAP's reset in test mode (u_core/u_clocks/_07_
+  A_N stuck at 0, AU tap) resets the TAP in the reset capture and ends test
+  mode, so the replay fails on it although the ATPG cannot see it. A trial
+  injection on an earlier fault list showed this.
+- The reset frame evaluates the clears twice, so a chain of three or more
+  flops that clear one another in one pulse is not modelled. Whether the
+  netlist has one under some fault was not checked.
+- Three-valued simulation leaves some faults PT or AU that two-valued
+  silicon would show (the six AU hold faults that fail the replay).
+- The STIL was read only by atpg/replay/replay.py, not by a tester's or a
+  third party's STIL reader.
+
 Not run
 -------
 
