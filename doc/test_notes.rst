@@ -583,6 +583,13 @@ production. The SRAM boundary holds back the FIFO read unit and most of the
 output unit, and the stopped TAP the TAP unit. doc/design_review.rst (T1, T2)
 gives the design changes that would recover them.
 
+No pattern set under this protocol reaches 98% on this netlist. Reaching it
+takes 2,992 more faults than R18's patterns detect. If every AU tap, AU hold
+and PT fault were detected too (2,336.5 in the count), test coverage would
+be 97.61%. The other 3,988 (AU sram and AU x) need an SRAM's read data known
+in a capture, and a pattern with one capture pulse cannot both write a word
+and read it back. This bound is arithmetic on R18's class counts, not a run.
+
 Patterns
 ~~~~~~~~
 
