@@ -3,6 +3,7 @@
 #include "log.h"
 #include "threads.h"
 
+#include <algorithm>
 #include <memory>
 
 void simulate_good(const Frame &frame, const std::vector<const Pattern *> &patterns, std::vector<Value> &values)
@@ -31,11 +32,11 @@ FaultSimulator::FaultSimulator(const Frame &frame) : frame_(frame)
     buckets_.resize(frame.max_level + 2);
 }
 
-FaultOutcome FaultSimulator::run(const std::vector<Value> &good, int site, int site_pulse, int value, uint64_t valid)
+FaultOutcome FaultSimulator::run(const std::vector<Value> &good, const std::vector<int> &sites, int value,
+                                 uint64_t valid)
 {
     FaultOutcome outcome;
     const Value stuck = value_of(value);
-    int sites[2] = {site, site_pulse};
     bool active = false;
     for (int s : sites)
         if (s >= 0 && (value ? good[s].zero : good[s].one) & valid)
@@ -77,7 +78,7 @@ FaultOutcome FaultSimulator::run(const std::vector<Value> &good, int site, int s
         std::vector<int> &bucket = buckets_[level];
         for (size_t i = 0; i < bucket.size(); i++) {
             int node = bucket[i];
-            if (node == site || node == site_pulse)
+            if (std::find(sites.begin(), sites.end(), node) != sites.end())
                 continue;
             const int *in = frame_.fanin_begin(node);
             Value v = eval_with(frame_.op[node], frame_.fanin_count(node), [&](int k) -> const Value & {
@@ -103,9 +104,13 @@ std::vector<FaultOutcome> simulate_faults(const Frame &frame, const std::vector<
         if (!simulators[t])
             simulators[t].reset(new FaultSimulator(frame));
         size_t end = std::min(list.size(), static_cast<size_t>(c + 1) * chunk);
+        std::vector<int> sites;
         for (size_t i = static_cast<size_t>(c) * chunk; i < end; i++) {
             const Fault &fault = faults.faults[list[i]];
-            outcomes[i] = simulators[t]->run(good, frame.site[fault.node], frame.site_pulse[fault.node], fault.value, valid);
+            sites.assign(1, frame.site[fault.node]);
+            sites.insert(sites.end(), frame.copy_begin(fault.node),
+                         frame.copy_begin(fault.node) + frame.copy_count(fault.node));
+            outcomes[i] = simulators[t]->run(good, sites, fault.value, valid);
         }
     });
     return outcomes;

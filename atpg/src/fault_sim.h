@@ -21,7 +21,8 @@ struct FaultOutcome {
 class FaultSimulator {
 public:
     explicit FaultSimulator(const Frame &frame);
-    FaultOutcome run(const std::vector<Value> &good, int site, int site_pulse, int value, uint64_t valid);
+    // sites: the fault's frame nodes, which all take the stuck value
+    FaultOutcome run(const std::vector<Value> &good, const std::vector<int> &sites, int value, uint64_t valid);
 
 private:
     const Frame &frame_;

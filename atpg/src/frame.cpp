@@ -45,6 +45,8 @@ Frame build_frame(const Circuit &circuit, const TestProtocol &test, const std::v
     Builder builder;
     int count = circuit.node_count();
     std::vector<int> map(count, -1), map_pulse(count, -1);
+    // Every copy of a node after the clock pulse or a clear, for its fault sites
+    std::vector<std::vector<int>> copies(count);
     std::vector<int> hold_value(count, 0);
     for (const auto &hold : test.holds)
         hold_value[hold.first] = hold.second;
@@ -100,6 +102,7 @@ Frame build_frame(const Circuit &circuit, const TestProtocol &test, const std::v
         std::vector<uint8_t> in_cone(count, 0);
         in_cone[test.clock_node] = 1;
         map_pulse[test.clock_node] = builder.constant(1, circuit.node_name[test.clock_node], "hold");
+        copies[test.clock_node].push_back(map_pulse[test.clock_node]);
         for (int node : circuit.order) {
             if (is_source(circuit.op[node]) || in_cone[node])
                 continue;
@@ -115,14 +118,18 @@ Frame build_frame(const Circuit &circuit, const TestProtocol &test, const std::v
                 in.push_back(in_cone[fanin] ? map_pulse[fanin] : map[fanin]);
             }
             map_pulse[node] = builder.add(circuit.op[node], in);
+            copies[node].push_back(map_pulse[node]);
         }
     }
 
     // Reset cone once the pulse has cleared the scan flops
     // A clear can come from a flop that the same pulse clears (a reset
-    // synchronizer with a broken bypass), so the clears are evaluated once
-    // more on the cleared state. That copy takes the fault sites of the
-    // clock pulse copy.
+    // synchronizer with a broken bypass, or a soft reset register), and that
+    // flop's own clear from another such flop. The clears are evaluated on
+    // the loaded state and then once more for each flop of the longest such
+    // cascade, each time on the state that the evaluations before cleared.
+    // Faults only cut paths, so the netlist's structure bounds the cascade
+    // for every fault. Each copy takes the fault sites of its circuit node.
     if (reset_capture) {
         std::vector<uint8_t> feeds_clear(count, 0);
         std::vector<int> stack;
@@ -140,30 +147,134 @@ Frame build_frame(const Circuit &circuit, const TestProtocol &test, const std::v
                 for (int i = 0; i < circuit.fanin_count(node); i++)
                     stack.push_back(circuit.fanin_begin(node)[i]);
         }
-        for (const auto &seq : circuit.sequentials) {
-            if (seq.chain < 0 || seq.latch || !feeds_clear[seq.state])
-                continue;
-            int value = map[seq.state];
-            if (seq.preset >= 0)
-                value = builder.add(OpOr, {value, map[seq.preset]});
-            if (seq.clear >= 0)
-                value = builder.add(OpAnd, {value, builder.add(OpNot, {map[seq.clear]})});
-            map_pulse[seq.state] = value;
-        }
-        for (int node : circuit.order) {
-            if (is_source(circuit.op[node]) || !feeds_clear[node])
-                continue;
-            bool reached = false;
-            for (int i = 0; i < circuit.fanin_count(node); i++)
-                reached |= map_pulse[circuit.fanin_begin(node)[i]] >= 0;
-            if (!reached)
-                continue;
-            std::vector<int> in;
-            for (int i = 0; i < circuit.fanin_count(node); i++) {
-                int fanin = circuit.fanin_begin(node)[i];
-                in.push_back(map_pulse[fanin] >= 0 ? map_pulse[fanin] : map[fanin]);
+
+        // Scan flops that feed a clear, and which of them each one's clear
+        // and preset reach
+        std::vector<int> feeding, feeding_of(count, -1);
+        for (size_t index = 0; index < circuit.sequentials.size(); index++) {
+            const Sequential &seq = circuit.sequentials[index];
+            if (seq.chain >= 0 && !seq.latch && feeds_clear[seq.state]) {
+                feeding_of[seq.state] = static_cast<int>(feeding.size());
+                feeding.push_back(static_cast<int>(index));
             }
-            map_pulse[node] = builder.add(circuit.op[node], in);
+        }
+        std::vector<std::vector<int>> upstream(feeding.size());
+        std::vector<int> cone_of(count, -1);
+        for (size_t g = 0; g < feeding.size(); g++) {
+            const Sequential &target = circuit.sequentials[feeding[g]];
+            for (int pin : {target.clear, target.preset})
+                if (pin >= 0)
+                    stack.push_back(pin);
+            while (!stack.empty()) {
+                int node = stack.back();
+                stack.pop_back();
+                if (cone_of[node] == static_cast<int>(g))
+                    continue;
+                cone_of[node] = static_cast<int>(g);
+                if (feeding_of[node] >= 0)
+                    upstream[g].push_back(feeding_of[node]);
+                if (!is_source(circuit.op[node]))
+                    for (int i = 0; i < circuit.fanin_count(node); i++)
+                        stack.push_back(circuit.fanin_begin(node)[i]);
+            }
+        }
+        // Longest cascade, in flops; a loop among them bounds it by their count
+        std::vector<int> depth(feeding.size(), 0), state(feeding.size(), 0);
+        bool loop = false;
+        int rounds = 0, deepest = -1;
+        for (size_t root = 0; root < feeding.size() && !loop; root++) {
+            std::vector<std::pair<int, size_t>> walk;
+            if (state[root] == 0) {
+                walk.emplace_back(static_cast<int>(root), 0);
+                state[root] = 1;
+            }
+            while (!walk.empty() && !loop) {
+                int g = walk.back().first;
+                size_t &next = walk.back().second;
+                if (next < upstream[g].size()) {
+                    int u = upstream[g][next++];
+                    if (state[u] == 1)
+                        loop = true;
+                    else if (state[u] == 0) {
+                        state[u] = 1;
+                        walk.emplace_back(u, 0);
+                    }
+                    continue;
+                }
+                depth[g] = 1;
+                for (int u : upstream[g])
+                    depth[g] = std::max(depth[g], depth[u] + 1);
+                state[g] = 2;
+                if (depth[g] > rounds) {
+                    rounds = depth[g];
+                    deepest = g;
+                }
+                walk.pop_back();
+            }
+        }
+        if (loop) {
+            rounds = static_cast<int>(feeding.size());
+            log_line("frame (reset capture): %zu scan flops feed a clear, with a loop among them: %d evaluations of "
+                     "the clears after the first",
+                     feeding.size(), rounds);
+        } else {
+            std::string chain;
+            for (int g = deepest; g >= 0;) {
+                chain += (chain.empty() ? "" : " <- ") + circuit.cells[circuit.sequentials[feeding[g]].cell].name;
+                int below = -1;
+                for (int u : upstream[g])
+                    if (depth[u] == depth[g] - 1 && u != g)
+                        below = u;
+                g = depth[g] > 1 ? below : -1;
+            }
+            log_line("frame (reset capture): %zu scan flops feed a clear, cascades of up to %d of them: %d "
+                     "evaluations of the clears after the first%s%s",
+                     feeding.size(), rounds, rounds, chain.empty() ? "" : ", deepest ", chain.c_str());
+        }
+
+        std::vector<int> copy_round(count, 0);
+        for (int round = 1; round <= rounds; round++) {
+            for (int g : feeding) {
+                const Sequential &seq = circuit.sequentials[g];
+                int value;
+                if (round == 1) {
+                    value = map[seq.state];
+                    if (seq.preset >= 0)
+                        value = builder.add(OpOr, {value, map[seq.preset]});
+                    if (seq.clear >= 0)
+                        value = builder.add(OpAnd, {value, builder.add(OpNot, {map[seq.clear]})});
+                } else {
+                    bool preset = seq.preset >= 0 && copy_round[seq.preset] == round - 1;
+                    bool clear = seq.clear >= 0 && copy_round[seq.clear] == round - 1;
+                    if (!preset && !clear)
+                        continue;
+                    value = map_pulse[seq.state];
+                    if (preset)
+                        value = builder.add(OpOr, {value, map_pulse[seq.preset]});
+                    if (clear)
+                        value = builder.add(OpAnd, {value, builder.add(OpNot, {map_pulse[seq.clear]})});
+                }
+                map_pulse[seq.state] = value;
+                copy_round[seq.state] = round;
+                copies[seq.state].push_back(value);
+            }
+            for (int node : circuit.order) {
+                if (is_source(circuit.op[node]) || !feeds_clear[node])
+                    continue;
+                bool reached = false;
+                for (int i = 0; i < circuit.fanin_count(node); i++)
+                    reached |= copy_round[circuit.fanin_begin(node)[i]] == round;
+                if (!reached)
+                    continue;
+                std::vector<int> in;
+                for (int i = 0; i < circuit.fanin_count(node); i++) {
+                    int fanin = circuit.fanin_begin(node)[i];
+                    in.push_back(map_pulse[fanin] >= 0 ? map_pulse[fanin] : map[fanin]);
+                }
+                map_pulse[node] = builder.add(circuit.op[node], in);
+                copy_round[node] = round;
+                copies[node].push_back(map_pulse[node]);
+            }
         }
     }
     auto settled = [&](int node) { return map_pulse[node] >= 0 ? map_pulse[node] : map[node]; };
@@ -203,14 +314,23 @@ Frame build_frame(const Circuit &circuit, const TestProtocol &test, const std::v
             // Captured value: clear ? 0 : (clocked ? next_state : Q)
             int value;
             if (reset_capture) {
+                // Set or cleared if any evaluation sets or clears it
+                auto evaluations = [&](int pin) {
+                    std::vector<int> list = copies[pin];
+                    if (list.empty())
+                        list.push_back(map[pin]);
+                    return list;
+                };
                 value = settled(seq.state);
                 if (seq.preset >= 0) {
                     value = builder.add(OpOr, {value, map[seq.preset]});
-                    value = builder.add(OpOr, {value, settled(seq.preset)});
+                    for (int preset : evaluations(seq.preset))
+                        value = builder.add(OpOr, {value, preset});
                 }
                 if (seq.clear >= 0) {
                     value = builder.add(OpAnd, {value, builder.add(OpNot, {map[seq.clear]})});
-                    value = builder.add(OpAnd, {value, builder.add(OpNot, {settled(seq.clear)})});
+                    for (int clear : evaluations(seq.clear))
+                        value = builder.add(OpAnd, {value, builder.add(OpNot, {clear})});
                 }
             } else {
                 int clock = map[seq.clock];
@@ -244,8 +364,9 @@ Frame build_frame(const Circuit &circuit, const TestProtocol &test, const std::v
                 continue;
             const char *what = pin == seq.clear ? " clear" : " preset";
             mode_checks.emplace_back(map[pin], cell + what);
-            if (reset_capture && map_pulse[pin] >= 0)
-                mode_checks.emplace_back(map_pulse[pin], cell + what + " after the clear");
+            if (reset_capture)
+                for (int copy : copies[pin])
+                    mode_checks.emplace_back(copy, cell + what + " after the clear");
         }
     }
 
@@ -335,11 +456,12 @@ Frame build_frame(const Circuit &circuit, const TestProtocol &test, const std::v
         frame.observe_slot[frame.observes[i]] = static_cast<int>(i);
     }
     frame.site.assign(count, -1);
-    frame.site_pulse.assign(count, -1);
+    frame.copy_start.assign(count + 1, 0);
     for (int node = 0; node < count; node++) {
         frame.site[node] = renumber[map[node]];
-        if (map_pulse[node] >= 0)
-            frame.site_pulse[node] = renumber[map_pulse[node]];
+        for (int copy : copies[node])
+            frame.copies.push_back(renumber[copy]);
+        frame.copy_start[node + 1] = static_cast<int>(frame.copies.size());
     }
 
     // With every input at X: transparent latches must be open, mode flops still

@@ -30,12 +30,17 @@ struct Frame {
     std::vector<int> observe_chain, observe_position;
     std::vector<int> observe_slot;     // per node: index in observes, or -1
 
-    // Fault sites: frame nodes of a circuit node before and during the clock pulse
-    std::vector<int> site, site_pulse;
+    // Fault sites: the frame node of a circuit node before the pulse, and its
+    // copies during the clock pulse (one) or after each evaluation of the
+    // clears in a reset capture
+    std::vector<int> site;
+    std::vector<int> copy_start, copies;
 
     int node_count() const { return static_cast<int>(op.size()); }
     int fanin_count(int node) const { return fanin_start[node + 1] - fanin_start[node]; }
     const int *fanin_begin(int node) const { return &fanins[fanin_start[node]]; }
+    int copy_count(int node) const { return copy_start[node + 1] - copy_start[node]; }
+    const int *copy_begin(int node) const { return &copies[copy_start[node]]; }
     int fanout_count(int node) const { return fanout_start[node + 1] - fanout_start[node]; }
     const int *fanout_begin(int node) const { return &fanouts[fanout_start[node]]; }
 };

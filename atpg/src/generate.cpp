@@ -140,7 +140,11 @@ void Generator::deterministic_phase(const std::string &command, const std::strin
     int tap = 0;
     for (int id : open_faults()) {
         Fault &fault = faults_.faults[id];
-        int site = clock_frame_.site[fault.node], pulse = clock_frame_.site_pulse[fault.node];
+        int site = clock_frame_.site[fault.node];
+        int pulse = clock_frame_.copy_count(fault.node) > 0 ? clock_frame_.copy_begin(fault.node)[0] : -1;
+        if (clock_frame_.copy_count(fault.node) > 1)
+            fail("frame: %s has %d copies in the clock capture", circuit_.node_name[fault.node].c_str(),
+                 clock_frame_.copy_count(fault.node));
         if (!observable[site] && (pulse < 0 || !observable[pulse])) {
             if (!possible_[id]) {
                 fault.fault_class = FaultClass::AU;

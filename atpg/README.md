@@ -181,11 +181,18 @@ fault on two nodes, so those faults are not sent to it (ND `clock`).
 
 A reset capture uses a second frame with the reset port at its reset value
 and no pulse. A clear can come from a flop that the same pulse clears (a
-reset synchronizer with its test bypass broken), so the clear cone is
-evaluated once more on the cleared state of those flops, and a flop holds 0
-if either evaluation clears it. That copy takes the fault sites of the pulse
-copy of the clock frame. Chains of more than two such flops are not
-modelled. Its `po` values come from the clock frame, since the ports
+reset synchronizer with its test bypass broken, or a soft reset register),
+and that flop's clear from another such flop. The engine finds the scan
+flops that feed a clear and the longest cascade among them in the netlist's
+structure, which bounds it for every single fault, since a stuck-at fault
+only cuts paths (a loop among them would take their count). The clear and
+preset cone is then evaluated once more for each flop of that cascade, each
+time on the state that the evaluations before cleared, and a flop holds 0 if
+any evaluation clears it. Each copy takes the fault sites of its node, as
+the pulse copy of the clock frame does. The final netlist has 9 such flops
+and a cascade of 3 (u_ring_reset's stage2_q clears the ring's soft reset
+bit control_q[10], which clears u_core_reset's stage2_q), so the clears are
+evaluated four times (`frame (reset capture)` in patterns.log). Its `po` values come from the clock frame, since the ports
 are strobed before the pulse, and no fault is credited at a port in a reset
 capture.
 

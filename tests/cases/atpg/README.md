@@ -22,6 +22,7 @@ ATPG_CASES_SAT), which needs python-sat as pinned in atpg/requirements.txt.
 | hold | 4 | a NAND closed by tms, which the protocol holds at 0 |
 | scan_path | 7 | clock, scan enable and hold buffers on the chain |
 | reset_cascade | 3 | a flop whose clear a synchronizer stage releases, so that a reset capture clears it only once the stage is cleared |
+| reset_cascade_deep | 5 | two such stages in a row, so that a reset capture clears the last flop only at the third evaluation of the clears |
 
 Every case has one chain of three sg13g2_sdfrbpq_1 flops from si to so, with
 RESET_B on rst_n (through a buffer in basic), so the flush is 001 and every
