@@ -40,6 +40,23 @@ the ECO stage with fill, GDS and picture 1,931 s, the views 115 s, the own
 checks 1,781 s and the sign-off 2,887 s beside them. rebuilt passed 10 of 10
 and frozen 4 of 4, with frozen's figures of R17.
 
+Run R19 repeated the clean run on another machine: ``make signoff
+NUM_CORES=12`` in a fresh clone of a35357a (release 1.2's documents, same
+inputs as R18), in one invocation, 7,022 s, exit 0. It ended SIGNOFF OPEN:
+30 passed; open: routing, with rebuilt 10 of 10 and frozen 4 of 4. Its
+final database and netlist are R18's byte for byte (SHA-256 330f54f7... and
+4c6a4dac...), its 25 recorded figures equal runs/signoff.csv, and ``make
+reports RUN=R19`` gave runs/timing_modes.rst, exceptions.rst and
+pin_timing.rst with only the run's name changed. In R19's build, brought to
+51f2393 (the ATPG's reset capture now follows the netlist's longest cascade
+of clears), ``make patterns`` (79 s) gave the committed STIL and fault list
+byte for byte, ``make patterns-replay JOBS=8`` (1,703 s) passed with 0
+mismatches of 4,858,585 bits and the same injection results, and
+``signoff run --release -j 5`` (1,205 s) ended SIGNOFF FAIL: 31 passed;
+failed: routing. --release allows nothing open, so the 'tool:' row fails it,
+and electrical, which failed release 1.1's --release run, now passes
+(46 of 46). runs/release_1_2.rst gives the details.
+
 Figures of R18 against R17
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

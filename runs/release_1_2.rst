@@ -151,6 +151,55 @@ the replay's two-valued start turns into a lost bit.
 P2 (whose Source line names another folder) in place of the committed one it
 failed, as it must.
 
+R19: the clean run again, on a new machine
+------------------------------------------
+
+R19 is ``make signoff NUM_CORES=12`` in a fresh clone of a35357a, whose
+inputs to make signoff are R18's, with an empty build folder, in one
+invocation, on a machine that had replaced R18's.
+
+======================= ========= ====
+Step                    Time      Exit
+======================= ========= ====
+eco-synth               534 s     0
+release-1.0             3,130 s   0
+release-1.1             1,586 s   0
+eco-views               101 s     0
+eco-checks              1,282 s   0
+signoff -j 12 --record  2,205 s   0
+make signoff            7,022 s   0
+======================= ========= ====
+
+::
+
+   SIGNOFF OPEN nacalar_cic (not signed off): 30 passed; open: routing; not applicable: lock, levels, record
+
+rebuilt passed 10 of 10 and frozen 4 of 4. The final database and netlist
+have R18's SHA-256 (330f54f794c7c662..., 4c6a4dac9c01843e...). The 25
+figures that ``--record`` wrote equal the committed runs/signoff.csv, and
+``make reports RUN=R19`` changed only the run's name in timing_modes.rst,
+exceptions.rst and pin_timing.rst. routing:top_layer failed on the same 74
+bond-pad nets, with 0 um of wire on TopMetal1 and TopMetal2, and the own
+layer rule of eco-checks read 0 signal shapes above Metal5.
+
+The clone was then brought to 51f2393, which changes only the ATPG's reset
+capture (see Known weaknesses), and in the same build:
+
+=================================== ========= ===============================================
+Step                                Time      Result
+=================================== ========= ===============================================
+make patterns                       79 s      912 patterns; STIL and fault list equal the
+                                              committed ones byte for byte (patterns-check)
+make patterns-replay JOBS=8         1,703 s   0 of 4,858,585 bits mismatch; the flipped copy
+                                              fails on its one bit; INJECT PASS with R18's
+                                              results (seed 1, 241 faults)
+signoff run --release -j 5          1,205 s   SIGNOFF FAIL: 31 passed; failed: routing; not
+                                              applicable: lock, levels
+=================================== ========= ===============================================
+
+--release allows nothing open, so the 'tool:' row fails it. electrical,
+which failed release 1.1's --release run on tdo's 10.35 pF, passed 46 of 46.
+
 Known weaknesses
 ----------------
 
@@ -159,9 +208,18 @@ Known weaknesses
   A_N stuck at 0, AU tap) resets the TAP in the reset capture and ends test
   mode, so the replay fails on it although the ATPG cannot see it. A trial
   injection on an earlier fault list showed this.
-- The reset frame evaluates the clears twice, so a chain of three or more
-  flops that clear one another in one pulse is not modelled. Whether the
-  netlist has one under some fault was not checked.
+- Until 51f2393 the reset frame evaluated the clears twice, which models a
+  cascade of one flop that the pulse clears into another flop's clear. The
+  final netlist has a cascade of three: u_ring_reset's stage2_q clears the
+  ring's soft reset bit control_q[10], which clears u_core_reset's stage2_q.
+  The engine now finds the longest cascade in the netlist's structure and
+  evaluates the clears once more for each flop of it (four times here). On
+  R19's final netlist, which is R18's byte for byte, it gave the committed
+  STIL and fault list byte for byte (make patterns-check), so no fault's
+  class had rested on the shorter model. The case
+  tests/cases/atpg/reset_cascade_deep, worked by hand, fails on the engine
+  before the change (release1 and release2 A stuck at 0 credited to the
+  reset capture, 5 differences) and passes on it.
 - Three-valued simulation leaves some faults PT or AU that two-valued
   silicon would show (the six AU hold faults that fail the replay).
 - The STIL was read only by atpg/replay/replay.py, not by a tester's or a
@@ -173,7 +231,7 @@ Not run
 - eco-power-modes on R18. The power of each mode's own load in the release
   notes is E1's, on R17's database with tdo at 10 pF. R18's sign-off moved
   the BIST load by 0.003 mW with the lighter tdo load.
-- ``signoff run --release`` on R18. It failed on R17 on the routing and
-  electrical rows, and routing's 'tool:' row is unchanged.
+- ``signoff run --release`` on R18. It ran on R19, which rebuilt R18's
+  database byte for byte (above).
 - The patterns were not replayed with delays, and the BIST run through the
   TAP was not fault-simulated.
