@@ -655,7 +655,13 @@ synchronizer, whose cleared stage then clears the domain as in the good
 machine. The ATPG now evaluates the clears a second time on the cleared
 state (atpg/README.md, Capture frame), which moved 12 faults from DS to AU
 hold with the same patterns, and tests/cases/atpg/reset_cascade holds this
-case.
+case. The final netlist also has a cascade of three such flops (u_ring_reset's
+stage2_q clears the ring's soft reset bit control_q[10], which clears
+u_core_reset's stage2_q). Since 51f2393 the ATPG finds the longest cascade in
+the netlist's structure and evaluates the clears once more for each of its
+flops. On R19's build, which is R18's byte for byte, it gave the same STIL
+and fault list byte for byte, and tests/cases/atpg/reset_cascade_deep holds
+a cascade of three.
 
 What the patterns do not test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -48,6 +48,11 @@ electrical passes. Setup and hold are met in every mode and corner
 at the BIST load. The patterns were then built and replayed in R18's build:
 912 patterns reach 96.20% stuck-at test coverage, short of the 98% target,
 which stays open in signoff/pending. The figures in this README are R18's.
+Run R19, the same command in a fresh clone on a new machine (7,022 s),
+rebuilt R18's final database byte for byte with the same verdict and
+figures, and its build gave the committed patterns again and passed their
+replay; `signoff run --release` there ended with only the routing row
+failed.
 
 **Why the ECO did not repeat, and the fix.** Runs R11 to R14 and R16 each
 gave another ECO result from the same release 1.0 layout, so the Liberty
