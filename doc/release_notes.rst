@@ -55,7 +55,10 @@ mismatches of 4,858,585 bits and the same injection results, and
 ``signoff run --release -j 5`` (1,205 s) ended SIGNOFF FAIL: 31 passed;
 failed: routing. --release allows nothing open, so the 'tool:' row fails it,
 and electrical, which failed release 1.1's --release run, now passes
-(46 of 46). runs/release_1_2.rst gives the details.
+(46 of 46). ``make eco-power-modes`` on R19's database (293 s) passed, with
+each mode's power and drop equal, at the precision of release 1.1's table,
+to E1's: the heaviest load is still BIST, 110.1 mW and 1.19% (14.2 mV).
+runs/release_1_2.rst gives the details.
 
 Figures of R18 against R17
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

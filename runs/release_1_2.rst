@@ -228,9 +228,12 @@ Known weaknesses
 Not run
 -------
 
-- eco-power-modes on R18. The power of each mode's own load in the release
-  notes is E1's, on R17's database with tdo at 10 pF. R18's sign-off moved
-  the BIST load by 0.003 mW with the lighter tdo load.
+- eco-power-modes on R18. It ran on R19's database, which is R18's byte for
+  byte: ``make eco-power-modes POWER_JOBS=5 NUM_CORES=10``, 293 s, POWER
+  LOADS PASS. Total power and worst static drop: full 115.389 mW (0.845%),
+  shift 44.171 mW (0.305%), capture 36.550 mW (0.355%), bist 110.101 mW
+  (1.186%, 14.2 mV, the heaviest), tap 115.400 mW (0.845%). These equal, at
+  the release notes' precision, E1's figures with tdo at 10 pF.
 - ``signoff run --release`` on R18. It ran on R19, which rebuilt R18's
   database byte for byte (above).
 - The patterns were not replayed with delays, and the BIST run through the
