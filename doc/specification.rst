@@ -225,6 +225,78 @@ BIST reads at 7.5 ns. The BIST controller runs March C- on port A and then
 port B of all nine SRAMs together, and changes A_BIST_EN and B_BIST_EN only
 with both memory enables low for a cycle on either side.
 
+SRAM bypass in scan test (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a bypass of every SRAM port for scan test, the fix of
+doc/design_review.rst row T1. Without it the read data of the SRAMs is
+unknown in every scan capture, and the address, data and enable that the
+logic drives into a port reach no flop, so the stuck-at patterns leave the
+logic on both sides of the SRAMs untested.
+
+The select is ``sram_bypass``, which is the TAP's ``test_mode``: 1 in scan
+test mode (the shift and capture modes) and 0 in the func, bist and tap
+modes. Each mode's constraints under eco13/sdc give it that value by case
+analysis.
+
+Each wrapper already registers both read data buses at the DOUT pins: the
+port A capture register (``capture_a_q``, on the write clock, read only by
+the BIST compare) and the port B capture register (``capture_b_q``, on the
+read clock, the wrapper's read data). In release 1.3 a two-input multiplexer
+in front of the D pin of each capture register bit gives the register the
+macro's DOUT bit while sram_bypass is 0, exactly as in release 1.2, and a
+compression of its own port's inputs while it is 1:
+
+============ ======= ==========================================================
+Register     Width   Bit i in scan test mode
+============ ======= ==========================================================
+capture_a_q  32, 16  write_data[i], XORed for i = 0 to 8 with
+                     {write_enable, write_address[7:0]}[i]
+capture_b_q  32, 16  {read_enable, read_address[7:0]}[i mod 9]
+============ ======= ==========================================================
+
+The capture registers are therefore the observation registers of the ports.
+They are scan flops, already on the chains and on their port's clock tree
+behind the lockup latches that the chains have where they change tree, so
+the bypass adds no flop, no chain position and no shift cycle. In a capture
+each takes what the logic drives into its port at that edge, so every
+address, data and enable input of every port is observed on a chain: a
+stuck-at fault on one of these inputs changes a captured bit in every
+capture where that input carries the other value. The logic
+behind the read data sees only the capture registers, whose values the
+chains load, and no SRAM output reaches a flop. A port's write enable drives
+both its MEN and WEN pins, and its read enable both MEN and REN, so each
+enable is one input of the compression.
+
+Not observed, each with its reason:
+
+- the BIST pins. In scan test mode bist_select is 0, so A_BIST_EN,
+  B_BIST_EN and both BIST_MEN pins are 0 at every macro (finding F4) and the
+  BIST address, data, write and read pins are not used by the macro. BIST
+  tests them, since every March element goes through them.
+- the tied pins (A_BM, B_BM, the BIST_BM pins, A_DLY, B_DLY, B_DIN, A_REN
+  and B_WEN), each driven by a tie cell of its own. They carry no value that
+  the logic sets.
+- the clock pins, whose buffers reach only the macro.
+
+The multiplexer sits between DOUT and the capture register's D pin. The
+paths from the capture registers into the FIFO read, boundary and link
+logic, the worst setup paths of the design (+0.371 ns at the slow corner in
+run R18, from capture_b_q into the boundary unit), keep every cell and net
+they had. The read path from the port clock through DOUT gains one
+multiplexer; in run R18 it had +1.966 ns of setup slack at the slow corner
+(FIFO port B) and +2.076 ns (buffer port A) at worst. The compression's
+XOR gates add one input load to nine address, data and enable nets of each
+port A, and each read address and enable net takes up to four multiplexer
+inputs in each wrapper. In the func, bist and tap modes case analysis holds
+the multiplexer on DOUT, so the compression's paths are timed only in shift
+and capture.
+
+The bypass adds 544 two-input multiplexers (8 x 64 + 32) and 81 XOR gates
+(9 per port A), with the buffers of the select, about 11,000 um2 or 1.5% of
+the cell area. It is made as an ECO on release 1.1's routed database
+(eco13/), and the outline, pins and placement of release 1.1 stay.
+
 Floorplan
 ---------
 

@@ -337,6 +337,63 @@ until the next BIST start. The SRAMs are clocked in shift and see whatever
 the scan flops drive, so their contents are unknown afterwards. BIST does not
 depend on them, since its first element writes every word.
 
+SRAM bypass (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In test mode each SRAM port's capture register takes a compression of the
+port's address, data and enable inputs in place of the macro's read data
+(doc/specification.rst, SRAM bypass in scan test). The select,
+sram_bypass, is test_mode itself, so it changes with test_mode at the edges
+of Mode changes and needs no step of its own.
+
+- Shift: scan_en is 1, so the capture registers shift like every other scan
+  flop. The SRAMs are still clocked and see whatever the chains drive, so
+  they are written and read at random, as in release 1.2; their contents
+  are unknown afterwards and reach no flop.
+- Clock capture: the capture registers take the compression of their port's
+  inputs at the capture edge. Those inputs come from scan flops through the
+  address, data and enable logic, so the tester's expected data is known
+  for every bit, and the logic behind the read data sees the values that
+  the load put in the capture registers.
+- Reset capture: rst_n low with tms low clears the flops that it reaches,
+  and with them the address and enable logic, while no clock runs. The
+  capture registers have no reset and keep their loaded values; the unload
+  then shows the cleared state through the rest of the chains.
+- An SRAM output that is unknown, in shift or in capture, reaches only the
+  multiplexers' DOUT inputs, which the select holds off in test mode.
+
+Each port's clock in each mode:
+
+======================= ============= ============= ============= =============
+Port                    func, tap     bist          shift         capture
+======================= ============= ============= ============= =============
+FIFO port A (write)     fe tree       core_clk on   core_clk pad  core_clk pad
+                        (fe_clk)      the fe tree   on the fe     on the fe
+                                                    tree          tree
+FIFO port B (read)      core tree     core tree     core tree     core tree
+buffer port A (write)   core tree     core tree     core tree     core tree
+buffer port B (read)    half tree     core_clk on   core_clk pad  core_clk pad
+                        (half_clk)    the half tree on the half   on the half
+                                                    tree          tree
+======================= ============= ============= ============= =============
+
+A capture register is clocked by its port's clock, so in shift and capture
+the compression's paths start and end on core_clk, through the same trees as
+the functional paths into and out of the macro. Where a chain passes from a
+capture register on one tree to a flop on another, the lockup latch of
+Lockup latches is already in place.
+
+Leaving test mode without an rst_n pulse: test_mode, and with it
+sram_bypass, falls at edge 2 of the exit, while mode_hold holds the input,
+core, output and ring domains in reset until edge 6. From the first port
+clock edge after it, each capture register takes DOUT again. The select
+changes with TCK, unrelated to the port clocks, so one capture register may
+take an unsettled value at that edge; it is reloaded from DOUT at every
+later edge of its clock, and the logic that reads it is held in reset until
+edge 6, four TCK cycles later. In BIST mode sram_bypass is 0, so BIST reads
+and compares DOUT as in release 1.2; a change from test mode straight to
+BIST mode drops test_mode at edge 2, before bist_select rises at edge 5.
+
 BIST
 ----
 
