@@ -174,3 +174,57 @@ T2   minor    The TAP is on no chain, and in shift and Read the mode sequencer, 
               TAP), and the TAP unit has 74.4% test
               coverage.
 ==== ======== ======================================== ======================================== ==============================
+
+Review of release 1.3's test change
+-----------------------------------
+
+The plan of the SRAM bypass (doc/specification.rst, SRAM bypass in scan test;
+doc/test_notes.rst, SRAM bypass) was reviewed before any RTL was written, by
+working through scan to func without an rst_n pulse, BIST with the bypass
+present, an rst_n pulse in capture, an unknown SRAM output in shift and in
+capture, and each port's clock in each mode. Those cases showed no fault in
+function, BIST or timing. The rows below are what the review found, all
+minor, and the fix that release 1.3 carries.
+
+==== ======== ======================================== ======================================== ==============================
+Id   Severity Failing case in the plan                 Fix in release 1.3                       Covered by
+==== ======== ======================================== ======================================== ==============================
+B1   minor    The plan observed only the functional    Each capture bit also takes a BIST input make patterns on the release
+              inputs of each port. 474 of R18's AU     of its port, bit i from bist_P[i mod     1.3 netlist: AU sram class and
+              sram faults sit in the BIST pins' buffer 13], from the net at the macro pin. A    test coverage by unit
+              trees (BIST_DIN, BIST_ADDR, BIST_WEN,    reset of the capture registers, which
+              BIST_REN, BIST_EN, BIST_MEN), which the  would turn their stuck clock pins into
+              compression left out, and port B's       detections, is not made, since mode_hold
+              capture bits from 9 up only repeated the holds every domain in reset while BIST
+              same nine inputs. An estimate from R18's reads through them.
+              fault list gave about 97.4% test
+              coverage.
+B2   minor    The plan quoted the read path's worst    The specification quotes the bist        sign-off timing, mode bist,
+              setup slack from func (+1.966 ns). The   figure, and sign-off's bist mode at the  slow corner, on the release
+              worst is in bist mode, +1.254 ns at the  slow corner is the check.                1.3 database
+              slow corner from the output buffer's
+              B_DOUT, where port B reads at 7.5 ns,
+              and the multiplexer adds to it.
+B3   minor    On leaving test mode the plan said one   The test notes say so. No register that  test=sram_bypass (exit without
+              capture register may resolve late and    keeps state takes the words, as after a  an rst_n pulse, then traffic)
+              that every reader is in reset from edge  release 1.2 scan session.
+              2. Every capture register sees the
+              asynchronous select edge, and the output
+              link's reset synchronizer asserts two
+              half_clk edges after edge 2, so one or
+              two undefined words can leave on
+              out_data.
+B4   minor    Most macro input pins are driven by      eco13/edit.tcl takes every compression   make patterns on the release
+              buffers that feed only the macro (43 of  input from the net at the macro pin and  1.3 netlist: no AU sram fault
+              64 FIFO A_ADDR pins). A compression      stops if a capture register's D pin is   on a net that reaches a
+              tapped in front of them leaves those     not driven from its own DOUT pin.        functional or BIST input pin
+              buffers unobserved.
+B5   minor    The plan named no RTL change, so         eco13/rtl.patch adds the bypass to both  sign-off equiv;
+              equivalence would fail on the 544        wrappers and carries test_mode to them,  test=sram_bypass
+              capture registers and the RTL testbench  and signoff/nacalar_cic.toml holds the
+              would never run the bypass.              ECO's netlist to its synthesis.
+B6   minor    The tied pin list left out FIFO          The specification is corrected.          none
+              A_DIN[31:24], the count of nets taking a
+              gate input was wrong, and the area was
+              understated.
+==== ======== ======================================== ======================================== ==============================

@@ -230,14 +230,15 @@ SRAM bypass in scan test (release 1.3)
 
 Release 1.3 adds a bypass of every SRAM port for scan test, the fix of
 doc/design_review.rst row T1. Without it the read data of the SRAMs is
-unknown in every scan capture, and the address, data and enable that the
-logic drives into a port reach no flop, so the stuck-at patterns leave the
-logic on both sides of the SRAMs untested.
+unknown in every scan capture, so the D and scan enable pins of the
+registers that capture it are untested, and the address, data and enable
+that the logic drives into a port reach no flop. The RTL change is
+eco13/rtl.patch.
 
 The select is ``sram_bypass``, which is the TAP's ``test_mode``: 1 in scan
 test mode (the shift and capture modes) and 0 in the func, bist and tap
 modes. Each mode's constraints under eco13/sdc give it that value by case
-analysis.
+analysis, at the two buffers that drive it from test_mode_q.
 
 Each wrapper already registers both read data buses at the DOUT pins: the
 port A capture register (``capture_a_q``, on the write clock, read only by
@@ -245,57 +246,67 @@ the BIST compare) and the port B capture register (``capture_b_q``, on the
 read clock, the wrapper's read data). In release 1.3 a two-input multiplexer
 in front of the D pin of each capture register bit gives the register the
 macro's DOUT bit while sram_bypass is 0, exactly as in release 1.2, and a
-compression of its own port's inputs while it is 1:
+compression of its own port's inputs while it is 1. Bit i of a register of
+width W (32 in the FIFOs, 16 in the output buffer) takes the XOR of:
 
-============ ======= ==========================================================
-Register     Width   Bit i in scan test mode
-============ ======= ==========================================================
-capture_a_q  32, 16  write_data[i], XORed for i = 0 to 8 with
-                     {write_enable, write_address[7:0]}[i]
-capture_b_q  32, 16  {read_enable, read_address[7:0]}[i mod 9]
-============ ======= ==========================================================
+============ ===================================== ============================
+Register     Functional inputs                     BIST inputs
+============ ===================================== ============================
+capture_a_q  write_data[i], and for i = 0 to 8     bist_a[i mod 13]
+             {write_enable, write_address}[i]
+capture_b_q  {read_enable, read_address}[i mod 9]  bist_b[i mod 13]
+============ ===================================== ============================
+
+Here bist_P is {BIST_MEN, BIST_EN, BIST_ADDR[7:0], BIST_WEN, BIST_REN,
+BIST_DIN} of port P, bit 0 first. BIST_DIN carries bist_data on every bit,
+and bit i of the compression takes it from pin BIST_DIN[i].
 
 The capture registers are therefore the observation registers of the ports.
 They are scan flops, already on the chains and on their port's clock tree
 behind the lockup latches that the chains have where they change tree, so
 the bypass adds no flop, no chain position and no shift cycle. In a capture
 each takes what the logic drives into its port at that edge, so every
-address, data and enable input of every port is observed on a chain: a
-stuck-at fault on one of these inputs changes a captured bit in every
-capture where that input carries the other value. The logic
-behind the read data sees only the capture registers, whose values the
-chains load, and no SRAM output reaches a flop. A port's write enable drives
-both its MEN and WEN pins, and its read enable both MEN and REN, so each
-enable is one input of the compression.
+address, data and enable pin of every port, functional and BIST, is
+observed on a chain: a stuck-at fault on one of these inputs changes a
+captured bit in every capture where that input carries the other value. The
+compression takes each input from the net at the macro pin itself, after
+any repair, fanout or hold buffer in front of it, so those buffers are
+observed too. The logic behind the read data sees only the capture
+registers, whose values the chains load, and no SRAM output reaches a flop.
+A port's write enable drives both its MEN and WEN pins, and its read enable
+both MEN and REN, so each enable is one input of the compression. In scan
+test mode bist_select is 0, so the BIST_EN and BIST_MEN inputs are 0 there
+(finding F4) and only their stuck-at-1 faults can show.
 
 Not observed, each with its reason:
 
-- the BIST pins. In scan test mode bist_select is 0, so A_BIST_EN,
-  B_BIST_EN and both BIST_MEN pins are 0 at every macro (finding F4) and the
-  BIST address, data, write and read pins are not used by the macro. BIST
-  tests them, since every March element goes through them.
-- the tied pins (A_BM, B_BM, the BIST_BM pins, A_DLY, B_DLY, B_DIN, A_REN
-  and B_WEN), each driven by a tie cell of its own. They carry no value that
-  the logic sets.
+- the tied pins (A_BM, B_BM, the BIST_BM pins, A_DLY, B_DLY, B_DIN, A_REN,
+  B_WEN and FIFO A_DIN[31:24]), each driven by a tie cell of its own. They
+  carry no value that the logic sets, and their 1,460 tie faults (R18's
+  count) stay undetected by the patterns.
 - the clock pins, whose buffers reach only the macro.
 
-The multiplexer sits between DOUT and the capture register's D pin. The
+The capture registers keep no reset. A register with a stuck clock pin
+holds its unknown power-up value, which the patterns count as possibly
+detected. A reset from the domain would clear them in bist mode as well,
+where mode_hold holds every domain in reset while BIST reads through them.
+
+The multiplexer sits between DOUT and the capture register's D pin, so the
 paths from the capture registers into the FIFO read, boundary and link
 logic, the worst setup paths of the design (+0.371 ns at the slow corner in
 run R18, from capture_b_q into the boundary unit), keep every cell and net
 they had. The read path from the port clock through DOUT gains one
-multiplexer; in run R18 it had +1.966 ns of setup slack at the slow corner
-(FIFO port B) and +2.076 ns (buffer port A) at worst. The compression's
-XOR gates add one input load to nine address, data and enable nets of each
-port A, and each read address and enable net takes up to four multiplexer
-inputs in each wrapper. In the func, bist and tap modes case analysis holds
-the multiplexer on DOUT, so the compression's paths are timed only in shift
-and capture.
+multiplexer. Its worst setup slack in run R18 was +1.254 ns, in bist mode at
+the slow corner from the output buffer's B_DOUT, where port B reads at
+7.5 ns; in func it was +1.966 ns (FIFO port B). In the func, bist and tap
+modes case analysis holds the multiplexer on DOUT, so the compression's
+paths are timed only in shift and capture, and in the other modes each
+input pin net only gains the load of the gates that it drives.
 
-The bypass adds 544 two-input multiplexers (8 x 64 + 32) and 81 XOR gates
-(9 per port A), with the buffers of the select, about 11,000 um2 or 1.5% of
-the cell area. It is made as an ECO on release 1.1's routed database
-(eco13/), and the outline, pins and placement of release 1.1 stay.
+The bypass adds 544 two-input multiplexers (8 x 64 + 32), 625 XOR gates and
+the buffers of the select and of the input nets that would exceed a fanout
+of 8. It is made as an ECO on release 1.1's routed database (eco13/), and the
+outline, pins and placement of release 1.1 stay.
 
 Floorplan
 ---------

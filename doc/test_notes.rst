@@ -352,9 +352,9 @@ of Mode changes and needs no step of its own.
   are unknown afterwards and reach no flop.
 - Clock capture: the capture registers take the compression of their port's
   inputs at the capture edge. Those inputs come from scan flops through the
-  address, data and enable logic, so the tester's expected data is known
-  for every bit, and the logic behind the read data sees the values that
-  the load put in the capture registers.
+  address, data and enable logic and the BIST controller, so the tester's
+  expected data is known for every bit, and the logic behind the read data
+  sees the values that the load put in the capture registers.
 - Reset capture: rst_n low with tms low clears the flops that it reaches,
   and with them the address and enable logic, while no clock runs. The
   capture registers have no reset and keep their loaded values; the unload
@@ -384,15 +384,18 @@ capture register on one tree to a flop on another, the lockup latch of
 Lockup latches is already in place.
 
 Leaving test mode without an rst_n pulse: test_mode, and with it
-sram_bypass, falls at edge 2 of the exit, while mode_hold holds the input,
-core, output and ring domains in reset until edge 6. From the first port
-clock edge after it, each capture register takes DOUT again. The select
-changes with TCK, unrelated to the port clocks, so one capture register may
-take an unsettled value at that edge; it is reloaded from DOUT at every
-later edge of its clock, and the logic that reads it is held in reset until
-edge 6, four TCK cycles later. In BIST mode sram_bypass is 0, so BIST reads
-and compares DOUT as in release 1.2; a change from test mode straight to
-BIST mode drops test_mode at edge 2, before bist_select rises at edge 5.
+sram_bypass, falls at edge 2 of the exit. From the first port clock edge
+after it, each capture register takes DOUT again. The select changes with
+TCK, unrelated to the port clocks, so any of the 544 capture registers may
+resolve late at that edge, and each is reloaded from DOUT at every later
+edge of its clock. The readers in the input and core domains are held in
+reset from edge 2 by mode_hold. The output link's reset synchronizer asserts
+its reset two half_clk edges later, so out_data can carry one or two
+undefined words before the idle words, as after a release 1.2 scan session,
+and no register that keeps state takes them. In BIST mode sram_bypass is 0,
+so BIST reads and compares DOUT as in release 1.2; a change from test mode
+straight to BIST mode drops test_mode at edge 2, before bist_select rises
+at edge 5.
 
 BIST
 ----
