@@ -137,7 +137,7 @@ timing-%: $(BUILD)/%.odb
 
 # Sign-off
 .PHONY: signoff-bench early
-signoff-bench: eco-sources
+signoff-bench: eco13-sources
 	signoff run signoff/nacalar_cic.toml --only lock,design,bench,coverage,mutants,faults -j $(NUM_CORES)
 early: $(BUILD)/detail_place.odb
 	signoff run signoff/release_1.0.toml --early $<
@@ -166,6 +166,7 @@ clean-flow:
 -include flow/views.mk
 -include flow/reports.mk
 -include eco/eco.mk
+-include eco13/eco13.mk
 
 # Stuck-at patterns of the final netlist, their replay and their test cases
 include atpg/atpg.mk

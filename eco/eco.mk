@@ -55,12 +55,15 @@ ECO_EDIT_SCRIPTS := eco/sources.tcl eco/edit.tcl eco/cone.py eco/spares.tcl eco/
 ECO_SCRIPTS := eco/session.tcl flow/setup.tcl flow/eco_parasitics.tcl flow/eco_correlate.tcl flow/eco.tcl \
   flow/eco_route.tcl $(sort $(wildcard sdc/*.sdc eco/sdc/*.sdc))
 
-# Session to run an ECO script of release 1.1
-define eco_run
-run() { script=$$1; shift; env BUILD=$(ECO_FLOW) NUM_CORES=$(ECO_THREADS) SCRIPT=$$script "$$@" \
+# Session to run an ECO script: log $(1) in flow folder $(2), through the
+# session $(3) that maps the constraints
+define eco_session
+run() { script=$$1; shift; env BUILD=$(2) NUM_CORES=$(ECO_THREADS) SCRIPT=$$script "$$@" \
   /usr/bin/time -f "$$script $$*: %e s, %M kB" \
-  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/session.tcl 2>&1 | tee -a $(ECO_FLOW)/$(1); }
+  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) $(3) 2>&1 | tee -a $(2)/$(1); }
 endef
+# of release 1.1
+eco_run = $(call eco_session,$(1),$(ECO_FLOW),eco/session.tcl)
 
 # Edits and their routing, which read no constraints
 $(ECO)/edit.sig: $(ECO)/release_1.0.ok $(ECO)/synth.done FORCE
@@ -78,55 +81,61 @@ $(ECO_FLOW)/edit_routed.odb: $(ECO)/edit.sig
 	run eco/spares.tcl
 	cp $(ECO_FLOW)/eco_routed.odb $@
 
-# Repair rounds on sign-off's parasitics
-$(ECO)/eco.sig: $(ECO)/edit.sig FORCE
-	@{ sha256sum $< $(ECO_SCRIPTS); echo '$(ECO_THREADS) $(ECO_STEPS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_FLOW)/rounds.odb: $(ECO)/eco.sig | $(ECO_FLOW)/edit_routed.odb
-	@set -e; rm -f $(ECO_FLOW)/eco.log; $(call eco_run,eco.log); \
-	slack() { out=$(abspath $(ECO_FLOW))/$$1; status=0; \
-	  /usr/bin/time -f "sign-off slack$$2: %e s" signoff run signoff/nacalar_cic.toml --only slack \
-	    -D layout=$(abspath $(ECO_FLOW))/eco_input --out $$out -j $(ECO_THREADS) > $$out.log 2>&1 || status=$$?; \
-	  tail -3 $$out.log | tee -a $(ECO_FLOW)/eco.log; \
+# Repair rounds on sign-off's parasitics in flow folder $(1), with the
+# session $(2), the sign-off configuration $(3) and the route script $(4)
+define eco_rounds
+	@set -e; rm -f $(1)/eco.log; $(call eco_session,eco.log,$(1),$(2)); \
+	slack() { out=$(abspath $(1))/$$1; status=0; \
+	  /usr/bin/time -f "sign-off slack$$2: %e s" signoff run $(3) --only slack \
+	    -D layout=$(abspath $(1))/eco_input --out $$out -j $(ECO_THREADS) > $$out.log 2>&1 || status=$$?; \
+	  tail -3 $$out.log | tee -a $(1)/eco.log; \
 	  if [ $$status -le 1 ] && grep -Eq "^SIGNOFF (PARTIAL|FAIL) nacalar_cic .*: [0-9]+ passed(; failed: slack)?; not run" $$out.log \
 	    && [ -s $$out/report.json ] && [ -s $$out/parasitics/slow_1p08V_125C.spef ] \
 	    && [ -s $$out/parasitics/fast_1p32V_m40C.spef ]; then return 0; fi; \
-	  echo "ECO: sign-off did not time the routed database (exit $$status), see $$out.log" | tee -a $(ECO_FLOW)/eco.log; \
+	  echo "ECO: sign-off did not time the routed database (exit $$status), see $$out.log" | tee -a $(1)/eco.log; \
 	  return 1; }; \
-	cp $(ECO_FLOW)/edit_routed.odb $(ECO_FLOW)/eco_base.odb; \
-	rm -rf $(ECO_FLOW)/eco_input; mkdir -p $(ECO_FLOW)/eco_input; \
-	cp $(ECO_FLOW)/eco_base.odb $(ECO_FLOW)/eco_input/6_final.odb; \
+	cp $(1)/edit_routed.odb $(1)/eco_base.odb; \
+	rm -rf $(1)/eco_input; mkdir -p $(1)/eco_input; \
+	cp $(1)/eco_base.odb $(1)/eco_input/6_final.odb; \
 	slack eco_signoff ""; \
-	export SIGNOFF_PARASITICS=$(abspath $(ECO_FLOW))/eco_signoff/parasitics \
-	  SIGNOFF_REPORT=$(abspath $(ECO_FLOW))/eco_signoff/report.json; \
+	export SIGNOFF_PARASITICS=$(abspath $(1))/eco_signoff/parasitics \
+	  SIGNOFF_REPORT=$(abspath $(1))/eco_signoff/report.json; \
 	failed=0; for corner in slow fast; do \
 	  for mode in $(HOLD_MODES); do \
-	    env BUILD=$(ECO_FLOW) NUM_CORES=2 STAGE=eco_base MODE=$$mode CORNERS=$$corner SCRIPT=flow/eco_correlate.tcl \
-	      openroad -no_init -no_splash -exit -threads 2 eco/session.tcl \
-	      > $(ECO_FLOW)/eco_correlate_$${mode}_$$corner.log 2>&1 & \
+	    env BUILD=$(1) NUM_CORES=2 STAGE=eco_base MODE=$$mode CORNERS=$$corner SCRIPT=flow/eco_correlate.tcl \
+	      openroad -no_init -no_splash -exit -threads 2 $(2) \
+	      > $(1)/eco_correlate_$${mode}_$$corner.log 2>&1 & \
 	  done; \
 	  for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	done; \
-	grep -h "^CORRELATION\|^Error" $(ECO_FLOW)/eco_correlate_*.log | tee -a $(ECO_FLOW)/eco.log; \
+	grep -h "^CORRELATION\|^Error" $(1)/eco_correlate_*.log | tee -a $(1)/eco.log; \
 	test $$failed -eq 0; \
-	cp $(ECO_FLOW)/eco_base.odb $(ECO_FLOW)/eco.odb; \
+	cp $(1)/eco_base.odb $(1)/eco.odb; \
 	for step in $(ECO_STEPS); do \
 	  IFS=: read mode corner repair <<< "$$step"; \
 	  run flow/eco.tcl MODE=$$mode CORNERS=$$corner REPAIR=$$repair; \
 	done; \
-	run flow/eco_route.tcl CORNERS=slow; \
-	cp $(ECO_FLOW)/eco_routed.odb $(ECO_FLOW)/eco_round1.odb; \
-	rm -rf $(ECO_FLOW)/eco_input; mkdir -p $(ECO_FLOW)/eco_input; \
-	cp $(ECO_FLOW)/eco_round1.odb $(ECO_FLOW)/eco_input/6_final.odb; \
+	run $(4) CORNERS=slow; \
+	cp $(1)/eco_routed.odb $(1)/eco_round1.odb; \
+	rm -rf $(1)/eco_input; mkdir -p $(1)/eco_input; \
+	cp $(1)/eco_round1.odb $(1)/eco_input/6_final.odb; \
 	slack eco_signoff2 ", round 2"; \
-	export SIGNOFF_PARASITICS=$(abspath $(ECO_FLOW))/eco_signoff2/parasitics; \
-	cp $(ECO_FLOW)/eco_round1.odb $(ECO_FLOW)/eco.odb; \
+	export SIGNOFF_PARASITICS=$(abspath $(1))/eco_signoff2/parasitics; \
+	cp $(1)/eco_round1.odb $(1)/eco.odb; \
 	run flow/eco.tcl MODE=func CORNERS=slow REPAIR=design; \
 	for mode in func bist tap; do run flow/eco.tcl MODE=$$mode CORNERS=slow REPAIR=timing SETUP_MARGIN=0.1; done; \
 	for mode in $(HOLD_MODES); do for corner in slow fast; do \
 	  run flow/eco.tcl MODE=$$mode CORNERS=$$corner REPAIR=hold; \
 	done; done; \
-	run flow/eco_route.tcl CORNERS=slow ECO_BASE=eco_round1
+	run $(4) CORNERS=slow ECO_BASE=eco_round1
+endef
+
+# Repair rounds on sign-off's parasitics
+$(ECO)/eco.sig: $(ECO)/edit.sig FORCE
+	@{ sha256sum $< $(ECO_SCRIPTS); echo '$(ECO_THREADS) $(ECO_STEPS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_FLOW)/rounds.odb: $(ECO)/eco.sig | $(ECO_FLOW)/edit_routed.odb
+	$(call eco_rounds,$(ECO_FLOW),eco/session.tcl,signoff/release_1.1.toml,flow/eco_route.tcl)
 	cp $(ECO_FLOW)/eco_routed.odb $@
 
 # The scan enable tree's buffers over their capacitance limit in shift, on
@@ -144,23 +153,27 @@ $(ECO_FLOW)/6_final.odb: $(ECO)/final.sig | $(ECO_FLOW)/rounds.odb
 	cp $(ECO_FLOW)/eco_routed.odb $@
 
 # Stream, seal ring and fill, as for release 1.0
+# in flow folder $(1)
+define eco_gds
+	/usr/bin/time -f "stream: %e s, %M kB" klayout -zz -r flow/gds.py -rd def=$(1)/6_final.def \
+	  -rd top=nacalar_cic -rd lefs="$(LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$(1)/6_1_stream.gds \
+	  2>&1 | grep -v "^Warning: No mapping for" | tee $(1)/gds.log
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) /usr/bin/time -f "seal ring: %e s, %M kB" \
+	  klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(1)/6_final.def) \
+	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000; exit}' $(1)/6_final.def) \
+	  -rd input=$(1)/6_1_stream.gds -rd output=$(1)/6_2_sealed.gds 2>&1 \
+	  | grep -v "Box.destroy\|not a git repository" | tee -a $(1)/gds.log
+	/usr/bin/time -f "fill: %e s, %M kB" klayout -zz -r flow/fill.py -rd input=$(1)/6_2_sealed.gds \
+	  -rd def=$(1)/6_final.def -rd keepout_fill=$(FILL_KEEPOUT) -rd output=$(1)/6_3_filled.gds 2>&1 \
+	  | tee -a $(1)/gds.log
+endef
 $(ECO)/gds.sig: $(ECO_FLOW)/6_final.odb FORCE
 	@{ sha256sum $(ECO_FLOW)/6_final.def flow/gds.py flow/fill.py $(LEFS) $(STREAM_GDS); \
 	  echo '$(FILL_KEEPOUT)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_FLOW)/6_final.gds: $(ECO)/gds.sig
-	/usr/bin/time -f "stream: %e s, %M kB" klayout -zz -r flow/gds.py -rd def=$(ECO_FLOW)/6_final.def \
-	  -rd top=nacalar_cic -rd lefs="$(LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$(ECO_FLOW)/6_1_stream.gds \
-	  2>&1 | grep -v "^Warning: No mapping for" | tee $(ECO_FLOW)/gds.log
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) /usr/bin/time -f "seal ring: %e s, %M kB" \
-	  klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
-	  -rd width=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(ECO_FLOW)/6_final.def) \
-	  -rd height=$$(awk '/^DIEAREA/ {print $$8 / 1000; exit}' $(ECO_FLOW)/6_final.def) \
-	  -rd input=$(ECO_FLOW)/6_1_stream.gds -rd output=$(ECO_FLOW)/6_2_sealed.gds 2>&1 \
-	  | grep -v "Box.destroy\|not a git repository" | tee -a $(ECO_FLOW)/gds.log
-	/usr/bin/time -f "fill: %e s, %M kB" klayout -zz -r flow/fill.py -rd input=$(ECO_FLOW)/6_2_sealed.gds \
-	  -rd def=$(ECO_FLOW)/6_final.def -rd keepout_fill=$(FILL_KEEPOUT) -rd output=$(ECO_FLOW)/6_3_filled.gds 2>&1 \
-	  | tee -a $(ECO_FLOW)/gds.log
+	$(call eco_gds,$(ECO_FLOW))
 	mv $(ECO_FLOW)/6_3_filled.gds $@
 
 $(ECO_FLOW)/layout.png: $(ECO_FLOW)/6_final.gds
@@ -185,8 +198,8 @@ release-1.1: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/layout.png $(ECO_FLOW)/6_final.
 # Release 1.1 from a clean checkout: release 1.0's database, the ECO, GDS
 # and views, then the whole sign-off and the own checks side by side, with
 # the time each took
-.PHONY: signoff
-signoff:
+.PHONY: signoff-1.1
+signoff-1.1:
 	@mkdir -p $(ECO_FINAL); : > $(ECO_FINAL)/durations.txt; started=$$(date +%s); \
 	step() { start=$$(date +%s); "$$@"; result=$$?; \
 	  echo "$$* : $$(( $$(date +%s) - start )) s, exit $$result" | tee -a $(ECO_FINAL)/durations.txt; \
@@ -197,7 +210,7 @@ signoff:
 	step $(MAKE) --no-print-directory release-1.1 || exit 1; \
 	step $(MAKE) --no-print-directory eco-views || exit 1; \
 	step $(MAKE) --no-print-directory eco-checks > $(ECO_FINAL)/final_checks.log 2>&1 & checks=$$!; \
-	status=0; step signoff run signoff/nacalar_cic.toml -j $(NUM_CORES) --record || status=1; \
+	status=0; step signoff run signoff/release_1.1.toml -j $(NUM_CORES) || status=1; \
 	wait $$checks || status=1; \
 	echo "make signoff : $$(( $$(date +%s) - started )) s, exit $$status" | tee -a $(ECO_FINAL)/durations.txt; \
 	exit $$status

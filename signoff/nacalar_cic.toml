@@ -1,10 +1,10 @@
-# Release 1.1: release 1.0 with the functional ECO of eco/, built in build/eco
+# Release 1.3: release 1.1 with the SRAM bypass ECO of eco13/, built in build/eco13
 include = "signoff/nacalar_cic.limits.toml"
-design = "eco/design.json"
+design = "eco13/design.json"
 patience = 4
 
 [vars]
-layout = "build/eco/flow"
+layout = "build/eco13/flow"
 # Load of the power and drop checks, with its window named by FIGUREs of the
 # run. scripts/power_loads sets each of the three loads with -D and names the
 # heaviest by core power, pads left out as in the drop. BIST on all SRAMs
@@ -21,7 +21,7 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 
 [files]
-synth = "build/eco/synth/synth.v"
+synth = "build/eco13/synth/synth.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
@@ -53,23 +53,23 @@ model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["eco/sdc/func.sdc"]
+sdc = ["eco13/sdc/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["eco/sdc/shift.sdc"]
+sdc = ["eco13/sdc/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["eco/sdc/capture.sdc"]
+sdc = ["eco13/sdc/capture.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["eco/sdc/bist.sdc"]
+sdc = ["eco13/sdc/bist.sdc"]
 
 [[mode]]
 name = "tap"
-sdc = ["eco/sdc/tap.sdc"]
+sdc = ["eco13/sdc/tap.sdc"]
 
 # tap mode times the TAP with every other clock as in func.
 [[timing.clock]]
@@ -279,7 +279,7 @@ reason = "in bist mode mode_hold keeps the input and ring domains in reset, so t
 # their resets, the BIST run must fail.
 [[fault]]
 patch = "tests/faults/bist_hold_released.patch"
-build = "make eco-sources"
+build = "make eco13-sources"
 fails = "bench:run/test=bist"
 
 # Hand-off views, committed under views/ and rebuilt by make views beside
@@ -300,11 +300,8 @@ built = "$layout/../views/nacalar_cic_scan_chains.txt"
 committed = "views/sdc/*.sdc"
 built = "$layout/../views/sdc/*.sdc"
 
-# The ECO keeps release 1.0's pins, outline and placement. It changes the
-# tdo pad's master in place (counted as resized) and puts fillers back
-# around its new cells.
+# The ECO keeps release 1.1's pins, outline and placement and puts fillers
+# back around its new cells.
 [frozen]
-start = "build/flow/6_final.odb"
+start = "build/eco/flow/6_final.odb"
 keep = ["pins", "outline", "placement"]
-except = ["u_core.u_tap.test_mode_q$_SDFFE_PP0P__2148", "u_core.fanout14080"]
-reason = "the tie cell that held test_mode's reset pin high goes, since that pin now takes the clear of finding F2 (rst_n low with tms high); the scan enable buffer u_core.fanout14080, a buf_1 of release 1.0 that drives 361.5 fF against 300 in shift once scan_en is timed (finding F3), takes buf_4, which legalization puts one row (3.78 um) higher"
