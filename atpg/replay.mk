@@ -9,6 +9,8 @@ JOBS ?= 3
 REPLAY_WORK ?= $(PATTERN_DIR)/replay
 FAULT_SAMPLE ?= 240
 FAULT_SEED ?= 1
+# The new logic of release 1.3 takes at least 20 of the injected faults
+FAULT_UNIT_FLOORS ?= SRAM_bypass=20
 FLIP_SEED ?= 1
 REPLAY_BUILD ?= $(REPLAY_WORK)/build
 REPLAY_TB = $(REPLAY_BUILD)/obj/Vreplay_tb
@@ -39,7 +41,8 @@ patterns-replay-faults: $(PATTERN_DIR)/nacalar_cic.stil $(PATTERN_DIR)/faults.tx
 	@mkdir -p $(REPLAY_WORK)
 	atpg/replay/inject.py --faults $(PATTERN_DIR)/faults.txt --stil $< --netlist $(REPLAY_NETLIST) \
 	  --work $(REPLAY_WORK)/faults --table $(REPLAY_WORK)/fault_injection.txt \
-	  --size $(FAULT_SAMPLE) --seed $(FAULT_SEED) --jobs $(JOBS) 2>&1 | tee $(REPLAY_WORK)/faults.log
+	  --size $(FAULT_SAMPLE) --seed $(FAULT_SEED) --jobs $(JOBS) \
+	  $(addprefix --unit-floor ,$(FAULT_UNIT_FLOORS)) 2>&1 | tee $(REPLAY_WORK)/faults.log
 
 # Self-test without the engine
 # known_patterns.py predicts its unloads from the netlist's buffer paths and
@@ -55,4 +58,4 @@ patterns-replay-selftest: $(REPLAY_NETLIST) $(PATTERN_CHAINS)
 	  --patterns $(SELFTEST)/patterns/patterns.txt --faults $(SELFTEST)/patterns/faults.txt
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) patterns-replay PATTERN_DIR=$(SELFTEST)/patterns \
 	  REPLAY_WORK=$(SELFTEST)/replay REPLAY_BUILD=$(REPLAY_BUILD) REPLAY_NETLIST=$(REPLAY_NETLIST) \
-	  PATTERN_CHAINS=$(PATTERN_CHAINS) JOBS=$(JOBS)
+	  PATTERN_CHAINS=$(PATTERN_CHAINS) JOBS=$(JOBS) FAULT_UNIT_FLOORS=

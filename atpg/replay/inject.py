@@ -78,7 +78,7 @@ def spread(count, weights, rng):
     return share
 
 
-def sample(faults, size, seed):
+def sample(faults, size, seed, unit_floors=None):
     rng = random.Random(seed)
     by_class = collections.defaultdict(list)
     for fault in faults:
@@ -113,7 +113,7 @@ def sample(faults, size, seed):
         if id(fault) not in taken:
             units[fault["unit"]].append(fault)
     for unit in sorted(units):
-        need = UNIT_FLOOR - per_unit[unit]
+        need = max(UNIT_FLOOR, (unit_floors or {}).get(unit, 0)) - per_unit[unit]
         if need > 0:
             chosen += rng.sample(units[unit], min(need, len(units[unit])))
     chosen.sort(key=lambda fault: (fault["class"], fault["unit"], fault["instance"], fault["pin"], fault["stuck"]))
@@ -244,13 +244,24 @@ def main():
     parser.add_argument("--size", type=int, default=240)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--unit-floor", action="append", default=[], metavar="UNIT=N",
+                        help="draw at least N faults of UNIT (as faults.txt spells it)")
     parser.add_argument("--after-setup", action="store_true",
                         help="switch each fault on after test_setup instead of at power-up")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     try:
         faults = read_faults(arguments.faults)
-        chosen = sample(faults, arguments.size, arguments.seed)
+        unit_floors = {}
+        for floor in arguments.unit_floor:
+            unit, _, count = floor.partition("=")
+            if not count.isdigit() or not any(fault["unit"] == unit for fault in faults):
+                raise FaultError(f"--unit-floor {floor}: no such unit in the fault list, or no count")
+            unit_floors[unit] = int(count)
+        chosen = sample(faults, arguments.size, arguments.seed, unit_floors)
+        for unit, floor in unit_floors.items():
+            drawn = sum(1 for fault in chosen if fault["unit"] == unit)
+            print(f"inject: {drawn} faults of unit {unit}, at least {floor} asked")
         if len(chosen) < 200 and len(chosen) < len(faults):
             raise FaultError(f"the sample holds {len(chosen)} faults, fewer than 200")
         classes = collections.Counter(fault["class"] for fault in chosen)
