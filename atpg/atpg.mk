@@ -34,7 +34,7 @@ atpg-python: $(ATPG_VENV)/installed
 # Seed and thread count are fixed, so that two runs give the same files.
 ATPG_THREADS := 12
 ATPG_SEED := 1
-PATTERN_NETLIST ?= build/eco/flow/6_final.v
+PATTERN_NETLIST ?= build/eco13/flow/6_final.v
 PATTERN_DIR ?= build/patterns
 ATPG_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
@@ -54,15 +54,18 @@ $(PATTERN_DIR)/patterns.txt $(PATTERN_DIR)/faults.txt $(PATTERN_DIR)/report.json
 patterns: $(PATTERN_DIR)/nacalar_cic.stil
 
 # Committed copies of the STIL and the fault list
-PATTERN_COPIES := patterns/nacalar_cic.stil.gz patterns/nacalar_cic_faults.txt.gz
+# Release 1.2's are in patterns/release_1.2 (PATTERN_COPY_DIR=patterns/release_1.2
+# with PATTERN_NETLIST=build/eco/flow/6_final.v).
+PATTERN_COPY_DIR ?= patterns
+PATTERN_COPIES := $(PATTERN_COPY_DIR)/nacalar_cic.stil.gz $(PATTERN_COPY_DIR)/nacalar_cic_faults.txt.gz
 
 .PHONY: patterns-check patterns-copy
 patterns-check: $(PATTERN_DIR)/nacalar_cic.stil $(PATTERN_DIR)/faults.txt
-	gzip -dc patterns/nacalar_cic.stil.gz | cmp - $(PATTERN_DIR)/nacalar_cic.stil
-	gzip -dc patterns/nacalar_cic_faults.txt.gz | cmp - $(PATTERN_DIR)/faults.txt
+	gzip -dc $(PATTERN_COPY_DIR)/nacalar_cic.stil.gz | cmp - $(PATTERN_DIR)/nacalar_cic.stil
+	gzip -dc $(PATTERN_COPY_DIR)/nacalar_cic_faults.txt.gz | cmp - $(PATTERN_DIR)/faults.txt
 	@echo "patterns-check: $(PATTERN_DIR) equals $(PATTERN_COPIES)"
 
 patterns-copy: $(PATTERN_DIR)/nacalar_cic.stil $(PATTERN_DIR)/faults.txt
-	@mkdir -p patterns
-	gzip -9n -c $(PATTERN_DIR)/nacalar_cic.stil > patterns/nacalar_cic.stil.gz
-	gzip -9n -c $(PATTERN_DIR)/faults.txt > patterns/nacalar_cic_faults.txt.gz
+	@mkdir -p $(PATTERN_COPY_DIR)
+	gzip -9n -c $(PATTERN_DIR)/nacalar_cic.stil > $(PATTERN_COPY_DIR)/nacalar_cic.stil.gz
+	gzip -9n -c $(PATTERN_DIR)/faults.txt > $(PATTERN_COPY_DIR)/nacalar_cic_faults.txt.gz

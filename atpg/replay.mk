@@ -2,7 +2,7 @@
 
 # The netlist, the pattern folder and the number of parallel fault runs can be
 # set on the command line.
-REPLAY_NETLIST ?= build/eco/flow/6_final.v
+REPLAY_NETLIST ?= build/eco13/flow/6_final.v
 PATTERN_DIR ?= build/patterns
 PATTERN_CHAINS ?= views/nacalar_cic_scan_chains.txt
 JOBS ?= 3

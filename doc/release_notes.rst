@@ -101,10 +101,14 @@ tester time per device at 25 MHz    26.96 ms (673,990 tester cycles)
 generation                          106 s at 12 threads, seed 1
 =================================== ==============================================
 
-After ``make signoff``, ``make patterns`` builds the patterns into
-build/patterns and ``make patterns-replay`` replays them on the final
-netlist. The STIL and the fault list are committed compressed in patterns/
-and ``make patterns-check`` holds a new build to them.
+After ``make signoff-1.1``, ``make patterns
+PATTERN_NETLIST=build/eco/flow/6_final.v`` builds release 1.2's patterns
+into build/patterns and ``make patterns-replay
+REPLAY_NETLIST=build/eco/flow/6_final.v`` replays them on the final
+netlist. The STIL and the fault list are committed compressed in
+patterns/release_1.2/ (in patterns/ until release 1.3), and ``make
+patterns-check PATTERN_COPY_DIR=patterns/release_1.2`` holds a new build to
+them.
 
 ============================= =========== ================================================================
 File                          Bytes       SHA-256

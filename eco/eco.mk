@@ -81,19 +81,25 @@ $(ECO_FLOW)/edit_routed.odb: $(ECO)/edit.sig
 	run eco/spares.tcl
 	cp $(ECO_FLOW)/eco_routed.odb $@
 
-# Repair rounds on sign-off's parasitics in flow folder $(1), with the
-# session $(2), the sign-off configuration $(3) and the route script $(4)
-define eco_rounds
-	@set -e; rm -f $(1)/eco.log; $(call eco_session,eco.log,$(1),$(2)); \
-	slack() { out=$(abspath $(1))/$$1; status=0; \
-	  /usr/bin/time -f "sign-off slack$$2: %e s" signoff run $(3) --only slack \
+# Shell function slack NAME LABEL: sign-off's slack check on the database in
+# flow folder $(1)/eco_input with configuration $(2), into $(1)/NAME
+define eco_slack
+slack() { out=$(abspath $(1))/$$1; status=0; \
+	  /usr/bin/time -f "sign-off slack$$2: %e s" signoff run $(2) --only slack \
 	    -D layout=$(abspath $(1))/eco_input --out $$out -j $(ECO_THREADS) > $$out.log 2>&1 || status=$$?; \
 	  tail -3 $$out.log | tee -a $(1)/eco.log; \
 	  if [ $$status -le 1 ] && grep -Eq "^SIGNOFF (PARTIAL|FAIL) nacalar_cic .*: [0-9]+ passed(; failed: slack)?; not run" $$out.log \
 	    && [ -s $$out/report.json ] && [ -s $$out/parasitics/slow_1p08V_125C.spef ] \
 	    && [ -s $$out/parasitics/fast_1p32V_m40C.spef ]; then return 0; fi; \
 	  echo "ECO: sign-off did not time the routed database (exit $$status), see $$out.log" | tee -a $(1)/eco.log; \
-	  return 1; }; \
+	  return 1; };
+endef
+
+# Repair rounds on sign-off's parasitics in flow folder $(1), with the
+# session $(2), the sign-off configuration $(3) and the route script $(4)
+define eco_rounds
+	@set -e; rm -f $(1)/eco.log; $(call eco_session,eco.log,$(1),$(2)); \
+	$(call eco_slack,$(1),$(3)) \
 	cp $(1)/edit_routed.odb $(1)/eco_base.odb; \
 	rm -rf $(1)/eco_input; mkdir -p $(1)/eco_input; \
 	cp $(1)/eco_base.odb $(1)/eco_input/6_final.odb; \

@@ -65,9 +65,33 @@ $(ECO13_FLOW)/edit_routed.odb: $(ECO13)/edit.sig
 $(ECO13)/eco.sig: $(ECO13)/edit.sig FORCE
 	@{ sha256sum $< $(ECO13_SCRIPTS); echo '$(ECO_THREADS) $(ECO_STEPS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO13_FLOW)/6_final.odb: $(ECO13)/eco.sig | $(ECO13_FLOW)/edit_routed.odb
+$(ECO13_FLOW)/rounds.odb: $(ECO13)/eco.sig | $(ECO13_FLOW)/edit_routed.odb
 	$(call eco_rounds,$(ECO13_FLOW),eco13/session.tcl,signoff/nacalar_cic.toml,eco13/route.tcl)
 	cp $(ECO13_FLOW)/eco_routed.odb $@
+
+# Last repair on the parasitics of the routed rounds
+# Trial E4 ended the rounds with one SRAM data pin over its slew limit by
+# 0.1 ps, on a net that took a compression input, so the design rules are
+# repaired once more on sign-off's parasitics of the routed database.
+$(ECO13)/final.sig: $(ECO13)/eco.sig FORCE
+	@{ sha256sum $<; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO13_FLOW)/6_final.odb: $(ECO13)/final.sig | $(ECO13_FLOW)/rounds.odb
+	$(call eco13_final,$(ECO13_FLOW))
+	cp $(ECO13_FLOW)/eco_routed.odb $@
+
+define eco13_final
+	@set -e; rm -f $(1)/eco_final.log; $(call eco_session,eco_final.log,$(1),eco13/session.tcl); \
+	$(call eco_slack,$(1),signoff/nacalar_cic.toml) \
+	rm -rf $(1)/eco_input; mkdir -p $(1)/eco_input; \
+	cp $(1)/rounds.odb $(1)/eco_input/6_final.odb; \
+	slack eco_signoff3 ", last repair"; \
+	export SIGNOFF_PARASITICS=$(abspath $(1))/eco_signoff3/parasitics; \
+	cp $(1)/rounds.odb $(1)/eco.odb; \
+	cp $(1)/rounds.odb $(1)/eco_rounds.odb; \
+	run flow/eco.tcl MODE=func CORNERS=slow REPAIR=design; \
+	run eco13/route.tcl CORNERS=slow ECO_BASE=eco_rounds
+endef
 
 # Stream, seal ring and fill
 $(ECO13)/gds.sig: $(ECO13_FLOW)/6_final.odb FORCE

@@ -305,3 +305,5 @@ built = "$layout/../views/sdc/*.sdc"
 [frozen]
 start = "build/eco/flow/6_final.odb"
 keep = ["pins", "outline", "placement"]
+except = ["u_core.place13085"]
+reason = "u_core.place13085, a buf_2 of release 1.0 on buffer_write_address[3], takes buf_4 in the ECO's slew repair because its net to the output buffer's A_ADDR[3] now also reaches the bypass compression, and legalization puts the larger cell two rows (7.56 um) lower"
