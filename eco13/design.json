@@ -71,8 +71,7 @@
       "+test=directed",
       "+test=counters",
       "+test=abort +period_ns=8.3",
-      "+test=scan_shift",
-      "+test=sram_bypass"
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,13 +46,16 @@ hold-share-rejects: $(BUILD)/detail_place.odb
 	done
 
 # Checks
-FINAL_CHECKS := final-chains final-scan-sim final-xcheck final-bist final-floorplan hold-share power-loads
+FINAL_CHECKS := final-chains final-scan-sim final-bypass-sim final-xcheck final-bist final-floorplan hold-share \
+  power-loads
 .PHONY: final-checks $(FINAL_CHECKS)
 final-chains: $(FINAL_DB)
 	@mkdir -p $(FINAL)
 	ODB=$< CHAINS=$(CHAIN_FILE) $(OPENROAD) scripts/check_chains 2>&1 | tee $(FINAL)/chains.log
 final-scan-sim: $(FINAL_NETLIST)
 	scripts/scan_sim $< $(CHAIN_FILE) $(FINAL)/scan_sim
+final-bypass-sim: $(FINAL_NETLIST)
+	scripts/bypass_sim $< $(CHAIN_FILE) $(FINAL)/bypass_sim
 final-xcheck: $(FINAL_NETLIST)
 	BUILD=$(abspath $(FINAL))/xcheck scripts/xcheck $<
 final-bist: $(FINAL_NETLIST)
@@ -65,8 +68,8 @@ final-floorplan: $(FINAL_DB)
 # The scan faults of tests/cases/scan_damage.tcl break seven of the nine
 # chain rules, and the same netlist must fail the shift simulation.
 CHAIN_RULES := scan_enable chain_paths every_flop balance lockups synchronizers chain_file
-FINAL_REJECTS := final-chains-rejects final-scan-sim-rejects final-xcheck-rejects final-bist-rejects \
-  hold-share-rejects
+FINAL_REJECTS := final-chains-rejects final-scan-sim-rejects final-bypass-sim-rejects final-xcheck-rejects \
+  final-bist-rejects hold-share-rejects
 .PHONY: final-rejects $(FINAL_REJECTS)
 $(REJECTS)/scan_damaged.v: $(FINAL_DB)
 	@mkdir -p $(@D)
@@ -82,6 +85,17 @@ final-scan-sim-rejects: $(REJECTS)/scan_damaged.v
 	! scripts/scan_sim $< $(CHAIN_FILE) $(REJECTS)/scan_sim 2>&1 | tee $(REJECTS)/scan_sim.log
 	grep -q "^ERROR: flush of chain" $(REJECTS)/scan_sim.log
 	grep -q "^SCAN SIM FAIL: [0-9]* errors" $(REJECTS)/scan_sim.log
+
+# The copy with a moved XOR input and a tied multiplexer select must fail on
+# both bits.
+final-bypass-sim-rejects: $(FINAL_NETLIST)
+	@mkdir -p $(REJECTS)
+	tests/cases/bypass_damage.py $< $(REJECTS)/bypass_damaged.v
+	! scripts/bypass_sim $(REJECTS)/bypass_damaged.v $(CHAIN_FILE) $(REJECTS)/bypass_sim 2>&1 \
+	  | tee $(REJECTS)/bypass_sim.log
+	grep -q '^ERROR: pattern [0-9]*, u_core/u_fifo_bank/g_port\[5\]\.u_ram/capture_a_q\[3\] unloads' $(REJECTS)/bypass_sim.log
+	grep -q '^ERROR: pattern [0-9]*, u_core/u_buffer_ram/capture_b_q\[5\] unloads' $(REJECTS)/bypass_sim.log
+	grep -q '^BYPASS SIM FAIL: [0-9]* errors' $(REJECTS)/bypass_sim.log
 
 # The copy without test_mode_q's power-up clear must pass the run that starts it at 0 and fail the
 # two that start it unknown or at 1.

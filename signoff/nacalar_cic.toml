@@ -282,6 +282,33 @@ patch = "tests/faults/bist_hold_released.patch"
 build = "make eco13-sources"
 fails = "bench:run/test=bist"
 
+# Planted faults of the SRAM bypass, each caught by the test mode phase of
+# run scan_shift or by its BIST run after test mode
+[[fault]]
+patch = "tests/faults/sram_bypass_buffer_read_enable.patch"
+build = "make eco13-sources"
+fails = "bench:run/test=scan_shift"
+
+[[fault]]
+patch = "tests/faults/sram_bypass_buffer_write_address.patch"
+build = "make eco13-sources"
+fails = "bench:run/test=scan_shift"
+
+[[fault]]
+patch = "tests/faults/sram_bypass_buffer_select_low.patch"
+build = "make eco13-sources"
+fails = "bench:run/test=scan_shift"
+
+[[fault]]
+patch = "tests/faults/sram_bypass_fifo_port_a_select_inverted.patch"
+build = "make eco13-sources"
+fails = "bench:run/test=scan_shift"
+
+[[fault]]
+patch = "tests/faults/sram_bypass_fifo4_select_high.patch"
+build = "make eco13-sources"
+fails = "bench:run/test=scan_shift"
+
 # Hand-off views, committed under views/ and rebuilt by make views beside
 # the build folder
 [[rebuilt]]
