@@ -184,47 +184,60 @@ working through scan to func without an rst_n pulse, BIST with the bypass
 present, an rst_n pulse in capture, an unknown SRAM output in shift and in
 capture, and each port's clock in each mode. Those cases showed no fault in
 function, BIST or timing. The rows below are what the review found, all
-minor, and the fix that release 1.3 carries.
+minor, with row B7, which the testbench found once the RTL was written, and
+the fix that release 1.3 carries.
 
 ==== ======== ======================================== ======================================== ==============================
-Id   Severity Failing case in the plan                 Fix in release 1.3                       Covered by
+Id   Severity Failing case                             Fix in release 1.3                       Covered by
 ==== ======== ======================================== ======================================== ==============================
-B1   minor    The plan observed only the functional    Each capture bit also takes a BIST input make patterns on the release
-              inputs of each port. 474 of R18's AU     of its port, bit i from bist_P[i mod     1.3 netlist: AU sram class and
-              sram faults sit in the BIST pins' buffer 13], from the net at the macro pin. A    test coverage by unit
-              trees (BIST_DIN, BIST_ADDR, BIST_WEN,    reset of the capture registers, which
-              BIST_REN, BIST_EN, BIST_MEN), which the  would turn their stuck clock pins into
+B1   minor    The plan observed only the functional    Each capture bit also takes a BIST input make patterns: 97.84% on a
+              inputs of each port. 474 of R18's AU     of its port, bit i from bist_P[i mod     placed trial without the BIST
+              sram faults sit in the BIST pins' buffer 13], from the net at the macro pin. A    inputs, 98.12% with them,
+              trees (BIST_DIN, BIST_ADDR, BIST_WEN,    reset of the capture registers, which    98.08% on trial E4f
+              BIST_REN, BIST_EN, BIST_MEN), which the  would turn their stuck clock pins into   (runs/release_1_3.rst)
               compression left out, and port B's       detections, is not made, since mode_hold
               capture bits from 9 up only repeated the holds every domain in reset while BIST
               same nine inputs. An estimate from R18's reads through them.
               fault list gave about 97.4% test
               coverage.
-B2   minor    The plan quoted the read path's worst    The specification quotes the bist        sign-off timing, mode bist,
-              setup slack from func (+1.966 ns). The   figure, and sign-off's bist mode at the  slow corner, on the release
-              worst is in bist mode, +1.254 ns at the  slow corner is the check.                1.3 database
+B2   minor    The plan quoted the read path's worst    The specification quotes the bist        sign-off slack, mode bist,
+              setup slack from func (+1.966 ns). The   figure, and sign-off's bist mode at the  slow corner (99 of 99 on E4)
+              worst is in bist mode, +1.254 ns at the  slow corner is the check.
               slow corner from the output buffer's
               B_DOUT, where port B reads at 7.5 ns,
               and the multiplexer adds to it.
-B3   minor    On leaving test mode the plan said one   The test notes say so. No register that  test=sram_bypass (exit without
-              capture register may resolve late and    keeps state takes the words, as after a  an rst_n pulse, then traffic)
-              that every reader is in reset from edge  release 1.2 scan session.
+B3   minor    On leaving test mode the plan said one   The test notes say so. No register that  test=scan_shift, test-mode
+              capture register may resolve late and    keeps state takes the words, as after a  phase: exit without an rst_n
+              that every reader is in reset from edge  release 1.2 scan session.                pulse, then exact traffic
               2. Every capture register sees the
               asynchronous select edge, and the output
               link's reset synchronizer asserts two
               half_clk edges after edge 2, so one or
               two undefined words can leave on
               out_data.
-B4   minor    Most macro input pins are driven by      eco13/edit.tcl takes every compression   make patterns on the release
-              buffers that feed only the macro (43 of  input from the net at the macro pin and  1.3 netlist: no AU sram fault
-              64 FIFO A_ADDR pins). A compression      stops if a capture register's D pin is   on a net that reaches a
-              tapped in front of them leaves those     not driven from its own DOUT pin.        functional or BIST input pin
-              buffers unobserved.
-B5   minor    The plan named no RTL change, so         eco13/rtl.patch adds the bypass to both  sign-off equiv;
-              equivalence would fail on the 544        wrappers and carries test_mode to them,  test=sram_bypass
+B4   minor    Most macro input pins are driven by      eco13/edit.tcl takes every compression   make patterns on E4f: AU sram
+              buffers that feed only the macro (43 of  input from the net at the macro pin and  1,586, of which 1,396 tie
+              64 FIFO A_ADDR pins). A compression      stops if a capture register's D pin is   cells, 64 clock buffers and
+              tapped in front of them leaves those     not driven from its own DOUT pin. Where  126 other buffers in
+              buffers unobserved.                      a pin's net already has 8 loads the tap  front of macro pins
+                                                       moves in front of its driving buffer (16
+                                                       nets), and only pin BIST_DIN[i] of bit i
+                                                       is taken.
+B5   minor    The plan named no RTL change, so         eco13/rtl.patch adds the bypass to both  sign-off equiv (6 of 6 on E4);
+              equivalence would fail on the 544        wrappers and carries test_mode to them,  test=scan_shift
               capture registers and the RTL testbench  and signoff/nacalar_cic.toml holds the
               would never run the bypass.              ECO's netlist to its synthesis.
 B6   minor    The tied pin list left out FIFO          The specification is corrected.          none
               A_DIN[31:24], the count of nets taking a
               gate input was wrong, and the area was
               understated.
+B7   minor    Found by the testbench after the RTL     The data assertions of the FIFO read     every bench run, test=tap and
+              change: with the bypass on, the          unit and the output writer hold out of   test=scan_shift included (17
+              pipeline's assertions a_crossing_aligned test mode only; both units take          of 17)
+              (FIFO read) and a_block_spacing (output  test_mode for them, which synthesis
+              writer) fire in test mode under traffic, leaves unused.
+              because the read data is the compression
+              and not the words written. Runs
+              chip_reset, tap and scan_shift failed on
+              them.
 ==== ======== ======================================== ======================================== ==============================

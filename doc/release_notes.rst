@@ -1,6 +1,29 @@
 Nacalar-CIC release notes
 =========================
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 adds the SRAM bypass for scan test of doc/design_review.rst row
+T1, with the review's rows B1 to B7, as a second ECO on release 1.1's final
+database (eco13/, doc/specification.rst, SRAM bypass in scan test). Row T2
+stays open. ``make signoff`` now builds release 1.3: release 1.0 and release
+1.1 as before, release 1.1's final database and netlist held to run R18's
+SHA-256 (eco13/release_1.1.sha256), then the ECO stage, GDS, views and the
+whole sign-off. No clean run of release 1.3 has been made yet. Trials of the
+stage on R19's build (runs/release_1_3.rst) give:
+
+===================================== =========================================
+Trial figure                          Value
+===================================== =========================================
+cells added, area                     1,389 by the edits, 21,141 um2; 1,464 in
+                                      all after the repair rounds
+utilization                           54.1% (53.3% in release 1.1)
+setup, slow; hold, fast               +0.195 ns; +0.036 ns (E4)
+stuck-at test coverage                98.08% (E4f's netlist)
+replay                                5,347,755 bits, 0 mismatches
+===================================== =========================================
+
 Release 1.2
 -----------
 

@@ -271,7 +271,9 @@ observed on a chain: a stuck-at fault on one of these inputs changes a
 captured bit in every capture where that input carries the other value. The
 compression takes each input from the net at the macro pin itself, after
 any repair, fanout or hold buffer in front of it, so those buffers are
-observed too. The logic behind the read data sees only the capture
+observed too. Where a pin's net already drives 8 loads, the compression
+takes the net in front of its driving buffer instead, and of the BIST_DIN
+pins only those of the compression's own bits are taken. The logic behind the read data sees only the capture
 registers, whose values the chains load, and no SRAM output reaches a flop.
 A port's write enable drives both its MEN and WEN pins, and its read enable
 both MEN and REN, so each enable is one input of the compression. In scan
@@ -294,8 +296,9 @@ where mode_hold holds every domain in reset while BIST reads through them.
 The multiplexer sits between DOUT and the capture register's D pin, so the
 paths from the capture registers into the FIFO read, boundary and link
 logic, the worst setup paths of the design (+0.371 ns at the slow corner in
-run R18, from capture_b_q into the boundary unit), keep every cell and net
-they had. The read path from the port clock through DOUT gains one
+run R18, from capture_b_q into the boundary unit), keep every cell, net and
+wire they had. They lose slack only to the coupling capacitance of the new
+wires routed beside them, which gave +0.195 ns in trial E4. The read path from the port clock through DOUT gains one
 multiplexer. Its worst setup slack in run R18 was +1.254 ns, in bist mode at
 the slow corner from the output buffer's B_DOUT, where port B reads at
 7.5 ns; in func it was +1.966 ns (FIFO port B). In the func, bist and tap
@@ -303,9 +306,10 @@ modes case analysis holds the multiplexer on DOUT, so the compression's
 paths are timed only in shift and capture, and in the other modes each
 input pin net only gains the load of the gates that it drives.
 
-The bypass adds 544 two-input multiplexers (8 x 64 + 32), 625 XOR gates and
-the buffers of the select and of the input nets that would exceed a fanout
-of 8. It is made as an ECO on release 1.1's routed database (eco13/), and the
+The bypass adds 544 two-input multiplexers (8 x 64 + 32), 625 XOR gates, 79
+buffers of the select and 141 buffers on input nets that would exceed a
+fanout of 8: 1,389 cells and 21,141 um2, 2.9% of release 1.1's cell area,
+which takes utilization from 53.3% to 54.1% (trial E4, runs/release_1_3.rst). It is made as an ECO on release 1.1's routed database (eco13/), and the
 outline, pins and placement of release 1.1 stay.
 
 Floorplan

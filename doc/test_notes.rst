@@ -650,6 +650,15 @@ be 97.61%. The other 3,988 (AU sram and AU x) need an SRAM's read data known
 in a capture, and a pattern with one capture pulse cannot both write a word
 and read it back. This bound is arithmetic on R18's class counts, not a run.
 
+Release 1.3's bypass was tried on a netlist of its ECO stage run by hand
+(trial E4f, runs/release_1_3.rst): 182,611 collapsed faults and 98.08% test
+coverage, with the FIFO read unit at 81.71%, the output unit at 97.96% and
+the new unit SRAM bypass (its multiplexers, XOR gates and buffers) at
+94.23%. What stays uncovered at the SRAMs is AU sram, 1,586 faults, of which
+1,396 are the tie cells of the tied pins, and PT on the multiplexers' select
+pins, which with the select stuck at 0 take an SRAM output. The TAP (row T2)
+stays at 75.2%. These figures are a trial's, not a clean run's.
+
 Patterns
 ~~~~~~~~
 

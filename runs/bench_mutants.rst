@@ -150,3 +150,32 @@ What was not run
 The final netlist does not exist yet, so neither script nor the gate-level bench has run on it. The
 kit's SRAM models in ``xcheck`` ignore an access whose enable is unknown, and the Liberty models let a
 register whose reset pin is unknown take its data, so the run judges only the four outputs.
+
+Release 1.3
+-----------
+
+The release 1.3 sources (rtl/ with eco/rtl.patch and eco13/rtl.patch) and
+bench, in ``make ci`` on a clean clone of commit ad88d2b: the bench passes 17
+of 17, coverage passes, and the draw catches 27 of 30 mutants over all
+modules and 20 of 20 in control logic (two control mutants proved
+equivalent and replaced). Release 1.2 caught 28 of 30.
+
+========== ====================================================================== ===================
+Mutant     Change                                                                 Verdict
+========== ====================================================================== ===================
+19         core_base_reset's first stage stuck at 1                               survived, as in 1.2
+24         bit 11 of the sorter's partial OR stuck at 1                           survived, as in 1.2
+27         write_address[2] left out of bit 2 of the output buffer's port A       survived, new
+           compression
+========== ====================================================================== ===================
+
+Mutant 27 is a listed miss. Port A's capture register is read only by the
+BIST compare, which is off in test mode, so the compression of a write port
+reaches no pin of the RTL: it is seen only through the scan chains, which
+the netlist has and the RTL does not. No RTL run can therefore catch it, and
+the bench does not reach inside the design. The netlist check
+scripts/bypass_sim compares every capture bit of every port, port A
+included, with the compression of its port's pins, and fails on a netlist
+whose XOR of g_port[5]'s capture_a_q[3] takes the wrong address bit. The
+five planted faults of the bypass in tests/faults are all caught by run
+scan_shift (sign-off faults, 6 of 6 with bist_hold_released).
