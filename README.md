@@ -47,6 +47,10 @@ run, so the table below gives release 1.2's figures.
 - stuck_at_test_coverage, 96.20% against 98% on release 1.2. Release 1.3's
   bypass (doc/design_review.rst, row T1 and rows B1 to B6) reached 98.12% on
   a placed trial netlist; the row closes only on a clean run's patterns.
+- Mutants on release 1.3's sources catch 27 of 30 (release 1.2: 28) and 20
+  of 20. The new survivor changes only a write port's compression, which
+  reaches no pin of the RTL outside scan; scripts/bypass_sim checks that
+  logic on the netlist (runs/bench_mutants.rst).
 - F5 of doc/design_review.rst: the ring has no chip address.
 
 ## Building each release
