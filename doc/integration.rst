@@ -18,6 +18,14 @@ the ECO keeps.
 flow/floorplan.tcl places the pad ring from the die size alone, so the pad
 positions hold while the die stays at 2,680 um.
 
+Release 1.3, in progress, is a second ECO, on release 1.1's routed database
+(eco13/). It adds the SRAM bypass for scan test (doc/specification.rst) and
+changes no pin, pad, register, timing budget or function outside test mode.
+In a trial of it (runs/release_1_3.rst) the worst setup slack falls from
++0.371 to +0.195 ns and the static drop at the BIST load is 1.20%; the
+figures in these notes stay those of releases 1.0 to 1.2 until its clean
+run.
+
 Pads
 ----
 
