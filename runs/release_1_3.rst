@@ -141,6 +141,20 @@ patterns, 9,792 capture bits compared with the compression of their port's
 pins, 105,480 bits unloaded, 0 unknown, 615 s) and fails on R19's release
 1.1 netlist (12,810 errors).
 
+Run E5
+------
+
+Run E5 is the stage as make runs it, ``make NUM_CORES=12 release-1.3
+eco13-views`` in R19's clone brought to commit f5f576c, on R19's release 1.1
+build, which make held to eco13/release_1.1.sha256 and did not rebuild
+(2,411 s). ``signoff run --only frozen,electrical,slack`` on its final
+database: frozen 4 of 4 (cells added 1,464, removed 0, resized 1, moved 1,
+nets rerouted 3,035), electrical 46 of 46, slack 99 of 99 (+0.195 ns setup,
++0.036 ns hold). Its LEF, Liberty and SDC views are committed in views/
+(release 1.1's are in views/release_1.1), and its chain order view equals
+release 1.1's byte for byte. A clean run must build them again for the
+rebuilt check.
+
 Not run on the trials: the rebuilt check (release 1.3's views are not
 committed), the own checks as a whole, power of each mode, the fault
 injection, and GDS-based checks after the last repair.

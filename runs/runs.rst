@@ -10,7 +10,7 @@ cell area without fill, and utilization counts cells and macros over the
 core. Records: ``placement.rst`` (P1 to P3), ``clock_tree.rst`` (C1 to C8),
 ``route_trial.rst`` (R1), ``route_r2.rst`` (R2 and R3), ``route_r4.rst``
 (R4 and R5), ``route_r6.rst`` (P4, R6, R6e, R6f and R7) and
-``route_r8.rst`` (R7p, R8 and R9) and ``route_r12.rst`` (R12), ``route_r13.rst`` (R13), ``route_r14.rst`` (R14 and R15), ``route_r16.rst`` (R16, E1, E2 and R17), ``release_1_2.rst`` (E3, R18 and R19), ``release_1_3.rst`` (E4a, E4 and E4f), ``route_r10.rst`` (R10 and R11, release
+``route_r8.rst`` (R7p, R8 and R9) and ``route_r12.rst`` (R12), ``route_r13.rst`` (R13), ``route_r14.rst`` (R14 and R15), ``route_r16.rst`` (R16, E1, E2 and R17), ``release_1_2.rst`` (E3, R18 and R19), ``release_1_3.rst`` (E4a, E4, E4f and E5), ``route_r10.rst`` (R10 and R11, release
 1.1), timed by sign-off on extracted parasitics. ``power_loads.rst`` compares
 the three power loads on R4.
 
@@ -126,6 +126,10 @@ E4    eco rounds   +0.195   0.000    +0.036   0        0     744,688     54.1%  
 E4f   last repair  +0.195   0.000    +0.036   0        --    --          --     last design-rule repair: electrical 46 of 46,
                                                                                 frozen 4 of 4 with the buffer excepted;
                                                                                 patterns 98.08%, replay 0 mismatches
+E5    eco13-views  +0.195   0.000    +0.036   0        --    --          --     release 1.3's stage by make at 12 threads in
+                                                                                R19's build (2,411 s): frozen 4 of 4 (1,464
+                                                                                added, 1 resized, 1 moved, 3,035 rerouted),
+                                                                                electrical 46 of 46; its views committed
 ===== ============ ======== ======== ======== ======== ===== =========== ====== ==============================================
 
 C2 built the trees from the pad roots without balancing and was measured
