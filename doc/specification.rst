@@ -111,7 +111,10 @@ fe_clk      fe_clk pad                        12.5 ns   input capture, FIFO writ
                                                         side
 half_clk    core_clk divided by two           15 ns     output buffer read side,
                                                         link registers
-out_clk     half_clk forwarded on its pad     15 ns     reference of out_data
+out_clk     the half_clk divider's output,    15 ns     reference of out_data
+            ahead of the half mux, forwarded
+            on its pad; core_clk / 2 in every
+            mode
 ring_clk    ring_clk pad, TCK in test         100 ns    register ring; the TAP on
                                                         a tree of its own
 =========== ================================= ========= ===========================
@@ -316,11 +319,9 @@ Floorplan
 ---------
 
 The core is square and sits near the north-west of the pad ring, about
-50 um from its north and west sides. It is sized for 53% utilization from
-the synthesized cell area, 500,241 um2, grown by 30% for scan, clock trees
-and repair buffers, plus 827,654 um2 of SRAM, which gives a side of
-1,670.9 um on the row and site grid. The side is fixed at RTL freeze from the
-routed area. The SRAMs have their pins on one long
+50 um from its north and west sides. It is sized at RTL freeze for 53%
+utilization of the routed design, which gives a side of 1,705.0 um (see
+Outline for RTL freeze). The SRAMs have their pins on one long
 edge, so they stand in facing pairs with about 100 um between their pin
 edges. That channel holds the port's write logic and the DOUT capture
 registers and opens at both ends.
@@ -346,9 +347,9 @@ the output writer lies between the sorter and the output buffer. The ring,
 the TAP, the BIST controller and the clock muxes sit in the south band near
 their pads.
 
-A square at the core's south-east corner, a fifth of the core side each way
-(336.4 um), and the space from it to the pad ring hold no cells and no
-routing below TopMetal1. It is kept for the next revision's dose and temperature monitor
+A square at the core's south-east corner, at least a fifth of the core side
+each way (343.98 um), and the space from it to the pad ring hold no cells
+and no routing below TopMetal1. It is kept for the next revision's dose and temperature monitor
 and takes any growth of the die that the pad ring forces. It does get the
 floating metal and active fill of the GDS on every layer, since the kit's
 density rules fail in the 800 um windows over an empty square.
@@ -373,32 +374,28 @@ shift and BIST on all SRAMs together, which is 1.6% at that load.
 Outline for RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The routed database of run R4 (runs/route_r4.rst) sets the outline. Its
-standard cells, with scan, clock trees, repair, hold and antenna cells but
-without fill, take 671,938 um2, and the nine SRAMs 827,656 um2, so 53%
-utilization needs a core of 2,829,400 um2.
+The routed database of run R5 (runs/route_r4.rst) sets the outline, which
+flow/floorplan.tcl fixes. R5's standard cells, routed and without fill, take
+690,272 um2 (runs/route_r6.rst), and the sorter's split of its gather over
+stages 3 and 4 adds 468 scan flops, about 30,000 um2, so we plan for about
+720,000 um2 of cells beside the nine SRAMs.
 
 ===================== ============== =====================================
 Item                  Value          From
 ===================== ============== =====================================
-Cell area             671,938 um2    run R4, scripts/stage_figures.tcl
+Cell area             720,000 um2    run R5's 690,272 um2 and the stage 3
+                                     and 4 split
 Macro area            827,656 um2    eight FIFOs and the output buffer
-Core side at 53%      1,682.1 um     square root of the sum over 0.53
-Core side on the grid 1,682.1 um     445 rows of 3.78 um (53.0%)
+Core side             1,705.0 um     451 rows of 3.78 um by 3,552 sites of
+                                     0.48 um, 53.2% with the areas above
 Die                   2,680 um       the east and west pad rows
-Keep-out              336.4 um       a fifth of the core side, each way
+Keep-out              343.98 um      a fifth of the core side (341.0 um),
+                                     rounded up to 91 rows, each way
 ===================== ============== =====================================
 
-The pad ring, not the core, sets the die. A core of 1,682.1 um needs
-2 x 320 + 50 + 1,682.1 + 100 = 2,472 um, well inside 2,680 um, so the
-south-east margin keeps taking the rest. The core of runs R2 to R4 is
-1,670.9 um at 53.7%, sized before the clock trees and repair were known.
-
-The sorter's stage 2 registers of commit 0f08638 came after R4. After the
-clock trees that RTL takes 685,484 um2 against R4's 664,970 um2, so its
-routed cell area will be about 20,500 um2 larger and its core side at 53%
-about 1,694 um. The outline is fixed from the first routed run of that
-RTL.
+The pad ring, not the core, sets the die. A core of 1,705.0 um needs
+2 x 320 + 50 + 1,705.0 + 100 = 2,495 um, well inside 2,680 um, so the
+south-east margin takes the rest.
 
 Test
 ----

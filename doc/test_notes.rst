@@ -89,7 +89,8 @@ Mode changes
 TEST_MODE only requests a mode. A sequencer on TCK carries out the change in
 steps two TCK cycles apart, so that the clock muxes switch only while every
 domain behind them is held in reset. We count the rising edge of TCK that
-leaves Update-DR as edge 1.
+leaves Update-DR as edge 1. Through Test-Logic-Reset, edge 1 is the first
+rising edge of TCK in that state.
 
 ==== ================================================================
 Edge Entry to test mode or BIST mode
