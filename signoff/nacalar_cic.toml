@@ -309,6 +309,18 @@ patch = "tests/faults/sram_bypass_fifo4_select_high.patch"
 build = "make eco13-sources"
 fails = "bench:run/test=scan_shift"
 
+# Planted faults of the FIFO pointer resets, each caught by the stopped-clock
+# phase of its run
+[[fault]]
+patch = "tests/faults/fifo_reset_core_side_own_reset.patch"
+build = "make eco13-sources"
+fails = "bench:run/test=input_reset"
+
+[[fault]]
+patch = "tests/faults/fifo_reset_input_side_own_reset.patch"
+build = "make eco13-sources"
+fails = "bench:run/test=core_reset"
+
 # Hand-off views, committed under views/ and rebuilt by make views beside
 # the build folder
 [[rebuilt]]
