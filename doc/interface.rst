@@ -41,13 +41,16 @@ tdo             out       1      TAP data output, at high impedance outside
                                  Shift-IR and Shift-DR
 =============== ========= ====== ==================================================
 
-The clocks core_clk, fe_clk and ring_clk are mutually asynchronous. Every input
-is sampled on the rising edge of its clock and every output changes after a
-rising edge. The table gives, for each pin, the part of the clock period in
-which it may change and the part in which it is stable, measured from the
-clock at its own pad. For inputs this is what the driving device must meet,
-and for outputs what the chip guarantees. A value that changes after rising
-edge n is sampled at edge n + 1.
+The clocks core_clk, fe_clk and ring_clk are mutually asynchronous. fe_clk may
+stop between any two of its edges, with the front-end beats pausing with it.
+The crossing in progress is kept. The first block decided after a restart may
+be judged on the FIFO room seen before the stop, and then dropped and counted
+as a busy violation. Every input is sampled on the rising edge of its clock
+and every output changes after a rising edge. The table gives, for each pin,
+the part of the clock period in which it may change and the part in which it
+is stable, measured from the clock at its own pad. For inputs this is what the
+driving device must meet, and for outputs what the chip guarantees. A value
+that changes after rising edge n is sampled at edge n + 1.
 
 ================== ========= ===================== ===============================
 Pins               Reference May change            Stable
@@ -91,17 +94,18 @@ word with valid low as empty.
 Beat phase
 ~~~~~~~~~~
 
-A beat toggle and a 12-bit crossing counter start when the input domain's
-base reset is released and then run as long as fe_clk runs. rst_n asserts
-that reset, and so do the entry to and the exit from BIST mode or test mode.
-No soft reset stops them. The toggle is 0 at the first fe_clk edge after the
-release and flips on every edge, so its phase against the front-end chips is
-new after rst_n, after BIST mode and after test mode, and the beat phase must
-be calibrated again after each of them. A beat sampled while the toggle
-equals the beat phase bit of the control register is beat 0. Because the
-front-end chips do not frame on our reset, the right setting of the bit is
-known only after a calibration. A change of the bit takes effect after the
-next beat 1, and the beat that follows it belongs to no crossing.
+A beat toggle and a 12-bit crossing counter start when the input domain's base
+reset is released and then run as long as fe_clk runs. rst_n asserts that
+reset, and so do the entry to and the exit from BIST mode or test mode. No
+soft reset stops them. The toggle is 0 at the third fe_clk edge after the
+cause of the base reset ends (the fourth if the cause ends inside the first
+edge's setup window) and flips on every edge, so its phase against the
+front-end chips is new after rst_n, after BIST mode and after test mode, and
+the beat phase must be calibrated again after each of them. A beat sampled
+while the toggle equals the beat phase bit of the control register is beat 0.
+Because the front-end chips do not frame on our reset, the right setting of
+the bit is known only after a calibration. A change of the bit takes effect
+after the next beat 1, and the beat that follows it belongs to no crossing.
 
 Calibration must not use empty crossings. Both beats of an empty crossing are
 zero, so a word built from beat 1 of one crossing and beat 0 of the next is
@@ -308,11 +312,12 @@ are 16 bits, count up by the stated amount and saturate at 0xFFFF.
 
 Configuration and counters cross to and from their clock domains under a
 request and acknowledge handshake that repeats continuously. A write takes
-effect in its domain within 2 us of the frame's last bit, at a crossing
-boundary, so a crossing is never processed with a mix of old and new settings.
-A counter read returns a snapshot taken at most 2 us before the frame's last
-bit. While the counter clear bit is 1 every counter is held at zero, and
-counting resumes once it is written 0.
+effect in its domain within 2 us of the frame's last bit, counted while
+ring_clk and the domain's clock run, at a crossing boundary, so a crossing is
+never processed with a mix of old and new settings. A counter read returns a
+snapshot taken at most 2 us before the frame's last bit, counted while
+ring_clk and the domain's clock run. While the counter clear bit is 1 every
+counter is held at zero, and counting resumes once it is written 0.
 
 The soft reset bits do not use the handshake. Each goes straight to its
 domain's reset synchronizer, so writing 1 holds the domain in reset from the
@@ -338,10 +343,11 @@ input soft reset    Holds the input domain. Inputs are ignored, FIFO writes stop
                     sends nothing. Blocks already closed are sent. A block is
                     closed 7 core cycles after the FIFO read of its last
                     crossing, when that crossing has passed the collector.
-                    Because the reset reaches the core through synchronizers,
-                    a block whose last crossing was read within about 4 core
-                    cycles of that point may go either way. Configuration,
-                    beat toggle and crossing counter are kept.
+                    Because the reset reaches the pipeline through two
+                    core_clk registers, a block whose last crossing was read
+                    within about three core cycles of that point may go
+                    either way. Configuration, beat toggle and crossing
+                    counter are kept.
 core soft reset     Holds the core and output domains. FIFOs are flushed, the link
                     sends idles with out_clk running, blocks in the pipeline and the
                     output buffer are lost, and the core counters (wide drop,
@@ -359,15 +365,31 @@ TAP reset           Test-Logic-Reset (five TCK cycles with tms high, rst_n while
 =================== ==================================================================
 
 Assertion of each reset is asynchronous, except in the output domain. Each
-domain leaves reset through its own two-stage synchronizer, two edges of its
-clock after the cause ends. The output domain keeps out_clk running through
-reset, so it also enters reset just after an out_clk edge, the second or third
-after the cause. Until then the word in progress and the rest of its block may
-go on, and the link then sends idle words. The output domain leaves reset
-three out_clk edges after the cause ends. After
+domain leaves reset through its own two-stage synchronizer, two or three edges
+of its clock after the cause ends. The output domain keeps out_clk running
+through reset, so it also enters reset just after an out_clk edge, the second
+or third after the cause. Until then the word in progress and the rest of its
+block may go on, and the link then sends idle words. The output domain leaves
+reset three out_clk edges after the cause ends. After
 any reset of the input or core side, FIFO writes start again at the first
 crossing whose tag is a multiple of eight after both sides of the FIFOs run,
-so the core only ever sees whole blocks.
+so the core only ever sees whole blocks:
+
+- the input side runs from the 10th fe_clk edge after the cause of the input
+  domain's reset ends;
+- the core side runs from the 18th core_clk edge after the cause of the core
+  domain's reset and any input soft reset have ended;
+- the input side sees the core side run at the second fe_clk edge after
+  that, and the first crossing whose beat 0 is sampled from then on may open
+  a block.
+
+Each count is one more when the change that it counts from falls inside the
+setup window of the first edge. A soft reset of either side also holds the
+other side's FIFO pointer logic, which returns to zero at once, so these
+counts hold with either clock stopped through the reset, each counted as its
+clock runs. Crossings
+that arrive before writes start are neither written nor counted as busy
+violations.
 
 At power-up tms must be high for some time while rst_n is low, which a board
 gives by holding tms high. This clears test mode and every TAP register,
@@ -424,11 +446,12 @@ Test and BIST mode
 ~~~~~~~~~~~~~~~~~~
 
 A change of mode takes effect within 8 TCK cycles of Update-DR (5 in this
-design), and TCK must run until it has. The chip first holds the input,
-core, output and ring domains and the configuration copies in reset, then
-switches their clocks, and only then releases them, so no live register sees
-a clock switch. Setting both bits is test mode, and bist_mode then has no
-effect.
+design), and TCK must run until it has. Through Test-Logic-Reset the cycles
+count from the first rising edge of TCK in that state. The chip first holds
+the input, core, output and ring domains and the configuration copies in
+reset, then switches their clocks, and only then releases them, so no live
+register sees a clock switch. Setting both bits is test mode, and bist_mode
+then has no effect.
 
 bist_mode holds those domains in reset for as long as it is set and runs
 the FIFO write side, the output buffer read side and the ring from core_clk.

@@ -98,6 +98,8 @@ fe_base_rst_n       fe_clk    rst_n, mode_hold
 fe_rst_n            fe_clk    rst_n, mode_hold, input soft reset
 core_base_rst_n     core_clk  rst_n, mode_hold
 core_rst_n          core_clk  rst_n, mode_hold, core soft reset
+fe_pointer_rst_n    fe_clk    rst_n, mode_hold, input and core soft reset
+core_pointer_rst_n  core_clk  rst_n, mode_hold, input and core soft reset
 half_rst_n          half_clk  rst_n, mode_hold, core soft reset
 ring_line_rst_n     ring_clk  rst_n, mode_hold
 ring_rst_n          ring_clk  rst_n, mode_hold
@@ -112,7 +114,10 @@ edge, two or three edges later, and releases it three edges after the cause
 ends, so out_data changes only just after out_clk edges. The writer's
 published pointer is reset with the link for the same reason. out_clk is the
 divider's output itself, taken before u_half_mux, so the mux switch at BIST
-entry and exit never reaches the pad. In test mode every one of them is rst_n itself, and the soft
+entry and exit never reaches the pad. The two pointer resets hold the FIFO
+pointer logic of both sides through a soft reset of either side, so a side
+whose clock is stopped still returns to zero, and each leaves reset through
+its own synchronizer once its clock runs. In test mode every one of them is rst_n itself, and the soft
 resets and mode_hold are ignored.
 
 The mode sequencer in nacalar_tap turns the TEST_MODE register into four
@@ -123,11 +128,12 @@ order: the mode falls, then clock_select, then mode_hold. A change between
 test and BIST mode drops the old mode first. The mode settles 5 TCK cycles
 after Update-DR. mode_hold stays high while bist_mode is 1.
 
-The TAP's test_mode register has no reset, because tap_rst_n is rst_n gated
-by that register itself. Test-Logic-Reset clears it. A four-state
-simulation must give it a starting value, as for the divider, and a chip
-that powers up with it set leaves test mode after about 12 TCK cycles with
-tms high, which the board provides in normal operation.
+The TAP's test_mode register is not on tap_rst_n, because tap_rst_n is
+rst_n gated by that register itself. It has a clear of its own, rst_n low
+with tms high, which clears it at once, also with TCK stopped, and through
+tap_rst_n every other TAP register. The board holds tms high at power-up,
+so the chip leaves power-up with test mode off. Test-Logic-Reset and
+TEST_MODE = 00 clear it through the sequencer.
 
 Data path signals
 -----------------
@@ -136,10 +142,12 @@ Input side
 ~~~~~~~~~~
 
 nacalar_input (fe_clk tree, fe_base_rst_n for the beat toggle, crossing
-counter and configuration, fe_rst_n for the rest) takes fe_data[47:0] (port
-k at [6k-1 -: 6]) from the pads, port_enable[7:0] and beat_phase from
-u_fe_port, and read_pointer_gray[8:0] and read_side_running from the core
-side (it synchronizes them itself with nacalar_sync). It drives:
+counter and configuration, fe_pointer_rst_n for the read pointer and running
+flag synchronizers, the synchronized read pointer and every write pointer
+register, fe_rst_n for the rest) takes fe_data[47:0] (port k at [6k-1 -: 6])
+from the pads, port_enable[7:0] and beat_phase from u_fe_port, and
+read_pointer_gray[8:0] and read_side_running from the core side (it
+synchronizes them itself with nacalar_sync). It drives:
 
 ======================== ======== ================================================
 Signal                   Width    Meaning
@@ -151,16 +159,16 @@ fifo_write_data          8 x 32   port k at [32k-1 -: 32]: {8'b0, tag[11:0],
 write_pointer_gray       9        Gray-coded write pointer, a register
 write_side_running       1        a register, 1 while the write side runs;
                                   it rises 8 fe_clk cycles after the side's
-                                  reset ends, so a reset of any length is
-                                  seen by the other side
+                                  reset ends
 framing_error            8        one-cycle pulse per port and word
 busy_drop                8        one-cycle pulse per enabled port, add 8
 ======================== ======== ================================================
 
-nacalar_fifo_read (core_clk, core_rst_n) synchronizes write_pointer_gray and
-write_side_running, reads one crossing every third cycle while the FIFOs hold
-one, and drives fifo_read_enable and fifo_read_address (shared) to the bank.
-It takes the bank's captured read data and gives the pipeline:
+nacalar_fifo_read (core_clk, core_pointer_rst_n) synchronizes
+write_pointer_gray and write_side_running, reads one crossing every third
+cycle while the FIFOs hold one, and drives fifo_read_enable and
+fifo_read_address (shared) to the bank. It takes the bank's captured read data
+and gives the pipeline:
 
 ======================== ======== ================================================
 Signal                   Width    Meaning

@@ -42,8 +42,10 @@ $(ECO13)/release_1.1.ok: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.v eco13/rel
 	mv $@.new $@
 
 # The ECO
-# One session makes the bypass and places its cells beside the capture
-# registers without moving any start cell, and the changed nets are routed.
+# One session makes the bypass and the FIFO pointer resets and places their
+# cells without moving any start cell, and the changed nets are routed. The
+# two new reset synchronizers join release 1.1's chains, and the edit writes
+# the chain file with them.
 # The repair rounds of release 1.1 follow, on sign-off's parasitics, with
 # release 1.3's constraints.
 ECO13_FLOW := $(ECO13)/flow
@@ -52,13 +54,14 @@ ECO13_SCRIPTS := eco13/session.tcl eco13/route.tcl flow/setup.tcl flow/eco_paras
   flow/eco.tcl flow/eco_route.tcl $(sort $(wildcard sdc/*.sdc eco/sdc/*.sdc eco13/sdc/*.sdc))
 
 $(ECO13)/edit.sig: $(ECO13)/release_1.1.ok FORCE
-	@{ sha256sum $(ECO13_EDIT_SCRIPTS) $(ECO_FLOW)/6_final.odb; echo '$(ECO_THREADS)'; } | sha256sum > $@.new
+	@{ sha256sum $(ECO13_EDIT_SCRIPTS) $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/scan_chains.txt; echo '$(ECO_THREADS)'; } \
+	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO13_FLOW)/edit_routed.odb: $(ECO13)/edit.sig
 	@set -e; mkdir -p $(ECO13_FLOW); rm -f $(ECO13_FLOW)/eco_edit.log; \
 	$(call eco_session,eco_edit.log,$(ECO13_FLOW),eco13/session.tcl); \
 	cp $(ECO_FLOW)/6_final.odb $(ECO13_FLOW)/start.odb; \
-	run eco13/edit.tcl CORNERS=slow; \
+	run eco13/edit.tcl CORNERS=slow CHAINS=$(ECO_FLOW)/scan_chains.txt; \
 	run eco13/route.tcl CORNERS=slow ECO_BASE=start
 	cp $(ECO13_FLOW)/eco_routed.odb $@
 
@@ -108,10 +111,10 @@ $(ECO13_FLOW)/layout.png: $(ECO13_FLOW)/6_final.gds
 $(ECO13_FLOW)/6_final.v: $(ECO13_FLOW)/6_final.odb
 	echo 'read_db $<; write_verilog -remove_cells {$(PHYSICAL_CELLS)} $@' | $(OPENROAD) > /dev/null
 
-# The chains are release 1.1's: the bypass adds no flop.
-$(ECO13_FLOW)/scan_chains.txt: $(ECO_FLOW)/edit_routed.odb
-	@mkdir -p $(ECO13_FLOW)
-	cp $(ECO_FLOW)/scan_chains.txt $@
+# The edit writes the chain file.
+$(ECO13_FLOW)/scan_chains.txt: $(ECO13_FLOW)/edit_routed.odb
+	test -s $@
+	touch $@
 
 # Views and the project's own checks of release 1.3
 ECO13_FINAL := $(ECO13)/final
