@@ -241,3 +241,49 @@ B7   minor    Found by the testbench after the RTL     The data assertions of th
               chip_reset, tap and scan_shift failed on
               them.
 ==== ======== ======================================== ======================================== ==============================
+
+Review of release 1.3's FIFO reset change
+-----------------------------------------
+
+Each side of the input FIFOs learned of the other side's soft reset only
+from an open-loop pulse of its running flag, 8 fe_clk or 16 core_clk cycles
+long. With the far side's clock stopped for the whole pulse, the far side
+kept its pointers. An input soft reset while core_clk was stopped made the
+core side read old memory again up to the new write pointer, and a core soft
+reset while fe_clk was stopped made it read the whole FIFO again. Release
+1.3 holds the pointer logic of both sides with either side's soft reset,
+through a new reset synchronizer on each side's own clock (eco13/
+rtl_fifo_reset.patch). The change was reviewed by working each soft reset
+alone and both together, with either clock stopped before, during or after
+it, resets shorter than one far-side period, rst_n, BIST and test mode, the
+FIFO full and wrapping, and a release at any phase of each clock, in a
+simulation of the two FIFO units against a queue of the crossings written.
+That found no stale, repeated or misaligned crossing. The rows below are its
+other findings.
+
+==== ======== ======================================== ======================================== ==============================
+Id   Severity Failing case                             Fix in release 1.3                       Covered by
+==== ======== ======================================== ======================================== ==============================
+R1   serious  An input soft reset sets crossing_flush  The flush reaches the pipeline through   test=input_reset and
+              and clears crossing_valid between two    two registers on core_rst_n              test=core_reset, and equiv on
+              core_clk edges, while the pipeline on    (flush_stage1_q, flush_stage2_q). A      the final netlist; no run
+              core_rst_n keeps running. The flush      crossing whose valid ends early reaches  shows the hazard itself
+              reaches 602 register inputs, with hold   only the boundary's first stage, and the
+              slacks from 1.38 ns up, so a flush just  flush removes it two edges later, before
+              before a block-closing edge can clear    the collector.
+              some of the collector's slots while the
+              block closes: a torn block.
+R2   minor    A core soft reset clears the input       drop_now passes one register, drop_q,    test=drain and test=core_reset
+              side's pointers between two fe_clk       before the ports' busy registers.        (busy counts)
+              edges. In a cycle with drop_now high,
+              the eight busy_drop_q registers can
+              disagree, or one can go metastable
+              into its 16-bit counter.
+R3   minor    With fe_clk stopped through a core soft  Resets gives the fourth fe_clk edge      test=core_reset, stopped-clock
+              reset, the input side's pointer reset    after either soft reset ends as the      phase
+              ends at the second fe_clk edge after the earliest start.
+              restart and its running-flag
+              synchronizer passes the core side's flag
+              two edges later, at the fourth, not at
+              the second as the restart rule said.
+==== ======== ======================================== ======================================== ==============================

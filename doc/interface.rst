@@ -380,8 +380,9 @@ so the core only ever sees whole blocks:
 - the core side runs from the 18th core_clk edge after the cause of the core
   domain's reset and any input soft reset have ended;
 - the input side sees the core side run at the second fe_clk edge after
-  that, and the first crossing whose beat 0 is sampled from then on may open
-  a block.
+  that, but no earlier than the fourth fe_clk edge after the cause of either
+  soft reset ends, and the first crossing whose beat 0 is sampled from then
+  on may open a block.
 
 Each count is one more when the change that it counts from falls inside the
 setup window of the first edge. A soft reset of either side also holds the

@@ -740,9 +740,19 @@ set drop_loads {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set flop [find_flop "u_core/u_input/busy_drop_q\\\[$bit\\\]*"]
   set gate ""
-  foreach iterm [[net_of $flop D] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate [$iterm getInst]
+  set net [net_of $flop D]
+  while {$net ne ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set net ""
+    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set net [net_of $driver A]
+    } else {
+      set gate $driver
     }
   }
   if {$not_drop eq "" && $gate ne ""} {
