@@ -771,7 +771,7 @@ set drop_flop [new_flop "u_core/u_input/drop_q\$_DFF_PN0_" $busy_flop [$busy_flo
 connect $drop_flop D $drop_now_net
 set drop_net [new_net u_core/u_input/drop_q]
 connect $drop_flop Q $drop_net
-set drop_output [new_cell sg13g2_inv_1 u_core/u_input/drop_q_inverter [$busy_flop getLocation]]
+set drop_output [new_cell sg13g2_inv_4 u_core/u_input/drop_q_inverter [$busy_flop getLocation]]
 connect $drop_output A $drop_net
 set not_drop_q [new_net u_core/u_input/drop_q_inverted]
 connect $drop_output Y $not_drop_q
