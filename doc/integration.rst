@@ -18,13 +18,14 @@ the ECO keeps.
 flow/floorplan.tcl places the pad ring from the die size alone, so the pad
 positions hold while the die stays at 2,680 um.
 
-Release 1.3, in progress, is a second ECO, on release 1.1's routed database
-(eco13/). It adds the SRAM bypass for scan test (doc/specification.rst) and
-changes no pin, pad, register, timing budget or function outside test mode.
-In a trial of it (runs/release_1_3.rst) the worst setup slack falls from
-+0.371 to +0.195 ns and the static drop at the BIST load is 1.20%; the
-figures in these notes stay those of releases 1.0 to 1.2 until its clean
-run.
+Release 1.3 is a second ECO, on release 1.1's routed database (eco13/). It
+adds the SRAM bypass for scan test (doc/specification.rst) and the FIFO
+pointer resets, which make a soft reset of one side of the input FIFOs
+reach the other side with its clock stopped (doc/interface.rst, Resets). It
+changes no pin, pad or timing budget. On its sign-off, run R21
+(runs/release_1_3.rst), the worst setup slack is +0.135 ns against release
+1.1's +0.371 ns, the static drop at the BIST load 1.20% (14.4 mV at 111.0
+mW) and the cell area 745,305 um2, 54.1% of the unchanged core.
 
 Pads
 ----

@@ -9,11 +9,13 @@ fek_data[0] to out_data[k-1]. In BIST mode a March C- controller tests both
 ports of all nine SRAMs at core_clk and keeps the first failure for the TAP to
 read. doc/interface.rst describes the same registers as a host sees them.
 
-Release 1.1 is an ECO on the routed database of release 1.0 (eco/), and
-release 1.2 keeps its layout and adds the production test patterns. Run R18
-is the latest whole build. The timing figures of shift, capture and tdo are
-included from runs/pin_timing.rst, which scripts/pin_timing writes from the
-sign-off of run R18, and the chains and the own checks' results are R18's.
+Release 1.1 is an ECO on the routed database of release 1.0 (eco/),
+release 1.2 keeps its layout and adds the production test patterns, and
+release 1.3 is a second ECO (eco13/) with the SRAM bypass and the FIFO
+pointer resets. Run R21 is the sign-off of release 1.3. The timing figures
+of shift, capture and tdo are included from runs/pin_timing.rst, which
+scripts/pin_timing writes from the sign-off of run R21, and the chains are
+R21's. The own checks' results marked R18 are release 1.2's.
 Power figures and those marked R8 or R6 are release 1.0's (runs/route_r8.rst
 and runs/route_r6.rst) and were not measured again.
 
@@ -206,30 +208,34 @@ by its own second stage, and no chain ends on a first stage.
 ===== ============ ============= ===== ===============
 Chain Scan input   Scan output   Flops Lockup latches
 ===== ============ ============= ===== ===============
-1     fe1_data[0]  out_data[0]   733   7
+1     fe1_data[0]  out_data[0]   735   7
 2     fe2_data[0]  out_data[1]   733   5
-3     fe3_data[0]  out_data[2]   728   8
-4     fe4_data[0]  out_data[3]   732   4
+3     fe3_data[0]  out_data[2]   729   8
+4     fe4_data[0]  out_data[3]   734   4
 5     fe5_data[0]  out_data[4]   733   6
-6     fe6_data[0]  out_data[5]   728   7
+6     fe6_data[0]  out_data[5]   730   7
 7     fe7_data[0]  out_data[6]   737   6
 8     fe8_data[0]  out_data[7]   736   7
-all                              5,860 50
+all                              5,867 50
 ===== ============ ============= ===== ===============
 
-These are release 1.1's chains (run R18), 1.24% apart against the 2%
-allowed, with the 64 spare flops. Release 1.0's (R8) had 724 or 725 flops
-each, 5,796 in all. Of the 5,860 flops, 4,316 are on the core tree, 1,015 on
-the fe tree, 482 on the ring tree and 47 on the half tree. The flow writes the
-order of release 1.0 to build/flow/scan_chains.txt, and the ECO writes release
-1.1's, with the spare flops in place, to build/eco/flow/scan_chains.txt, which
-is committed as views/nacalar_cic_scan_chains.txt. The table counts the flop
+These are release 1.3's chains (run R21), 1.10% apart against the 2%
+allowed, with the 64 spare flops and release 1.3's five new flops (the two
+pointer reset synchronizers, the two flush registers and drop_q, after their
+models in chains 1, 3, 4 and 6). Release 1.1's had 728 to 737 flops, 5,860
+in all, and release 1.0's (R8) 724 or 725 each, 5,796 in all. Of the 5,867
+flops, 4,320 are on the core tree, 1,018 on the fe tree, 482 on the ring
+tree and 47 on the half tree. The flow writes the order of release 1.0 to
+build/flow/scan_chains.txt, release 1.1's ECO writes its order, with the
+spare flops in place, to build/eco/flow/scan_chains.txt, and release 1.3's
+to build/eco13/flow/scan_chains.txt, which is committed as
+views/nacalar_cic_scan_chains.txt. The table counts the flop
 and lockup lines of each chain in that file, and the tree counts come from its
 tree column. Position 1 is the flop next to the scan input, which takes the
 first bit shifted in, and the highest position drives the scan output. make
 final-chains (scripts/check_chains) traces the chains in the final database
-and checks them against that file. On R18 it found the same lengths, 50
-latches and 5,860 scan enable pins on the one gate.
+and checks them against that file. On R21 it found the same lengths, 50
+latches and 5,867 scan enable pins on the one gate.
 
 Release 1.1 adds the 64 spare flops of doc/integration.rst to the chains.
 eco/edit.tcl puts each one on the chain right after a host flop whose
@@ -587,24 +593,28 @@ over all faults.
 ================= ======== =========================================================
 Class             Faults   Meaning
 ================= ======== =========================================================
-all, uncollapsed  281,950
-all, collapsed    176,203
-DS                117,129  detected by simulation: 103,319 by clock captures, 6,127
-                           by the reset capture, 6,826 by the flush off the scan
+all, uncollapsed  291,434
+all, collapsed    182,713
+DS                124,741  detected by simulation: 110,901 by clock captures, 6,141
+                           by the reset capture, 6,842 by the flush off the scan
                            paths, 857 at tdo in test_setup
-DI                41,908   scan path, scan enable and clock tree faults that the
+DI                42,516   scan path, scan enable and clock tree faults that the
                            flush detects in simulation
-PT                2,563    a strobe is X in the faulty machine where the good
+PT                1,220    a strobe is X in the faulty machine where the good
                            machine is known
-UD                9,560    3,400 unused (spare cells' outputs, antenna diodes and
-                           other pins with no path to an observed point), 2,586
-                           tied, 2,454 blocked by test-mode constants, 1,120
+UD                11,550   3,440 unused (spare cells' outputs, antenna diodes and
+                           other pins with no path to an observed point), 2,652
+                           tied, 4,338 blocked by test-mode constants, 1,120
                            redundant
-AU                5,043    2,330 observable only at SRAM inputs, 1,658 only behind
-                           an SRAM output, 679 only at TAP flops, 376 only with a
-                           held input changed
+AU                2,686    1,584 observable only at SRAM inputs, 679 only at TAP
+                           flops, 423 only with a held input changed
 ND                0
 ================= ======== =========================================================
+
+The table is release 1.3's final netlist, run R21. With the SRAM bypass no
+SRAM output is unknown in a capture, so AU x (1,658 faults on release 1.2's
+R18) is gone, and the bypass's select, held at 1 in test mode, moves the
+functional read paths into UD mode.
 
 UD unused, the tie cells' own faults and AU sram follow from the netlist's
 structure. The other untestable classes rest on the deterministic step
@@ -620,59 +630,46 @@ AU tap.
 Coverage
 ~~~~~~~~
 
-========== ======= ========= ========= ==================================
-Unit       Faults  Test cov. Fault cov Most of what is not covered
-========== ======= ========= ========= ==================================
-input      11,047  99.16%    95.50%    UD tied 337
-FIFO read  13,510  52.50%    36.04%    AU sram 2,038, PT 1,579, AU x 1,562
-boundary   7,245   99.55%    91.54%    UD redundant 562
-correlator 23,036  99.61%    98.61%    UD redundant 196, PT 116
-sorter     80,375  99.63%    99.29%    UD redundant 244, PT 203, AU hold
-                                       193
-output     6,632   94.12%    89.59%    AU sram 194, UD mode 142, PT 131
-ring       21,588  99.45%    98.77%    UD tied 81, AU hold 71
-BIST       1,794   99.54%    97.38%
-TAP        2,894   74.38%    72.89%    AU tap 628, PT 149
-clocks     5,602   95.43%    70.64%    UD unused 1,356, PT 281
-spares     2,432   100.00%   27.63%    UD unused 1,600, UD tied 160
-all        176,203 96.20%    90.99%
-========== ======= ========= ========= ==================================
+=========== ======= ========= ========= =========================================
+Unit        Faults  Test cov. Fault cov Most of what is not covered
+=========== ======= ========= ========= =========================================
+input       11,063  99.75%    96.15%    UD 400
+FIFO read   12,682  81.79%    53.99%    UD 4,311, AU 1,514 (at SRAM inputs)
+boundary    7,245   99.55%    91.54%    UD redundant 583
+correlator  23,036  99.59%    98.58%    UD 233, PT 127
+sorter      80,375  99.62%    99.29%    UD 272, AU 202, PT 200
+output      6,592   97.90%    92.77%    UD 345, AU 115
+ring        21,586  99.47%    98.79%    UD 149, AU 80
+BIST        1,794   99.77%    97.60%
+TAP         2,894   75.19%    73.69%    AU 652 (AU tap), PT 103
+clocks      5,680   98.66%    73.18%    UD 1,467
+spares      2,432   100.00%   27.63%    UD 1,760
+SRAM bypass 7,286   94.23%    69.85%    UD 1,885 (tie cells of tied pins), PT
+                                        623 (select pins)
+all         182,713 98.07%    91.87%
+=========== ======= ========= ========= =========================================
 
-The units follow atpg/units.txt. The 48 faults on antenna diodes of pad nets
-are UD and count only in the whole. Test coverage misses the 98% usual for
-production. The SRAM boundary holds back the FIFO read unit and most of the
-output unit, and the stopped TAP the TAP unit. doc/design_review.rst (T1, T2)
-gives the design changes that would recover them.
-
-No pattern set under this protocol reaches 98% on this netlist. Reaching it
-takes 2,992 more faults than R18's patterns detect. If every AU tap, AU hold
-and PT fault were detected too (2,336.5 in the count), test coverage would
-be 97.61%. The other 3,988 (AU sram and AU x) need an SRAM's read data known
-in a capture, and a pattern with one capture pulse cannot both write a word
-and read it back. This bound is arithmetic on R18's class counts, not a run.
-
-Release 1.3's bypass was tried on a netlist of its ECO stage run by hand
-(trial E4f, runs/release_1_3.rst): 182,611 collapsed faults and 98.08% test
-coverage, with the FIFO read unit at 81.71%, the output unit at 97.96% and
-the new unit SRAM bypass (its multiplexers, XOR gates and buffers) at
-94.23%. What stays uncovered at the SRAMs is AU sram, 1,586 faults, of which
-1,396 are the tie cells of the tied pins, and PT on the multiplexers' select
-pins, which with the select stuck at 0 take an SRAM output. The TAP (row T2)
-stays at 75.2%. These figures are a trial's, not a clean run's.
+The units follow atpg/units.txt, and the table is R21's. The 48 faults on
+antenna diodes of pad nets are UD and count only in the whole. Test coverage
+reaches the 98% usual for production. Release 1.2's netlist, without the
+bypass, gave 96.20% on R18, with the FIFO read unit at 52.50% and the output
+unit at 94.12%, held back by the SRAM boundary. The TAP unit stays at 75%
+because the TAP is on no chain (doc/design_review.rst, row T2).
 
 Patterns
 ~~~~~~~~
 
 ======================================= ===============================
-Figure                                  R18
+Figure                                  R21
 ======================================= ===============================
-patterns                                912: the flush, 910 clock
+patterns                                934: the flush, 932 clock
                                         captures, 1 reset capture
 shift cycles of a load                  737 (the longest chain)
-tester cycles                           673,990: 198 TAP, 672,881 shift,
-                                        910 clock capture, 1 reset capture
-tester time per device at 25 MHz        26.96 ms
-generation, 12 threads                  106 s, 78 s of it in the fault
+tester cycles                           690,226: 198 TAP, 689,095 shift,
+                                        932 clock capture, 1 reset capture
+tester time per device at 25 MHz        27.61 ms
+generation, 12 threads                  312 s beside a sign-off run,
+                                        205 s of it in the fault
                                         simulation of test_setup and flush
 ======================================= ===============================
 
@@ -688,29 +685,31 @@ Replay and fault injection
 make patterns-replay applies the STIL to the final netlist in Verilator,
 from power-up through test_setup, the flush, every pattern and the last
 unload, with cell models from the kit's typical Liberty and the SRAMs'
-Verilog models, at zero delay (atpg/replay/README.md). On R18's build it
-compared 4,858,585 expected bits over 673,990 tester cycles with no mismatch,
-in 80 s. A copy with one expected bit turned over (out_data[5] in the
-unload of pattern 238, chain 6 position 130) failed on exactly that bit.
+Verilog models, at zero delay (atpg/replay/README.md). On R21's build it
+compared 5,489,303 expected bits over 690,226 tester cycles with no mismatch.
+A copy with one expected bit turned over (line 10,671 of the STIL, column
+468) failed on exactly that bit.
 
-The fault injection drew 241 faults with seed 1, from every class present
-and all twelve units, put a multiplexer at each fault's pin in a copy of the
-netlist, and replayed the whole set with each fault switched on from
-power-up (420 s with 12 jobs).
+The fault injection drew 248 faults with seed 1, from every class present
+and all thirteen units, at least 20 of them in the SRAM bypass, put a
+multiplexer at each fault's pin in a copy of the netlist, and replayed the
+whole set with each fault switched on from power-up (1,110 s with 6 jobs,
+R21's build). A fault on an output that drives no net, such as a spare
+gate's, runs on the netlist as it is.
 
 ===== ======= ==================== ================
 Class Sampled Fail the replay      Pass the replay
 ===== ======= ==================== ================
-DS    102     102                  0
+DS    108     108                  0
 DI    52      52                   0
-PT    27      27                   0
-UD    32      0                    32
-AU    28      6 (all AU hold)      22 (sram, x, tap)
+PT    26      25                   1
+UD    35      0                    35
+AU    27      10 (all AU hold)     17 (sram, tap)
 ===== ======= ==================== ================
 
-Every DS and DI fault fails the replay and no UD fault does. PT faults fail
-because two-valued simulation gives every unknown a value. The six AU
-faults that fail are scan enable pins stuck at 0 (for example
+Every DS and DI fault fails the replay and no UD fault does. PT faults
+mostly fail because two-valued simulation gives every unknown a value. The
+ten AU faults that fail are scan enable pins stuck at 0 (for example
 u_core/u_boundary/bottom_centre[32] SCE). With SCE low the flop takes its D
 pin in shift, and in the ATPG's three-valued flush that D is unknown (data
 behind an SRAM, or a register that holds its own unknown start), so the

@@ -154,19 +154,22 @@ register whose reset pin is unknown take its data, so the run judges only the fo
 Release 1.3
 -----------
 
-The release 1.3 sources (rtl/ with eco/rtl.patch and eco13/rtl.patch) and
-bench, in ``make ci`` on a clean clone of commit ad88d2b: the bench passes 17
-of 17, coverage passes, and the draw catches 27 of 30 mutants over all
-modules and 20 of 20 in control logic (two control mutants proved
-equivalent and replaced). Release 1.2 caught 28 of 30.
+The release 1.3 sources (rtl/ with eco/rtl.patch, eco13/rtl.patch and
+eco13/rtl_fifo_reset.patch) and bench, in sign-off run R21: the bench passes
+17 of 17, coverage passes (99.69% of lines, 99.16% of branches), and the
+draw catches 27 of 30 mutants over all modules and 19 of 20 in control
+logic. Release 1.2 caught 28 of 30 and 20 of 20. Before the FIFO pointer
+resets, the bypass alone gave 27 of 30 and 20 of 20 (``make ci`` on a clean
+clone of ad88d2b).
 
 ========== ====================================================================== ===================
 Mutant     Change                                                                 Verdict
 ========== ====================================================================== ===================
-19         core_base_reset's first stage stuck at 1                               survived, as in 1.2
+20         core_base_reset's first stage stuck at 1 (19 before the FIFO resets)   survived, as in 1.2
 24         bit 11 of the sorter's partial OR stuck at 1                           survived, as in 1.2
 27         write_address[2] left out of bit 2 of the output buffer's port A       survived, new
            compression
+91         the input side's write_pointer_q never reset (control)                 survived, new
 ========== ====================================================================== ===================
 
 Mutant 27 is a listed miss. Port A's capture register is read only by the
@@ -179,3 +182,16 @@ included, with the compression of its port's pins, and fails on a netlist
 whose XOR of g_port[5]'s capture_a_q[3] takes the wrong address bit. The
 five planted faults of the bypass in tests/faults are all caught by run
 scan_shift (sign-off faults, 6 of 6 with bist_hold_released).
+
+Mutant 91 is a listed miss as well. write_pointer_q takes fe_pointer_rst_n,
+and it is also cleared on every fe_clk edge on which the running flags say
+that the FIFOs do not run. Every release of fe_pointer_rst_n comes two
+fe_clk edges after its cause, through u_fe_pointer_reset, and the running
+flag's synchronizer, on the same reset, holds the FIFOs stopped for two
+more, so the register is zero before any reader sees it with or without its
+reset. In test mode the reset is the pad's, and the capture clock runs
+through every rst_n pulse of the bench. This is reasoning on the RTL; the
+mutant check's proof did not decide it. The planted faults
+fifo_reset_core_side_own_reset and fifo_reset_input_side_own_reset take the
+whole pointer reset of one side away, and runs input_reset and core_reset
+catch them (sign-off faults, 8 of 8).

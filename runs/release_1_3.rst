@@ -1,13 +1,14 @@
-Release 1.3 trials: the SRAM bypass on release 1.1's database
-=============================================================
+Release 1.3 runs: the SRAM bypass and the FIFO pointer resets on release 1.1's database
+=======================================================================================
 
 Release 1.3 adds the SRAM bypass of doc/design_review.rst row T1 as a
 second ECO on release 1.1's final database, for pending row
-stuck_at_test_coverage. The trials below ran the stage by hand, step by
-step, on run R19's build (release 1.1's final database, R18's byte for
+stuck_at_test_coverage, and, in the same stage, the FIFO pointer resets of
+review rows R1 to R3. Trials E4a to E4f ran the bypass stage by hand, step
+by step, on run R19's build (release 1.1's final database, R18's byte for
 byte), at 8 threads where 1.3's make signoff uses 12, so their databases are
-not those that a clean run will give. No clean run of release 1.3 has been
-made yet.
+not those of a make run. E5 to E7 are the stage as make runs it, and R21 is
+the sign-off of E7 by ``make signoff`` (sections at the end).
 
 Edits and placement
 -------------------
@@ -158,3 +159,117 @@ rebuilt check.
 Not run on the trials: the rebuilt check (release 1.3's views are not
 committed), the own checks as a whole, power of each mode, the fault
 injection, and GDS-based checks after the last repair.
+
+FIFO pointer resets, run E6
+---------------------------
+
+eco13/rtl_fifo_reset.patch holds the FIFO pointer logic of both sides with
+either side's soft reset, through two new reset synchronizers, and passes
+the flush to the pipeline and the busy drop through registers of their own
+(doc/design_review.rst, rows R1 to R3). eco13/edit.tcl makes them in the
+same session as the bypass:
+
+- u_fe_pointer_reset and u_core_pointer_reset, each two sdfrbpq_1 on the
+  AND of u_fe_reset's and u_core_reset's local resets, a tie cell and the
+  two-NAND test bypass that the netlist's own synchronizers have;
+- flush_stage1_q and flush_stage2_q behind crossing_flush_q, holding the
+  flush inverted as crossing_flush_q does, and drop_q with an inverter on
+  each side;
+- 57 input-side and 64 read-side registers moved to the new reset trees, 3
+  and 5 tree buffers whose loads all move going with them, and 2 and 6 new
+  buf_2 for the rest.
+
+The five new flops are scan flops on free clock leaves beside their models,
+inserted into chains 1, 3, 4 and 6 after them, and the edit writes the chain
+file. The edit adds 1,413 cells, 21,729 um2 (1,389 and 21,141 um2 for the
+bypass alone).
+
+Run E6 is ``make release-1.3 eco13-views NUM_CORES=12`` in R20, a fresh
+clone with an empty build folder in which ``make release-1.0`` and ``make
+release-1.1-start`` had first built release 1.1 from commit 59859f9 (5,129
+s; the final database and netlist are R18's byte for byte). The stage took
+2,775 s. The first route of the 2,456 changed nets left 1 marker, the rounds
+0, and the last repair gave +0.158 ns setup and +0.034 ns hold.
+
+``make signoff`` in R20 at commit 8342cf0, with E6's views committed, found
+every stage up to date and ran the sign-off and the own checks (3,223 s)::
+
+  SIGNOFF FAIL nacalar_cic (not signed off): 29 passed; failed: electrical; open: routing; not applicable: lock, levels, record
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core/u_input/drop_q_inverter/Y 328.4 fF (at most 300)
+
+The inverter after drop_q was an inv_1 driving the eight busy gates across
+the input unit, and the stage's last repair resizes only buffers. E7 makes
+it an inv_4. The own checks passed 12 of 14. final-floorplan failed on
+utilization (below), and power-loads gave the shift load no figure, because
+run scan_shift's new test-mode phase runs traffic at 7.5 ns and set the
+run's usual period. The shift and capture loads now leave that phase out
+(+bypass_phase=0), as they leave out the all-ones session.
+
+Run E7 and its sign-off, run R21
+--------------------------------
+
+Run E7 is the same stage with the inverter after drop_q an inv_4, ``make
+release-1.3 eco13-views NUM_CORES=12`` in R21, a fresh clone of commit
+946daa4 whose build folder took R20's release 1.0 and 1.1 folders (make
+held both to their SHA-256 and rebuilt nothing). It took 2,870 s. The edit
+added 1,413 cells (21,735 um2), the first route left 1 marker and the rounds
+0, and the last repair gave +0.135 ns setup and +0.035 ns hold. Its LEF,
+Liberty, SDC and chain order views are committed in views/ (3227a08).
+
+``make signoff NUM_CORES=12`` in R21 at 3227a08 found every stage up to date
+and ran the sign-off and the own checks side by side (3,178 s, exit 1)::
+
+  SIGNOFF OPEN nacalar_cic (not signed off): 30 passed; open: routing; not applicable: lock, levels, record
+  final-checks: 12 passed, 2 failed
+
+rebuilt passed 10 of 10, frozen 4 of 4, equiv 6 of 6, crossings 28 of 28,
+electrical 46 of 46, slack 99 of 99, DRC 3 of 3 and LVS 26 of 26. The two
+own checks that failed:
+
+- final-floorplan, on utilization: 54.1% of the frozen core, where the check
+  allows 53% plus or minus one point. The ECO adds 21,735 um2 inside the
+  outline of release 1.0, which no ECO may change. It stays open.
+- power-loads, with no figure for the shift load, as on E6. Commit e8f6c72's
+  sources leave the bypass phase out of the shift and capture loads, and
+  power-loads was then run again alone on R21's build (below).
+
+================================== =============== ================
+Figure                             R18 (1.2)       R21 (1.3)
+================================== =============== ================
+verdict                            SIGNOFF OPEN,   SIGNOFF OPEN,
+                                   30 passed       30 passed
+setup, slow (func, bist, tap)      +0.371 ns       +0.135 ns
+hold, fast                         +0.031 ns       +0.034 ns
+clock pin slew, worst              117.5 ps        117.2 ps
+logic cells, placed cells          30,938, 41,657  33,064, 43,166
+cell area, utilization             722,795 um2,    745,305 um2,
+                                   53.3%           54.1%
+cells added, removed, resized,     613, 1, 2, 1,   1,489, 0, 1, 1,
+moved, nets rerouted (frozen)      687 (on 1.0)    3,109 (on 1.1)
+hold buffers                       0.93%           0.90% (408)
+static drop at the BIST load       1.19%, 110.1 mW 1.20%, 111.0 mW
+scan chains                        728 to 737      729 to 737
+DRC markers, LVS                   0, pass         0, pass
+bench; lines, branches             17 of 17;       17 of 17;
+                                   99.69%, 99.13%  99.69%, 99.16%
+mutants                            28 of 30, 20    27 of 30, 19
+                                   of 20           of 20
+================================== =============== ================
+
+The worst setup path is still a boundary path from a capture register,
+u_core/u_fifo_bank/g_port[2].u_ram/capture_b_q[7] to
+u_core/u_boundary/slot_wide_q[1] at +0.135 ns, which the bypass leaves with
+every cell, net and wire it had and which loses slack to the new wires
+beside it (E4: +0.195 ns).
+
+In R21's build, ``make patterns`` (12 threads, 312 s beside the sign-off)
+gave 934 patterns and 98.07% test coverage (91.87% fault coverage) on
+182,713 collapsed faults, the same classes as on E6's netlist. ``make
+patterns-replay JOBS=6`` compared 5,489,303 bits over 690,226 tester cycles
+with no mismatch, and the copy with one bit turned over failed on it. The
+injection stopped on its first draw at spare_0_3_a21oi_1_1's Y, a spare
+gate's output that drives no net, which the injector had not met before.
+It now runs such a fault on the netlist as it is, and run again it passed:
+DS 108 of 108 and DI 52 of 52 fail the replay, UD 35 of 35 pass, PT 25 of
+26 fail, and of 27 AU faults the 10 that fail are scan enable pins stuck at
+0 (AU hold), as on R18.

@@ -9,48 +9,56 @@ forwarded clock. It is one flat block, `nacalar_cic`: a 133.3 MHz core of
 about 32,000 cells, nine two-port SRAMs, a 90-pad ring, full scan, memory
 BIST and a JTAG TAP.
 
-![Routed, sealed and filled layout of releases 1.1 and 1.2, run R17 (R18 built the same database byte for byte)](runs/layout.png)
+![Routed, sealed and filled layout of release 1.3, run E7 (signed off as run R21)](runs/layout.png)
 
-Release 1.2 (run R18) is the last release that a clean `make signoff` has
-built and signed: SIGNOFF OPEN, with only the routing 'tool:' row open, and
-stuck-at patterns at 96.20% test coverage against 98%. Release 1.3 adds a
-scan bypass of every SRAM port for that coverage. Its RTL, ECO stage and
-constraints are in eco13/, and its figures so far come from trial runs on
-R19's release 1.1 database (runs/release_1_3.rst). It has not yet had a clean
-run, so the table below gives release 1.2's figures.
+Release 1.3 is the current release: release 1.1's routed database with a
+second ECO that adds a scan bypass of every SRAM port, for the stuck-at
+coverage, and resets of the input FIFOs' pointer logic that reach both
+sides, so that a soft reset of one side is seen with the other side's clock
+stopped. Its sign-off, run R21 (runs/release_1_3.rst), ends SIGNOFF OPEN
+with only the routing 'tool:' row open. Two of the project's own checks
+fail on it (under Open).
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload, R18 |
-| Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain, R18 |
-| Cells | about 32,000 | 30,938 logic cells; 41,657 placed with scan, trees, repair, 416 spare cells and 128 tie cells | R18 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 17 of 17; 99.69% and 99.13%; 28 of 30 and 20 of 20 | R18 |
-| Setup and hold, every mode and corner | no negative slack | +0.371 ns setup (slow, func), +0.031 ns hold (fast, shift), TNS 0 | R18 |
-| Clock pin slew | 150 ps at typical | 117.5 ps worst | R18 |
-| Design rules | no slew or capacitance pin over | none over | R18 |
-| Scan chains | eight, within 2% | 728 to 737 flops (1.24%), 50 lockup latches | R18 |
-| Scan shift, BIST through the TAP on the final netlist | pass, planted faults found | pass; BIST_STATUS 0001, 2e17 and 70e3 | R18 |
-| Routing, DRC, LVS | no marker or antenna; clean | 0 and 0; clean | R18 |
-| Static IR drop | 1.6% at the heaviest load | 1.19% (14.2 mV) at BIST, 110.1 mW | R18 |
-| Hold buffers | under 8% of cell area | 0.93% | R18 |
-| Utilization and outline | 53%, square core | 53.3% of the 1,705.0 um core | R18 |
-| Stuck-at test coverage | 98% | 96.20%, open | make patterns on R18's build |
-| Stuck-at patterns replay | 0 mismatches | 912 patterns, 4,858,585 bits, 0 mismatches | make patterns-replay on R18's build |
+| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload, R21 |
+| Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain, R21 |
+| Cells | about 32,000 | 33,064 logic cells; 43,166 placed with scan, trees, repair, 416 spare cells and 128 tie cells | R21 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 17 of 17; 99.69% and 99.16%; 27 of 30 and 19 of 20 | R21 |
+| Setup and hold, every mode and corner | no negative slack | +0.135 ns setup (slow; func, bist, tap), +0.034 ns hold (fast, shift), TNS 0 | R21 |
+| Clock pin slew | 150 ps at typical | 117.2 ps worst | R21 |
+| Design rules | no slew or capacitance pin over | none over | R21 |
+| Scan chains | eight, within 2% | 729 to 737 flops (1.10%), 50 lockup latches | R21 |
+| Scan shift, bypass capture, BIST through the TAP on the final netlist | pass, planted faults found | pass; BIST_STATUS 0001, 2e17 and 70e3 | R21 |
+| Routing, DRC, LVS | no marker or antenna; clean | 0 and 0; clean | R21 |
+| Static IR drop | 1.6% at the heaviest load | 1.20% (14.4 mV) at BIST, 111.0 mW | R21 |
+| Hold buffers | under 8% of cell area | 0.90% | R21 |
+| Utilization and outline | 53%, square core | 54.1% of the 1,705.0 um core (53.3% in release 1.1); open | R21 |
+| Stuck-at test coverage | 98% | 98.07% (fault coverage 91.87%) | make patterns on R21's build |
+| Stuck-at patterns replay | 0 mismatches | 934 patterns, 5,489,303 bits, 0 mismatches; 248 injected faults as classed | make patterns-replay on R21's build |
 
 ## Open
 
 - routing:top_layer, a 'tool:' row of signoff/pending. Sign-off counts the
   74 signal pads' bond-pad nets on TopMetal2, which no routing draws; the
   project's layer rule (no signal shape above Metal5) stands in.
-- stuck_at_test_coverage, 96.20% against 98% on release 1.2. Release 1.3's
-  bypass (doc/design_review.rst, row T1 and rows B1 to B6) reached 98.12% on
-  a placed trial netlist; the row closes only on a clean run's patterns.
-- Mutants on release 1.3's sources catch 27 of 30 (release 1.2: 28) and 20
-  of 20. The new survivor changes only a write port's compression, which
-  reaches no pin of the RTL outside scan; scripts/bypass_sim checks that
-  logic on the netlist (runs/bench_mutants.rst).
+- Utilization, 54.1% against 53% within one point (own check
+  final-floorplan). The outline is frozen at release 1.0's 1,705.0 um core,
+  and release 1.3's ECO adds 21,735 um2 of cells to it, 1.1 points.
+- Own check power-loads gave R21's shift load no figure, because run
+  scan_shift's new test-mode phase set the run's usual period to 7.5 ns.
+  The shift and capture loads now leave that phase out; the check was run
+  again on R21's build (runs/release_1_3.rst), not in a whole make signoff.
+- Mutants on release 1.3's sources catch 27 of 30 (release 1.2: 28) and 19
+  of 20 (release 1.2: 20). Survivor 27 changes only a write port's
+  compression, which reaches no pin of the RTL outside scan
+  (scripts/bypass_sim checks it on the netlist). Survivor 91 takes the reset
+  off write_pointer_q, which the running flag clears in the two fe_clk edges
+  before its pointer reset is released, so no run can see it
+  (runs/bench_mutants.rst).
+- T2 of doc/design_review.rst: the TAP unit's coverage, 75.2%.
 - F5 of doc/design_review.rst: the ring has no chip address.
 
 ## Building each release
@@ -59,7 +67,7 @@ run, so the table below gives release 1.2's figures.
 |---|---|---|
 | 1.0 | `make signoff-1.0` | the frozen rtl/, sdc/ and flow/ to GDS, signed with signoff/release_1.0.toml |
 | 1.1 and 1.2 | `make signoff-1.1`, then `make patterns-check PATTERN_NETLIST=build/eco/flow/6_final.v PATTERN_COPY_DIR=patterns/release_1.2` | release 1.0's database held to eco/release_1.0.sha256, the ECO of eco/, signed with signoff/release_1.1.toml; release 1.2 adds only the patterns and tdo's 5 pF load |
-| 1.3 | `make signoff`, then `make patterns` and `make patterns-replay` | release 1.1's final database held to run R18's SHA-256 (eco13/release_1.1.sha256), the ECO of eco13/, GDS, views and the whole sign-off of signoff/nacalar_cic.toml with the project's own checks |
+| 1.3 | `make signoff`, then `make patterns` and `make patterns-replay` | release 1.1's final database held to run R18's SHA-256 (eco13/release_1.1.sha256), the ECO of eco13/ (SRAM bypass and FIFO pointer resets), GDS, views and the whole sign-off of signoff/nacalar_cic.toml with the project's own checks |
 
 Commit c1748c4 is release 1.0 as released. The own checks of a later
 release fail on an earlier netlist where they test its fixes (final-xcheck
