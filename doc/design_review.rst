@@ -193,7 +193,7 @@ Id   Severity Failing case                             Fix in release 1.3       
 B1   minor    The plan observed only the functional    Each capture bit also takes a BIST input make patterns: 97.84% on a
               inputs of each port. 474 of R18's AU     of its port, bit i from bist_P[i mod     placed trial without the BIST
               sram faults sit in the BIST pins' buffer 13], from the net at the macro pin. A    inputs, 98.12% with them,
-              trees (BIST_DIN, BIST_ADDR, BIST_WEN,    reset of the capture registers, which    98.08% on trial E4f
+              trees (BIST_DIN, BIST_ADDR, BIST_WEN,    reset of the capture registers, which    98.07% on R21 (E4f: 98.08%)
               BIST_REN, BIST_EN, BIST_MEN), which the  would turn their stuck clock pins into   (runs/release_1_3.rst)
               compression left out, and port B's       detections, is not made, since mode_hold
               capture bits from 9 up only repeated the holds every domain in reset while BIST

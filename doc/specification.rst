@@ -301,7 +301,9 @@ paths from the capture registers into the FIFO read, boundary and link
 logic, the worst setup paths of the design (+0.371 ns at the slow corner in
 run R18, from capture_b_q into the boundary unit), keep every cell, net and
 wire they had. They lose slack only to the coupling capacitance of the new
-wires routed beside them, which gave +0.195 ns in trial E4. The read path from the port clock through DOUT gains one
+wires routed beside them: +0.135 ns on release 1.3's sign-off, run R21,
+with the FIFO pointer resets in the same stage. The read path from the port
+clock through DOUT gains one
 multiplexer. Its worst setup slack in run R18 was +1.254 ns, in bist mode at
 the slow corner from the output buffer's B_DOUT, where port B reads at
 7.5 ns; in func it was +1.966 ns (FIFO port B). In the func, bist and tap
@@ -312,8 +314,11 @@ input pin net only gains the load of the gates that it drives.
 The bypass adds 544 two-input multiplexers (8 x 64 + 32), 625 XOR gates, 79
 buffers of the select and 141 buffers on input nets that would exceed a
 fanout of 8: 1,389 cells and 21,141 um2, 2.9% of release 1.1's cell area,
-which takes utilization from 53.3% to 54.1% (trial E4, runs/release_1_3.rst). It is made as an ECO on release 1.1's routed database (eco13/), and the
-outline, pins and placement of release 1.1 stay.
+It is made as an ECO on release 1.1's routed database (eco13/), with the
+FIFO pointer resets (24 cells more), and the outline, pins and placement of
+release 1.1 stay. Utilization goes from 53.3% to 54.1% of the frozen core
+(run R21, runs/release_1_3.rst), beyond the one point from 53% that the
+floorplan check allows.
 
 Floorplan
 ---------
