@@ -49,8 +49,9 @@ fail on it (under Open).
   and release 1.3's ECO adds 21,735 um2 of cells to it, 1.1 points.
 - Own check power-loads gave R21's shift load no figure, because run
   scan_shift's new test-mode phase set the run's usual period to 7.5 ns.
-  The shift and capture loads now leave that phase out; the check was run
-  again on R21's build (runs/release_1_3.rst), not in a whole make signoff.
+  The shift and capture loads now leave that phase out, and power-loads
+  passed when run again alone on R21's build (shift load 44.9 mW), but no
+  whole make signoff has run with the change.
 - Mutants on release 1.3's sources catch 27 of 30 (release 1.2: 28) and 19
   of 20 (release 1.2: 20). Survivor 27 changes only a write port's
   compression, which reaches no pin of the RTL outside scan
