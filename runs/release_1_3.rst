@@ -275,3 +275,20 @@ It now runs such a fault on the netlist as it is, and run again it passed:
 DS 108 of 108 and DI 52 of 52 fail the replay, UD 35 of 35 pass, PT 25 of
 26 fail, and of 27 AU faults the 10 that fail are scan enable pins stuck at
 0 (AU hold), as on R18.
+
+``make eco13-power-modes`` on R21's build at commit e8f6c72 (1,560 s)
+passed, with the drop of each mode's own load:
+
+======= ========= ======
+Mode    Power     Drop
+======= ========= ======
+full    115.9 mW  0.85%
+shift   44.9 mW   0.31%
+capture 35.9 mW   0.36%
+bist    111.0 mW  1.20%
+tap     115.9 mW  0.85%
+======= ========= ======
+
+BIST stays the heaviest load, 111.0 mW and 1.20% (14.4 mV), against 1.6%
+allowed (release 1.1: 110.1 mW and 1.19%).
+
