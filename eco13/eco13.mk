@@ -79,9 +79,21 @@ $(ECO13_FLOW)/rounds.odb: $(ECO13)/eco.sig | $(ECO13_FLOW)/edit_routed.odb
 $(ECO13)/final.sig: $(ECO13)/eco.sig FORCE
 	@{ sha256sum $<; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO13_FLOW)/6_final.odb: $(ECO13)/final.sig | $(ECO13_FLOW)/rounds.odb
+$(ECO13_FLOW)/repaired.odb: $(ECO13)/final.sig | $(ECO13_FLOW)/rounds.odb
 	$(call eco13_final,$(ECO13_FLOW))
 	cp $(ECO13_FLOW)/eco_routed.odb $@
+
+# Supply grid: release 1.0's grid vias come out of the core supply pads' bond
+# pads, whose own cuts they overlapped (TV2.a, TV2.b), and the VSS ring's
+# TopMetal2 sides stand 5 um from the VDD ring's (TM2.bR); eco13/supply.tcl.
+# No cell, signal wire or pin changes.
+$(ECO13)/supply.sig: $(ECO13)/final.sig FORCE
+	@{ sha256sum $< eco13/supply.tcl; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO13_FLOW)/6_final.odb: $(ECO13)/supply.sig | $(ECO13_FLOW)/repaired.odb
+	@set -e; rm -f $(ECO13_FLOW)/supply.log; $(call eco_session,supply.log,$(ECO13_FLOW),eco13/session.tcl); \
+	run eco13/supply.tcl
+	test -s $@
 
 define eco13_final
 	@set -e; rm -f $(1)/eco_final.log; $(call eco_session,eco_final.log,$(1),eco13/session.tcl); \

@@ -5,6 +5,8 @@
 FINAL ?= build/final
 FINAL_DB ?= $(BUILD)/6_final.odb
 FINAL_NETLIST ?= $(BUILD)/6_final.v
+FINAL_GDS ?= $(BUILD)/6_final.gds
+KIT_DRC_JOBS ?= 4
 CHAIN_FILE ?= $(BUILD)/scan_chains.txt
 REJECTS = $(FINAL)/rejects
 
@@ -47,7 +49,7 @@ hold-share-rejects: $(BUILD)/detail_place.odb
 
 # Checks
 FINAL_CHECKS := final-chains final-scan-sim final-bypass-sim final-xcheck final-bist final-floorplan hold-share \
-  power-loads
+  power-loads final-kit-cell-drc
 .PHONY: final-checks $(FINAL_CHECKS)
 final-chains: $(FINAL_DB)
 	@mkdir -p $(FINAL)
@@ -63,13 +65,17 @@ final-bist: $(FINAL_NETLIST)
 final-floorplan: $(FINAL_DB)
 	@mkdir -p $(FINAL)
 	ODB=$< BASIS=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FINAL)/floorplan.log
+# The kit's decks around the kit's pads, bond pads and SRAMs drawn in full, which sign-off reads as black boxes
+final-kit-cell-drc: $(FINAL_GDS)
+	@mkdir -p $(FINAL)
+	scripts/kit_cell_drc $< $(FINAL)/kit_cell_drc --jobs $(KIT_DRC_JOBS) 2>&1 | tee $(FINAL)/kit_cell_drc.log
 
 # Each check once on a damaged copy of the final database or netlist
 # The scan faults of tests/cases/scan_damage.tcl break seven of the nine
 # chain rules, and the same netlist must fail the shift simulation.
 CHAIN_RULES := scan_enable chain_paths every_flop balance lockups synchronizers chain_file
 FINAL_REJECTS := final-chains-rejects final-scan-sim-rejects final-bypass-sim-rejects final-xcheck-rejects \
-  final-bist-rejects hold-share-rejects
+  final-bist-rejects hold-share-rejects final-kit-cell-drc-rejects
 .PHONY: final-rejects $(FINAL_REJECTS)
 $(REJECTS)/scan_damaged.v: $(FINAL_DB)
 	@mkdir -p $(@D)
@@ -129,6 +135,18 @@ final-bist-rejects: $(FINAL_NETLIST)
 	  | tee $(REJECTS)/tdo_strobe.log
 	grep -q "^ERROR [0-9.]* ns: tdo strobed at 50.0 ns reads" $(REJECTS)/tdo_strobe.log
 	grep -q "^BIST NETLIST FAIL" $(REJECTS)/tdo_strobe.log
+
+# The copy with release 1.0's grid vias on a VDD bond pad and the VSS ring 3 um from the VDD ring must
+# fail on TV2.a, TV2.b and TM2.bR, in the two windows of the damage.
+final-kit-cell-drc-rejects: $(FINAL_GDS)
+	@mkdir -p $(REJECTS)
+	tests/cases/kit_cell_drc_damage.py $< $(REJECTS)/kit_cell_damaged.gds > $(REJECTS)/kit_cell_damage.txt
+	! scripts/kit_cell_drc $(REJECTS)/kit_cell_damaged.gds $(REJECTS)/kit_cell_drc --jobs $(KIT_DRC_JOBS) \
+	  $$(sed 's/^/--at /' $(REJECTS)/kit_cell_damage.txt) 2>&1 | tee $(REJECTS)/kit_cell_drc.log
+	@for rule in 'TV2.a' 'TV2.b' 'TM2.bR (measured)'; do \
+	  grep -qF "$$rule: " $(REJECTS)/kit_cell_drc.log || { echo "the damaged copy passed $$rule"; exit 1; }; \
+	done
+	grep -q '^KIT CELL DRC FAIL: [0-9]* markers' $(REJECTS)/kit_cell_drc.log
 
 # Every check, then every rejection, with the time each took
 final-checks final-rejects:
