@@ -190,7 +190,7 @@ $(ECO_FLOW)/6_final.v: $(ECO_FLOW)/6_final.odb
 
 # Views and the project's own checks of release 1.1
 ECO_FINAL := $(ECO)/final
-ECO_CHECKS := FINAL=$(ECO_FINAL) FINAL_DB=$(ECO_FLOW)/6_final.odb FINAL_NETLIST=$(ECO_FLOW)/6_final.v \
+ECO_CHECKS := FINAL=$(ECO_FINAL) FINAL_DB=$(ECO_FLOW)/6_final.odb FINAL_NETLIST=$(ECO_FLOW)/6_final.v FINAL_GDS=$(ECO_FLOW)/6_final.gds \
   CHAIN_FILE=$(ECO_FLOW)/scan_chains.txt HOLD_DB=$(ECO_FLOW)/6_final.odb POWER_LOADS_OUT=$(ECO_FLOW)/power_loads
 .PHONY: eco-views eco-checks eco-power-modes release-1.1
 eco-views: $(ECO_FLOW)/6_final.gds

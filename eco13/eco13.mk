@@ -130,7 +130,7 @@ $(ECO13_FLOW)/scan_chains.txt: $(ECO13_FLOW)/edit_routed.odb
 
 # Views and the project's own checks of release 1.3
 ECO13_FINAL := $(ECO13)/final
-ECO13_CHECKS := FINAL=$(ECO13_FINAL) FINAL_DB=$(ECO13_FLOW)/6_final.odb FINAL_NETLIST=$(ECO13_FLOW)/6_final.v \
+ECO13_CHECKS := FINAL=$(ECO13_FINAL) FINAL_DB=$(ECO13_FLOW)/6_final.odb FINAL_NETLIST=$(ECO13_FLOW)/6_final.v FINAL_GDS=$(ECO13_FLOW)/6_final.gds \
   CHAIN_FILE=$(ECO13_FLOW)/scan_chains.txt HOLD_DB=$(ECO13_FLOW)/6_final.odb POWER_LOADS_OUT=$(ECO13_FLOW)/power_loads
 .PHONY: eco13-views eco13-checks eco13-power-modes release-1.3
 eco13-views: $(ECO13_FLOW)/6_final.gds $(ECO13_FLOW)/scan_chains.txt

@@ -6,7 +6,7 @@ FINAL ?= build/final
 FINAL_DB ?= $(BUILD)/6_final.odb
 FINAL_NETLIST ?= $(BUILD)/6_final.v
 FINAL_GDS ?= $(BUILD)/6_final.gds
-KIT_DRC_JOBS ?= 4
+KIT_DRC_JOBS ?= 6
 CHAIN_FILE ?= $(BUILD)/scan_chains.txt
 REJECTS = $(FINAL)/rejects
 
