@@ -287,3 +287,37 @@ R3   minor    With fe_clk stopped through a core soft  Resets gives the fourth f
               two edges later, at the fourth, not at
               the second as the restart rule said.
 ==== ======== ======================================== ======================================== ==============================
+
+Release 1.3's layout against the kit's cells
+--------------------------------------------
+
+Sign-off's design-rule check reads the kit's I/O cells, bond pads and SRAMs
+as black boxes: it keeps their metal near the rest of the layout, but not
+their vias or their inside. Release 1.3's GDS as of run R21 broke two of the
+kit's rules where the grid meets those cells, which only the kit's decks on
+the cells drawn in full show. Both faults come from release 1.0's grid
+(flow/pdn.tcl) and are in the GDS of releases 1.0 to 1.2 as well; release 1.3
+clears them in a stage of its own after the last repair (eco13/supply.tcl),
+which changes special wiring alone.
+
+==== ======== ======================================== ======================================== ==============================
+Id   Severity Failing case                             Fix in release 1.3                       Covered by
+==== ======== ======================================== ======================================== ==============================
+K1   serious  pdngen joined the TopMetal1 and          The 10 arrays are removed. The bond pad  make eco13-checks,
+              TopMetal2 pins of each core supply pad's joins its two metals with its own cuts,  final-kit-cell-drc (windows
+              bond pad with an array of 35 by 35       and no strap reaches a bond pad, so they around every pad, bond pad
+              TopVia2 cuts across the whole pad. Its   carried no current of their own.         and SRAM, with the kit's
+              cuts lie over the bond pad's own 144 on                                           decks), and its damaged copy
+              another pitch: TV2.a and TV2.b at all                                             with one array put back
+              10 pads, and TopVia2 under the pad
+              opening (Pad.kR, Pad.gR).
+K2   minor    The core ring runs VDD outside and VSS   On the south and north sides the VSS     final-kit-cell-drc (TM2.bR
+              inside, 10 um wide and 3 um apart. On    ring's TopMetal2 is 8 um wide and        measured on the whole die),
+              the south and north sides both are       stands 5 um from the VDD ring; the 66    and its damaged copy with the
+              TopMetal2, where a line wider than 5 um  via arrays under its outer edge are made 2 um put back; sign-off's ir
+              needs 5 um of space over a run of more   again with four rows of cuts in place of for the drop
+              than 50 um (TM2.bR, a recommended rule). five, at the kit's 0.5 um enclosure.
+              The kit's deck reports nothing there,
+              since it takes the space between the
+              layer and its own wide part.
+==== ======== ======================================== ======================================== ==============================

@@ -5,13 +5,17 @@ Release 1.3
 -----------
 
 Release 1.3 is a second ECO on release 1.1's final database (eco13/). It
-carries two changes, made once in one stage:
+carries three changes, the first two made once in one stage:
 
 - the SRAM bypass for scan test of doc/design_review.rst row T1, with the
   review's rows B1 to B7, for pending row stuck_at_test_coverage;
 - the FIFO pointer resets of rows R1 to R3, so that a soft reset of one side
   of the input FIFOs is seen with the other side's clock stopped, with the
-  flush and the busy drop passed through registers of their own.
+  flush and the busy drop passed through registers of their own;
+- in a stage of its own after the last repair (eco13/supply.tcl), the grid's
+  faults against the kit's cells of review rows K1 and K2: no grid via in a
+  supply pad's bond pad, and the VSS ring's TopMetal2 sides 5 um from the VDD
+  ring. Releases 1.0 to 1.2 keep both faults in their GDS.
 
 Row T2 stays open. ``make signoff`` builds release 1.3: release 1.0 and
 release 1.1 as before, release 1.1's final database and netlist held to run
@@ -19,7 +23,8 @@ R18's SHA-256 (eco13/release_1.1.sha256), then the ECO stage, GDS, views and
 the whole sign-off with the own checks. The edits add 1,413 cells (21,735
 um2) and five scan flops, which join chains 1, 3, 4 and 6.
 
-Run R21 (runs/release_1_3.rst) signed it off. Release 1.0 and 1.1 were
+Run R22 (runs/release_1_3.rst) signed it off with the supply grid stage,
+from an empty build folder; run R21 had signed off the first two changes. Release 1.0 and 1.1 were
 built in a fresh clone with an empty build folder (run R20, 5,129 s, the
 final database and netlist of release 1.1 R18's byte for byte), and the
 stage, run E7, and ``make signoff`` ran in a fresh clone on a copy of those
@@ -33,6 +38,12 @@ Step                                                Verdict                     
                                                     applicable: lock, levels, record; own checks
                                                     12 of 14 (final-floorplan, power-loads
                                                     failed); exit 1
+``make signoff NUM_CORES=12``, R22, on stages       SIGNOFF OPEN: 31 passed; open: routing; not  4,101 s
+built by make from an empty build folder            applicable: levels, record; own checks 13 of
+(5,684 s)                                           16 (final-floorplan; final-kit-cell-drc and
+                                                    its damaged copy read release 1.0's GDS);
+                                                    exit 1
+``make final-kit-cell-drc``, R22's GDS, 10 jobs     KIT CELL DRC PASS, 55 windows                2,488 s
 ``make patterns``, R21's build                      934 patterns, 98.07% test coverage           312 s
 ``make patterns-replay JOBS=6``, R21's build        REPLAY PASS, 5,489,303 bits, 0 mismatches;   838 s and
                                                     the flipped copy fails; INJECT PASS, 248     1,629 s
@@ -40,14 +51,14 @@ Step                                                Verdict                     
 =================================================== ============================================ ==========
 
 ================================== =============== ================
-Figure                             R18 (1.2)       R21 (1.3)
+Figure                             R18 (1.2)       R22 (1.3)
 ================================== =============== ================
 setup, slow (func, bist, tap)      +0.371 ns       +0.135 ns
 hold, fast                         +0.031 ns       +0.034 ns
 clock pin slew, worst              117.5 ps        117.2 ps
 cell area, utilization             722,795 um2,    745,305 um2,
                                    53.3%           54.1%
-static drop at the BIST load       1.19%, 110.1 mW 1.20%, 111.0 mW
+static drop at the BIST load       1.19%, 110.1 mW 1.23%, 111.0 mW
 stuck-at test coverage             96.20%          98.07%
 tester time at 25 MHz              26.96 ms        27.61 ms
 ================================== =============== ================
@@ -56,9 +67,12 @@ Pending row stuck_at_test_coverage is closed. Utilization is 1.1 points
 over the 53% of the frozen outline, which the own check final-floorplan
 allows one point from, and stays open. power-loads failed on R21 because run
 scan_shift's test-mode phase set the period of the shift load's run; the
-loads now leave it out (+bypass_phase=0), and the check, run again alone on
-R21's build, passed with BIST as the heaviest load (111.0 mW). Mutants on the 1.3 sources catch 27
-of 30 and 19 of 20, with the survivors listed in runs/bench_mutants.rst.
+loads now leave it out (+bypass_phase=0), and the check passed inside R22's
+make signoff with BIST as the heaviest load (111.0 mW). The coverage and
+tester time are those of R21's patterns, which R22's netlist gives byte for
+byte (make patterns-check). The supply grid stage raised the drop at the
+BIST load from 1.20% to 1.23%. Mutants on the 1.3 sources catch 27 of 30 and
+19 of 20, with the survivors listed in runs/bench_mutants.rst.
 
 Release 1.2
 -----------

@@ -368,7 +368,13 @@ is two cuts across, because it blocks Metal2 to Metal5 under it. The straps
 from the south VDD pads are drawn after the ring, which would otherwise be
 broken around them. Each strap from a supply pad to the ring is two halves
 of 18 um with a 4 um gap, since metal over 30 um wide outside a pad needs
-slits. Runs R2 and R3 still had 4 um TopMetal1 straps with full via stacks
+slits. The core ring is 10 um wide a net, VDD outside and VSS inside, on
+TopMetal2 along the south and north sides and on TopMetal1 along the east and
+west sides, 3 um apart. Release 1.3 narrows the VSS ring's TopMetal2 sides to
+8 um, 5 um from the VDD ring, since a TopMetal2 line wider than 5 um needs 5
+um of space over a run of more than 50 um (TM2.bR), and the grid has no via
+inside a supply pad or its bond pad, whose own cuts it would meet
+(doc/design_review.rst, K1 and K2). Runs R2 and R3 still had 4 um TopMetal1 straps with full via stacks
 and the broken ring (runs/route_r2.rst), and dropped 2.50% on VDD; run R4,
 with this grid, drops 1.18% on VDD and 1.36% on VSS at the BIST load. Core
 supply comes only from the south and east pads, so the north-west input

@@ -7,8 +7,10 @@ stuck_at_test_coverage, and, in the same stage, the FIFO pointer resets of
 review rows R1 to R3. Trials E4a to E4f ran the bypass stage by hand, step
 by step, on run R19's build (release 1.1's final database, R18's byte for
 byte), at 8 threads where 1.3's make signoff uses 12, so their databases are
-not those of a make run. E5 to E7 are the stage as make runs it, and R21 is
-the sign-off of E7 by ``make signoff`` (sections at the end).
+not those of a make run. E5 to E7 are the stage as make runs it, R21 is
+the sign-off of E7 by ``make signoff``, and R22 is release 1.3 with its
+supply grid stage, built from an empty build folder and signed off
+(sections at the end).
 
 Edits and placement
 -------------------
@@ -292,3 +294,80 @@ tap     115.9 mW  0.85%
 BIST stays the heaviest load, 111.0 mW and 1.20% (14.4 mV), against 1.6%
 allowed (release 1.1: 110.1 mW and 1.19%).
 
+
+The supply grid stage and run R22
+---------------------------------
+
+The kit's main and extra decks, run on parts cut out of R21's GDS with the
+kit's cells drawn in full, find two faults of release 1.0's grid that
+sign-off cannot see, since it reads the kit's I/O cells, bond pads and SRAMs
+as black boxes (doc/design_review.rst, K1 and K2):
+
+- TV2.a and TV2.b at the bond pads of the ten core supply pads, where the
+  grid's 35 by 35 TopVia2 array lies over the bond pad's own 144 cuts, and
+  with them TopVia2 under the pad opening (Pad.kR, Pad.gR);
+- TM2.bR on the south and north sides of the core ring, where the VDD and
+  VSS rings, both 10 um wide on TopMetal2, stand 3 um apart over 1,994 um.
+
+eco13/supply.tcl, a stage of its own after the last repair, edits special
+wiring alone: it removes the 10 via arrays from the bond pads, cuts the VSS
+ring's TopMetal2 sides to 8 um, 5 um from the VDD ring, and makes the via
+arrays under their outer edge again with four rows of cuts in place of five
+(132 arrays at 66 places, each drawn by two of the grid's parts), at 0.5 um
+enclosure or more. It took 10.5 s.
+
+Own check final-kit-cell-drc (scripts/kit_cell_drc) cuts 400 um windows,
+with 30 um borders, around every I/O cell, bond pad, corner, pad filler and
+SRAM, runs both decks in flat mode on each window and on the same window
+with the kit's cells alone, and counts a marker of the window's inner part
+that the kit's cells alone do not give. It measures TM2.bR on the whole die
+as well, since the kit's deck reported no TM2.bR on a window of the 3 um
+ring gap. Seen to fail:
+
+- on release 1.1's GDS, which has release 1.0's grid: stopped after 18 of
+  its 55 windows, it counted TV2.a 1,000, TV2.b 5,794, Pad.kR 10,890 and
+  Pad.gR 1,400 markers in the six windows over the south and east supply
+  pads, and 25 of Seal.n in every window on the die's edge, where the
+  window breaks the seal ring's Passiv ring. Seal.n is therefore left to
+  sign-off's whole die and printed as not counted.
+- on the damaged copy of R22's GDS (tests/cases/kit_cell_drc_damage.py, one
+  bond pad's array and the south ring's 2 um put back), as make
+  final-kit-cell-drc-rejects runs it: KIT CELL DRC FAIL, 1,099 markers of
+  TV2.a (60), TV2.b (336), Pad.kR (627), Pad.gR (75) and TM2.bR (1, measured).
+
+Run R22 started from an empty build folder on a new machine, at commit
+359c3b8 (the stage and the check). The stages were built by make, ``make
+NUM_CORES=12 release-1.0``, ``eco-synth`` and ``eco13-synth`` beside it,
+``release-1.1-start`` and ``release-1.3`` (5,684 s together; release 1.0's
+netlists equal eco/release_1.0.sha256, and release 1.1's database and
+netlist R18's). ``make signoff NUM_CORES=12`` then found every stage up to
+date and ran the views, the sign-off and the own checks (4,101 s, exit 1)::
+
+  SIGNOFF OPEN nacalar_cic (not signed off): 31 passed; open: routing; not applicable: levels, record
+  final-checks: 13 passed, 3 failed
+
+Sign-off's 25 recorded figures equal R21's, and so do its timing tables
+(runs/timing_modes.rst): setup +0.135 ns at slow, hold +0.034 ns at fast,
+TNS 0. frozen passed 4 of 4 with 1,489 cells added, 0 removed, 1 resized, 1
+moved and 3,111 nets rerouted (R21: 3,109); drc 3 of 3 with 0 markers (1,034
+Pad.fR markers inside the black boxes noted and not counted), lvs 26 of 26,
+grid 11 of 11. The static drop at the BIST load is 1.23% (14.8 mV) at 111.0
+mW, against R21's 1.20% (14.4 mV): the narrower VSS ring sides. The views'
+Liberty changed in one pin's hold values by up to 0.07 ps and are committed;
+the LEF and chain order did not change. ``make patterns-check`` on R22's
+netlist (4 threads, 285 s) gave the committed STIL and fault list byte for
+byte.
+
+The three own checks that failed:
+
+- final-floorplan, on utilization (54.1%), as on R21. It stays open.
+- final-kit-cell-drc and its damaged copy read release 1.0's GDS, which
+  eco13-checks had not pointed them away from, and the decks lost their
+  reports on relative paths. Commit 006ec19 fixes both and runs the decks in
+  flat mode, which gave the deep mode's markers on a window in half the
+  time. Run alone on R22's GDS (``make final-kit-cell-drc
+  FINAL_GDS=build/eco13/flow/6_final.gds KIT_DRC_JOBS=10``, 2,488 s) it
+  passed: KIT CELL DRC PASS, no marker in 55 windows (110 runs of both
+  decks), with the kit's cells alone giving Pad.kR 13,008, Pad.fR 1,151,
+  Pad.d1R 219 and metal1_pin_Offgrid 228 markers, not counted, and Seal.n 28
+  not counted. Its damaged copy failed as above (117 s).

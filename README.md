@@ -9,34 +9,35 @@ forwarded clock. It is one flat block, `nacalar_cic`: a 133.3 MHz core of
 about 32,000 cells, nine two-port SRAMs, a 90-pad ring, full scan, memory
 BIST and a JTAG TAP.
 
-![Routed, sealed and filled layout of release 1.3, run E7 (signed off as run R21)](runs/layout.png)
+![Routed, sealed and filled layout of release 1.3, run R22](runs/layout.png)
 
 Release 1.3 is the current release: release 1.1's routed database with a
 second ECO that adds a scan bypass of every SRAM port, for the stuck-at
 coverage, and resets of the input FIFOs' pointer logic that reach both
 sides, so that a soft reset of one side is seen with the other side's clock
-stopped. Its sign-off, run R21 (runs/release_1_3.rst), ends SIGNOFF OPEN
-with only the routing 'tool:' row open. Two of the project's own checks
-fail on it (under Open).
+stopped. Its grid keeps no via in a supply pad's bond pad, and its TopMetal2
+rings stand 5 um apart (doc/design_review.rst, K1 and K2). Its sign-off,
+run R22 (runs/release_1_3.rst), ends SIGNOFF OPEN with only the routing
+'tool:' row open. One of the project's own checks fails on it (under Open).
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload, R21 |
-| Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain, R21 |
-| Cells | about 32,000 | 33,064 logic cells; 43,166 placed with scan, trees, repair, 416 spare cells and 128 tie cells | R21 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 17 of 17; 99.69% and 99.16%; 27 of 30 and 19 of 20 | R21 |
-| Setup and hold, every mode and corner | no negative slack | +0.135 ns setup (slow; func, bist, tap), +0.034 ns hold (fast, shift), TNS 0 | R21 |
-| Clock pin slew | 150 ps at typical | 117.2 ps worst | R21 |
-| Design rules | no slew or capacitance pin over | none over | R21 |
-| Scan chains | eight, within 2% | 729 to 737 flops (1.10%), 50 lockup latches | R21 |
-| Scan shift, bypass capture, BIST through the TAP on the final netlist | pass, planted faults found | pass; BIST_STATUS 0001, 2e17 and 70e3 | R21 |
-| Routing, DRC, LVS | no marker or antenna; clean | 0 and 0; clean | R21 |
-| Static IR drop | 1.6% at the heaviest load | 1.20% (14.4 mV) at BIST, 111.0 mW | R21 |
-| Hold buffers | under 8% of cell area | 0.90% | R21 |
-| Utilization and outline | 53%, square core | 54.1% of the 1,705.0 um core (53.3% in release 1.1); open | R21 |
-| Stuck-at test coverage | 98% | 98.07% (fault coverage 91.87%) | make patterns on R21's build |
+| Latency, FIFO read of a block's last crossing to its header's write | at most 14 core cycles | 13 | bench test=workload, R22 |
+| Core read rate under backlog | at most 3.0 cycles per crossing | 3.0 | bench test=drain, R22 |
+| Cells | about 32,000 | 33,064 logic cells; 43,166 placed with scan, trees, repair, 416 spare cells and 128 tie cells | R22 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 17 of 17; 99.69% and 99.16%; 27 of 30 and 19 of 20 | R22 |
+| Setup and hold, every mode and corner | no negative slack | +0.135 ns setup (slow; func, bist, tap), +0.034 ns hold (fast, shift), TNS 0 | R22 |
+| Clock pin slew | 150 ps at typical | 117.2 ps worst | R22 |
+| Design rules | no slew or capacitance pin over | none over | R22 |
+| Scan chains | eight, within 2% | 729 to 737 flops (1.10%), 50 lockup latches | R22 |
+| Scan shift, bypass capture, BIST through the TAP on the final netlist | pass, planted faults found | pass; BIST_STATUS 0001, 2e17 and 70e3 | R22 |
+| Routing, DRC, LVS | no marker or antenna; clean | 0 and 0; clean; the kit's decks on windows around its pads, bond pads and SRAMs drawn in full, no marker (own check final-kit-cell-drc, 55 windows) | R22 |
+| Static IR drop | 1.6% at the heaviest load | 1.23% (14.8 mV) at BIST, 111.0 mW | R22 |
+| Hold buffers | under 8% of cell area | 0.90% | R22 |
+| Utilization and outline | 53%, square core | 54.1% of the 1,705.0 um core (53.3% in release 1.1); open | R22 |
+| Stuck-at test coverage | 98% | 98.07% (fault coverage 91.87%) | make patterns on R21's build; R22's netlist gives the same STIL and fault list byte for byte (make patterns-check) |
 | Stuck-at patterns replay | 0 mismatches | 934 patterns, 5,489,303 bits, 0 mismatches; 248 injected faults as classed | make patterns-replay on R21's build |
 
 ## Open
@@ -47,11 +48,14 @@ fail on it (under Open).
 - Utilization, 54.1% against 53% within one point (own check
   final-floorplan). The outline is frozen at release 1.0's 1,705.0 um core,
   and release 1.3's ECO adds 21,735 um2 of cells to it, 1.1 points.
-- Own check power-loads gave R21's shift load no figure, because run
-  scan_shift's new test-mode phase set the run's usual period to 7.5 ns.
-  The shift and capture loads now leave that phase out, and power-loads
-  passed when run again alone on R21's build (shift load 44.9 mW), but no
-  whole make signoff has run with the change.
+- Sign-off's drc reads the kit's I/O cells, bond pads and SRAMs as black
+  boxes (its note says so), and the kit's deck reported no TM2.bR on a
+  window of two 10 um TopMetal2 rings 3 um apart. The own check
+  final-kit-cell-drc stands in for both: the kit's main and extra decks on
+  windows around those cells drawn in full, against the kit's cells alone,
+  and TM2.bR measured on the whole die. It passes on R22's GDS; inside R22's
+  make signoff it read release 1.0's GDS by a wrong path and failed, and
+  passed when run again alone on release 1.3's (runs/release_1_3.rst).
 - Mutants on release 1.3's sources catch 27 of 30 (release 1.2: 28) and 19
   of 20 (release 1.2: 20). Survivor 27 changes only a write port's
   compression, which reaches no pin of the RTL outside scan
@@ -87,7 +91,7 @@ content of its inputs changes.
 |---|---|
 | `make ci` | the test command: sign-off of the sources, bench, coverage, mutants and planted faults, the flow through placement with its checks and the damaged copies that they must reject, early sign-off, and the ATPG's hand-worked cases |
 | `make signoff` | release 1.3 from a clean checkout, with the time of each step in build/eco13/final/durations.txt |
-| `make release-1.3`, `make eco13-views`, `make eco13-checks` | the ECO stage with GDS and picture; the hand-off views into build/eco13/views; the own checks (chains, scan shift, bypass capture, four-state simulation, BIST through the TAP, floorplan rules, hold share, power loads) |
+| `make release-1.3`, `make eco13-views`, `make eco13-checks` | the ECO stage with GDS and picture; the hand-off views into build/eco13/views; the own checks (chains, scan shift, bypass capture, four-state simulation, BIST through the TAP, floorplan rules, hold share, power loads, the kit's decks around the kit's cells) |
 | `make eco13-power-modes` | power and static drop of each mode's own load |
 | `make patterns`, `make patterns-replay`, `make patterns-check` | stuck-at patterns of the final netlist (atpg/), their replay through the pads with a flipped copy and fault injection, and the comparison with the committed STIL |
 | `make reports RUN=Rn` | runs/timing_modes.rst, runs/exceptions.rst and runs/pin_timing.rst from a whole sign-off |
