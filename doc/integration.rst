@@ -21,10 +21,12 @@ positions hold while the die stays at 2,680 um.
 Release 1.3 is a second ECO, on release 1.1's routed database (eco13/). It
 adds the SRAM bypass for scan test (doc/specification.rst) and the FIFO
 pointer resets, which make a soft reset of one side of the input FIFOs
-reach the other side with its clock stopped (doc/interface.rst, Resets). It
-changes no pin, pad or timing budget. On its sign-off, run R21
+reach the other side with its clock stopped (doc/interface.rst, Resets).
+Its grid has no via in a supply pad's bond pad, and its VSS ring's TopMetal2
+sides stand 5 um from the VDD ring (doc/design_review.rst, K1 and K2). It
+changes no pin, pad or timing budget. On its sign-off, run R22
 (runs/release_1_3.rst), the worst setup slack is +0.135 ns against release
-1.1's +0.371 ns, the static drop at the BIST load 1.20% (14.4 mV at 111.0
+1.1's +0.371 ns, the static drop at the BIST load 1.23% (14.8 mV at 111.0
 mW) and the cell area 745,305 um2, 54.1% of the unchanged core.
 
 Pads

@@ -371,3 +371,26 @@ The three own checks that failed:
   decks), with the kit's cells alone giving Pad.kR 13,008, Pad.fR 1,151,
   Pad.d1R 219 and metal1_pin_Offgrid 228 markers, not counted, and Seal.n 28
   not counted. Its damaged copy failed as above (117 s).
+
+``make eco13-power-modes NUM_CORES=6`` on R22's build (1,878 s, one load at
+a time) passed, with the same power as R21's and the drop of each mode's own
+load a little higher, from the narrower VSS ring sides:
+
+======= ========= ====== ======
+Mode    Power     Drop   R21
+======= ========= ====== ======
+full    115.9 mW  0.88%  0.85%
+shift   44.9 mW   0.32%  0.31%
+capture 35.9 mW   0.37%  0.36%
+bist    111.0 mW  1.23%  1.20%
+tap     115.9 mW  0.88%  0.85%
+======= ========= ====== ======
+
+BIST stays the heaviest load, 111.0 mW and 1.23% (14.8 mV), against 1.6%
+allowed.
+
+Not run on R22: make patterns-replay and the fault injection (the STIL they
+replay is R21's byte for byte, on a netlist that make patterns-check found
+to give it), and a whole make signoff with commit 006ec19's check, which
+would take the kit-cell DRC's time (2,488 s at 10 jobs; KIT_DRC_JOBS is 6
+in make signoff) beside the sign-off.

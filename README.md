@@ -76,7 +76,9 @@ run R22 (runs/release_1_3.rst), ends SIGNOFF OPEN with only the routing
 
 Commit c1748c4 is release 1.0 as released. The own checks of a later
 release fail on an earlier netlist where they test its fixes (final-xcheck
-and final-bist on 1.0, final-bypass-sim on 1.1).
+and final-bist on 1.0, final-bypass-sim on 1.1, final-kit-cell-drc on the
+GDS of 1.0 and 1.1, whose grid keeps the vias and ring gap that release 1.3
+removes; on 1.1's it counted TV2.a and TV2.b in the supply pads' windows).
 
 ## Using it
 
