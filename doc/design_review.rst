@@ -317,7 +317,8 @@ K2   minor    The core ring runs VDD outside and VSS   On the south and north si
               TopMetal2, where a line wider than 5 um  via arrays under its outer edge are made 2 um put back; sign-off's ir
               needs 5 um of space over a run of more   again with four rows of cuts in place of for the drop
               than 50 um (TM2.bR, a recommended rule). five, at the kit's 0.5 um enclosure.
-              The kit's deck reports nothing there,
-              since it takes the space between the
-              layer and its own wide part.
+              On a window of the south ring the
+              kit's deck reported nothing: it takes
+              the space between the layer and its own
+              wide part.
 ==== ======== ======================================== ======================================== ==============================
