@@ -44,6 +44,8 @@ built by make from an empty build folder            applicable: levels, record; 
                                                     its damaged copy read release 1.0's GDS);
                                                     exit 1
 ``make final-kit-cell-drc``, R22's GDS, 10 jobs     KIT CELL DRC PASS, 55 windows                2,488 s
+``make signoff NUM_CORES=12 KIT_DRC_JOBS=10``, R23  SIGNOFF OPEN: 31 passed; open: routing; own     5,422 s
+                                                    checks 15 of 16 (final-floorplan); exit 1
 ``make patterns``, R21's build                      934 patterns, 98.07% test coverage           312 s
 ``make patterns-replay JOBS=6``, R21's build        REPLAY PASS, 5,489,303 bits, 0 mismatches;   838 s and
                                                     the flipped copy fails; INJECT PASS, 248     1,629 s

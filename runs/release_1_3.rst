@@ -389,8 +389,18 @@ tap     115.9 mW  0.88%  0.85%
 BIST stays the heaviest load, 111.0 mW and 1.23% (14.8 mV), against 1.6%
 allowed.
 
-Not run on R22: make patterns-replay and the fault injection (the STIL they
-replay is R21's byte for byte, on a netlist that make patterns-check found
-to give it), and a whole make signoff with commit 006ec19's check, which
-would take the kit-cell DRC's time (2,488 s at 10 jobs; KIT_DRC_JOBS is 6
-in make signoff) beside the sign-off.
+Run R23 is ``make signoff NUM_CORES=12 KIT_DRC_JOBS=10`` again in R22's
+build, at commit 4c61732 (c611279 for the kit-cell DRC's comment), with
+every stage up to date (5,422 s, exit 1)::
+
+  SIGNOFF OPEN nacalar_cic (not signed off): 31 passed; open: routing; not applicable: levels, record
+  final-checks: 15 passed, 1 failed
+
+The sign-off took 2,992 s beside the checks. final-kit-cell-drc passed
+inside it (KIT CELL DRC PASS, no marker in 55 windows, 2,498 s) and its
+damaged copy failed as it must (77 s); the one failed check is
+final-floorplan, on utilization, as on R21 and R22.
+
+Not run on R22 or R23: make patterns-replay and the fault injection (the
+STIL they replay is R21's byte for byte, on a netlist that make
+patterns-check found to give it).

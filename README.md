@@ -18,7 +18,8 @@ sides, so that a soft reset of one side is seen with the other side's clock
 stopped. Its grid keeps no via in a supply pad's bond pad, and its TopMetal2
 rings stand 5 um apart (doc/design_review.rst, K1 and K2). Its sign-off,
 run R22 (runs/release_1_3.rst), ends SIGNOFF OPEN with only the routing
-'tool:' row open. One of the project's own checks fails on it (under Open).
+'tool:' row open, as does run R23, the same make signoff again. One of the
+project's own checks fails on it (under Open).
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ run R22 (runs/release_1_3.rst), ends SIGNOFF OPEN with only the routing
 | Design rules | no slew or capacitance pin over | none over | R22 |
 | Scan chains | eight, within 2% | 729 to 737 flops (1.10%), 50 lockup latches | R22 |
 | Scan shift, bypass capture, BIST through the TAP on the final netlist | pass, planted faults found | pass; BIST_STATUS 0001, 2e17 and 70e3 | R22 |
-| Routing, DRC, LVS | no marker or antenna; clean | 0 and 0; clean; the kit's decks on windows around its pads, bond pads and SRAMs drawn in full, no marker (own check final-kit-cell-drc, 55 windows) | R22 |
+| Routing, DRC, LVS | no marker or antenna; clean | 0 and 0; clean; the kit's decks on windows around its pads, bond pads and SRAMs drawn in full, no marker (own check final-kit-cell-drc, 55 windows) | R22, R23 |
 | Static IR drop | 1.6% at the heaviest load | 1.23% (14.8 mV) at BIST, 111.0 mW | R22 |
 | Hold buffers | under 8% of cell area | 0.90% | R22 |
 | Utilization and outline | 53%, square core | 54.1% of the 1,705.0 um core (53.3% in release 1.1); open | R22 |
@@ -53,9 +54,9 @@ run R22 (runs/release_1_3.rst), ends SIGNOFF OPEN with only the routing
   window of two 10 um TopMetal2 rings 3 um apart. The own check
   final-kit-cell-drc stands in for both: the kit's main and extra decks on
   windows around those cells drawn in full, against the kit's cells alone,
-  and TM2.bR measured on the whole die. It passes on R22's GDS; inside R22's
-  make signoff it read release 1.0's GDS by a wrong path and failed, and
-  passed when run again alone on release 1.3's (runs/release_1_3.rst).
+  and TM2.bR measured on the whole die. It passes on release 1.3's GDS
+  inside run R23's make signoff, and its damaged copy fails
+  (runs/release_1_3.rst).
 - Mutants on release 1.3's sources catch 27 of 30 (release 1.2: 28) and 19
   of 20 (release 1.2: 20). Survivor 27 changes only a write port's
   compression, which reaches no pin of the RTL outside scan
